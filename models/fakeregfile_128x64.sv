@@ -1,0 +1,40 @@
+// Behavioural model of the fakeregfile_128x64 two-port register file macro.
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] memory [0:127];
+
+  // WRITE
+  // Bits with wmask_in low keep their value. An unknown enable or address corrupts the whole array.
+  always_ff @(posedge wclk) begin
+    if ($isunknown(wen_in) || (wen_in && $isunknown(waddr_in))) begin
+      for (int word = 0; word < 128; word++) begin
+        memory[word] <= 'x;
+      end
+    end
+    else if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // READ
+  // A read of the address written on the same edge returns the old word.
+  always_ff @(posedge rclk) begin
+    if ($isunknown(ren_in)) begin
+      rdata_out <= 'x;
+    end
+    else if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+endmodule
