@@ -1,0 +1,27 @@
+# COMMAND LINES
+# Synthesis, layout, simulation and equivalence. Every other file names the step, not the tool.
+SYNTHESIS_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+SIMULATOR_TOOL := poppy
+EQUIVALENCE_TOOL := eqcheck
+
+# Synthesis of $(BLOCK) into $(SYNTH_DIR)/synth.v
+run_synthesis = $(SYNTHESIS_TOOL) tools/synth.tcl > $(1) 2>&1
+
+# One layout stage: $(1) is the stage script, $(2) the log
+run_layout = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
+
+# Simulation: $(1) is a file list, $(2) the testbench top, $(3) the seed
+run_simulation = $(SIMULATOR_TOOL) sim -f $(1) --top $(2) --seed $(3)
+
+# Equivalence: $(1) is the job file
+run_equivalence = $(EQUIVALENCE_TOOL) --config $(1)
+
+# VERSIONS
+tool_versions:
+	@$(SYNTHESIS_TOOL) --version
+	@$(LAYOUT_TOOL) -version
+	@$(SIMULATOR_TOOL) --version
+	@$(EQUIVALENCE_TOOL) --version
+
+.PHONY: tool_versions
