@@ -17,6 +17,16 @@ read_lef $env(TECH_LEF)
 read_lef $env(CELL_LEFS)
 read_lef $env(MACRO_LEFS)
 
+# HARDENED PARTITIONS
+# A level above a partition reads its slow timing view and its LEF. The partition's RTL is left out of
+# SYNTH_RTL, so each instance stays a cell of that view, a black box with timing.
+foreach lib $env(PARTITION_SLOW_LIBS) {
+    read_liberty $lib
+}
+foreach lef $env(PARTITION_LEFS) {
+    read_lef $lef
+}
+
 # CELL CHOICE
 # Layout swaps every flop for an SDFH scan flop after the floorplan. Flops without a scan twin
 # (DFFHQx4, falling-edge, asynchronous set and clear) and latches stay out so that the swap

@@ -11,6 +11,10 @@ run_synthesis = $(SYNTHESIS_TOOL) tools/synth.tcl > $(1) 2>&1
 # One layout stage: $(1) is the stage script, $(2) the log
 run_layout = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
 
+# Picture of a layout from its DEF: $(1) is the script, $(2) the log. The router draws none, so the open
+# layout tool draws it without a display.
+run_picture = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(1) > $(2) 2>&1
+
 # Simulation: $(1) is a file list, $(2) the testbench top, $(3) the seed
 run_simulation = $(SIMULATOR_TOOL) sim -f $(1) --top $(2) --seed $(3)
 
