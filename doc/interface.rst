@@ -63,13 +63,13 @@ bank B. The scan ports carry no function; in RTL simulation ``scan_out`` is 0.
 Request word
 ~~~~~~~~~~~~
 
-=========  ======  =======================================================
-bits       field   meaning
-=========  ======  =======================================================
-[39:37]    op      operation, see below
-[36:25]    group   multicast group, 0 to 4095
-[24:0]     operand packet length in bytes for a lookup, else see the operation
-=========  ======  =======================================================
+=========  =======  =======================================================
+bits       field    meaning
+=========  =======  =======================================================
+[39:37]    op       operation, see below
+[36:25]    group    multicast group, 0 to 4095
+[24:0]     operand  packet length in bytes for a lookup, else see the operation
+=========  =======  =======================================================
 
 The group's bits [2:0] select the bank, and bits [11:3] are the bank's local
 group index.
@@ -209,7 +209,8 @@ address  name                   width  reset   range         use
 7        ``QUIET_PERIOD``       20     16384   any           cycles after reset without migrations
 =======  =====================  =====  ======  ============  ==============================================
 
-A write of a value outside the range, or to an address above 7, is answered
+Data bits above a register's width are ignored. A write of a value outside
+the range, or to an address above 7, is answered
 with status error and changes nothing. A read of an address above 7 is
 answered with status error. A write of ``WINDOW_LOG2``, even of the same value,
 starts a clearing pass (see Sweep).
@@ -331,9 +332,11 @@ length. Visits are spaced by the new window from the write on.
 The bank uses cycles in which no request reaches it for the sweep and for
 state writes, and asks the arbiter for an empty slot (a one-cycle
 ``slot_req`` pulse per slot wanted) when its sweep is behind its schedule or a
-state write waits. It keeps count of the slots it asked for that have not yet
-arrived and asks for no more than it needs. At most one slot in four is asked
-for.
+state write waits. It counts every empty slot that reaches it against the
+slots it asked for, and asks for no more than it needs. For the sweep alone it
+asks for at most one slot in four cycles. Each state write (a group write, a
+sweep write-back, a migration start or a flip) asks for its own slot, so a
+stream of group writes to one bank takes up to half of that bank's slots.
 
 Migration
 ~~~~~~~~~
@@ -370,6 +373,17 @@ parameter from 16 to 32. A migration of group G goes through these steps:
 Group writes to a migrating group are applied to the state word (destinations
 and forced mode). They do not change the migration's outstanding set.
 
+The mode change is never sent before the marker of the same migration, also
+when the destination set is empty.
+
+The block relies on two promises from the destinations:
+
+* every acknowledgment of a marker sent before a reset arrives within
+  ``QUIET_PERIOD`` cycles of ``ack_ready`` rising after that reset, and none is
+  repeated later;
+* a late or repeated acknowledgment arrives before its group has started 32
+  further migrations, because the marker sequence has 5 bits and wraps.
+
 State updates
 ~~~~~~~~~~~~~
 
@@ -403,7 +417,9 @@ Load monitor
 
 ``fabric_load`` is sampled every cycle. Each link's occupancy ``x`` is filtered
 as ``f = f + ((x - f) >> LOAD_SHIFT)``, with ``f`` held as 8 integer and 8
-fraction bits and reset to 0. The load index is the largest integer part of
+fraction bits and reset to 0. The shift is arithmetic on the signed
+difference, so a steady occupancy ``x`` settles just below ``x`` (an index of
+199 for a load of 200 at ``LOAD_SHIFT`` 3). The load index is the largest integer part of
 the 16 filtered values. It reaches every bank a few cycles later. The
 decision reads the index at the visit.
 
@@ -419,8 +435,9 @@ transfer. ``marker_ready`` and ``mode_ready`` are ignored.
 
 After reset is released, each bank clears its group state and counter
 memories (256 cycles) and then raises its initialization flag. The top raises
-``lkP_req_ready`` and ``ack_ready`` in the cycle after all eight banks are done.
-The quiet period then starts: for ``QUIET_PERIOD`` cycles no migration
+``lkP_req_ready`` and ``ack_ready`` once the flags of all eight banks have come
+down the spine, 3 cycles after the last bank is done. Each bank's quiet period
+starts when its flag rises: for ``QUIET_PERIOD`` cycles no migration
 starts and every acknowledgment is dropped and counted, because
 acknowledgments for markers sent before the reset may still arrive.
 
@@ -446,7 +463,7 @@ port                dir    width  notes
 ``req_valid``       in     1
 ``req_data``        in     43     ``[42:40]`` op, ``[39:38]`` port, ``[37:34]`` sequence,
                                   ``[33:25]`` local group, ``[24:0]`` operand
-``rsp_valid``       out    1      6 cycles after the request at the partition's pins
+``rsp_valid``       out    1      3 edges after the input register takes the request
 ``rsp_data``        out    30     ``[29:28]`` port, ``[27:24]`` sequence, ``[23:0]`` response word
 ``rsp_release``     in     4      bit P: port P has sent one answer of this bank
 ``slot_req``        out    1      one pulse per empty slot wanted
@@ -469,8 +486,9 @@ port                dir    width  notes
 
 The bank receives the operations lookup, group write, group read and register
 write (a broadcast in which every bank takes the write, and which it does not
-answer). It answers the other three in the order received, 6 cycles after the
-request at its pins, with the port and sequence returned as received.
+answer). It answers the other three in the order received, from its output
+register 3 edges after its input register took the request, with the port and
+sequence returned as received.
 
 Memories
 --------

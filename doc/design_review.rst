@@ -1,0 +1,210 @@
+Kahala-RPS design review
+========================
+
+The plan of Kahala-RPS was checked against concrete failing cases before any
+design work. Each case was worked through the plan step by step, and each one
+that held was fixed in the plan and in the specification. Rows R1 to R13 come
+from the first pass over the plan, and rows R14 to R17 from a second pass over
+the revised plan. Later changes to the architecture get the same check.
+
+The bench runs are named by their ``+test`` argument. A row whose run has not
+been made says so under status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Two group writes to one group in consecutive slots both read the old
+       word, and the second stores it with only its own half, so the first
+       half is lost. A sweep that reads a group just before its flip writes
+       back the old mode and epoch after the mode change has gone out.
+     - serious
+     - A pending-write buffer is searched by every state read and the newest
+       word wins. Writes to one group merge and retire in order. The sweep
+       writes no state for a group with an in-flight entry.
+     - ``+test=review`` (back-to-back group writes read back, sweep visits
+       around a flip), pipeline model
+     - not yet run
+   * - R2
+     - Two destinations acknowledge on consecutive cycles. The second reads
+       the record before the first write shows, so neither sees the set
+       empty. The group is held for ever and the entry leaks.
+     - serious
+     - The newest record writes are forwarded by entry into the record read,
+       and completion is decided on the forwarded set.
+     - ``+test=migration`` (all 32 destinations on consecutive cycles),
+       ``+test=review``, pipeline model
+     - not yet run
+   * - R3
+     - With issue from the queue head only, a head that waits for a busy bank
+       blocks entries for idle banks. Four saturated ports with uniform groups
+       reach about 3.26 lookups per cycle.
+     - serious
+     - Any queued entry whose bank is free may issue, never ahead of an older
+       entry of its port for the same bank. A reorder buffer per port restores
+       request order.
+     - ``+test=workload`` (goal on lookups per cycle), order check in every
+       run
+     - not yet run
+   * - R4
+     - Between the last acknowledgment and the flip's state write, lookups
+       took the new mode from the entry and the old epoch from memory, so one
+       epoch named two modes.
+     - serious
+     - The in-flight entry holds the new epoch and answers with it.
+     - ``+test=review`` (lookups of a group in every cycle from its last
+       acknowledgment until the flip write retires)
+     - not yet run
+   * - R5
+     - At the shortest window with all four ports on one bank, round robin
+       gave ``slot_req`` one slot in five, while the sweep needs two in eight.
+       The sweep fell about 205 slots behind in each window.
+     - serious
+     - ``slot_req`` wins over the ports. The bank asks only when its sweep is
+       behind or a state write waits.
+     - ``+test=review`` (sweep share at the shortest window with one bank
+       saturated), ``+test=single_bank`` (goal on bank lookups per cycle at the
+       default window)
+     - not yet run
+   * - R6
+     - Reset comes in mid-migration while acknowledgments for the marker still
+       wait outside. After reset the same group starts a migration with the
+       same marker sequence, and the old acknowledgments complete it before
+       any destination has seen the new marker.
+     - serious
+     - For a quiet period after the memories are cleared, no migration starts
+       and every acknowledgment is dropped and counted.
+     - ``+test=reset`` (reset in mid-migration, old acknowledgments replayed),
+       message model with a reset rule
+     - not yet run
+   * - R7
+     - With ``marker_ready`` registered behind its pin, the receiver takes a
+       marker at one edge while the output register still offers it at the
+       next, so it is sent twice.
+     - serious
+     - An incoming ready drives the enable of its output register directly.
+       Valid/ready stages on the spine use two-entry buffers, so their ready
+       is registered.
+     - ``+test=migration`` (random ready patterns, every message taken once)
+     - not yet run
+   * - R8
+     - The macros were counted as 1,630 um2 instead of 2,630 um2, which put
+       the old outline at 57% utilization instead of 53%.
+     - serious
+     - The outline was derived again (about 84 x 126 um), with the die at
+       about 216 x 611 um and the far clock tap at about 520 um.
+     - Floorplan check in CI (utilization, aspect ratio), outline fixed at RTL
+       freeze
+     - not yet run
+   * - R9
+     - The kit's macro models OR each write into the old word, so a clear
+       leaves unknown bits and a mode change from 1 to 2 stores 3. The
+       register files' models have single-port pins against a two-port LEF.
+     - serious
+     - The project has its own macro models with the LEF's pins, masked writes
+       and a stated read-during-write result.
+     - Macro model test, gate-level simulation
+     - macro model test passes, gate-level simulation not yet run
+   * - R10
+     - A level ``slot_req`` is seen for about four cycles before its bubble
+       arrives, so about two bubbles were granted for each one wanted.
+     - minor
+     - One ``slot_req`` pulse per bubble wanted, and the bank counts the
+       bubbles on their way.
+     - ``+test=review`` (bubbles counted against the sweep's needs)
+     - not yet run
+   * - R11
+     - The window drops from 2^20 to 2^12 in mid-pass. The next groups are
+       judged on up to 2^20 cycles of counts, and hundreds want a migration at
+       once.
+     - minor
+     - After a window-length write, one full pass only clears counters.
+     - ``+test=review`` (window change in mid-pass, no migration in the
+       following pass)
+     - not yet run
+   * - R12
+     - Register writes went only to the banks and reads came from bank 0, so
+       the load monitor never saw a change of the filter shift.
+     - minor
+     - The decoder at the foot holds the master copy and answers reads. Writes
+       also go up the spine to the load monitor.
+     - ``+test=config`` (every global register written and read back, load
+       index follows a filter change)
+     - not yet run
+   * - R13
+     - The macros' 50 ps hold plus the 10 ps hold uncertainty exceeds a scan
+       flop's 30 to 43 ps clock to output at the fast corner, so every flop
+       that drives an SRAM input directly misses hold.
+     - minor
+     - One delay cell per SRAM input is budgeted (about 530 to 840 per bank,
+       estimate), and SRAM figures are marked as typical-only estimates.
+     - Hold at the fast corner in the partition's sign-off run
+     - not yet run
+   * - R14
+     - A lookup of a group leaves its bank in the old mode and waits in its
+       port's reorder buffer behind older answers for a busy bank. The sweep
+       starts the group's migration right behind it, and the marker reaches
+       the north edge before the answer reaches its port. The old-mode packet
+       then follows its drain marker. A hold answer held up in the same way
+       can follow the mode change.
+     - serious
+     - Markers and mode changes are drained by release counts. A message
+       leaves only once every port has released every answer that the bank
+       gave before it. No fixed delay can serve, because register broadcasts
+       can hold back other ports' answers without bound.
+     - ``+test=review`` (old answer held in a reorder buffer by a saturated
+       bank), ``+test=random`` (markers and mode changes checked against each
+       port's answers under register broadcasts)
+     - not yet run
+   * - R15
+     - The flip of a group reads its state word, and a group write to the same
+       group reads it one cycle later, before the flip's word has reached the
+       pending-write buffer. The group write then restores the old mode and
+       epoch, and lookups get the old mode after the mode change has been
+       announced. Two group writes one cycle apart lose half a destination set
+       in the same way.
+     - serious
+     - Every state read-modify-write has the same depth, and a read is
+       forwarded from every stage between the state read and the
+       pending-write buffer, as well as from the buffer.
+     - ``+test=review`` (flip and group write one cycle apart, group writes
+       one cycle apart), pipeline model
+     - not yet run
+   * - R16
+     - A group loses its last destination and the sweep moves it to ingress
+       with nothing outstanding. No acknowledgment ever comes, the group
+       answers hold until reset and the entry is never freed. After 32 such
+       groups the bank can start no migration. A mode forced before any
+       destination is written does the same.
+     - serious
+     - A migration whose destination set is empty completes at its start. Its
+       marker still goes out first, and the flip and the mode change follow.
+     - ``+test=review``, ``+test=migration`` (migration of a group without
+       destinations)
+     - not yet run
+   * - R17
+     - A register broadcast meets a bank's ``slot_req`` pulse in one cycle. If
+       the bubble wins, that bank misses the write and judges with the old
+       value while reads return the new one. If the broadcast wins and the
+       pulse is lost, the bank waits for a bubble that never comes.
+     - serious
+     - The broadcast wins in all eight arbiters. An arbiter keeps a displaced
+       pulse in a count and grants its bubble in the following cycles, so the
+       bank's count of bubbles on their way stays right.
+     - ``+test=review`` (register broadcasts next to the ``slot_req`` pulses
+       of a saturated bank)
+     - not yet run
+
+The first pass also checked the following and found them sound: the request
+and response layouts, the record width, both macro columns, the pin counts,
+the spine's tracks and hops, the clock trunk against its budget, the latency,
+the counter bypass, the scan chain count and the power estimate. It did not
+check static IR drop, or hold at the fast corner away from the SRAM inputs.
+Both are left to the runs.

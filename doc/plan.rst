@@ -1,0 +1,638 @@
+Kahala-RPS plan
+===============
+
+Kahala-RPS picks the replication point (ingress, fabric or egress) of each of
+the chip's 4,096 multicast groups and moves a group between points without
+reordering its packets. There is one per chip, in ASAP7 at 937.5 MHz
+(1.0666 ns).
+
+We build it as a top level, ``rps_top``, around eight copies of one hardened
+partition, ``rps_bank``. Each bank owns 512 groups and seven SRAMs. The top
+holds the four lookup ports, the request queues, the bank arbiters and the
+configuration decoder at the foot of a vertical spine. The load monitor and
+the migration buses sit at its north end. The banks stand in four mirrored
+pairs along the spine.
+
+What is seen at the ports and in the registers is given in the Kahala-RPS
+interface specification, which this plan does not repeat. Here we say how the
+design is built, placed, clocked and powered. Figures marked as estimates come
+from the plan and are replaced by measured ones as the runs come in.
+
+Levels
+------
+
+=============  ==============================  ===================================  =====================
+level          instances                       contents                             cells
+=============  ==============================  ===================================  =====================
+``rps_top``    one                             lookup ports, queues, arbiters,      16,000 (estimate)
+                                               crossbar, reorder buffers, decoder,
+                                               spine stages, load monitor,
+                                               migration buses
+``rps_bank``   ``u_bank0`` to ``u_bank7``      7 SRAMs, lookup and counters,        22,000 (estimate)
+                                               sweep, migration engine
+=============  ==============================  ===================================  =====================
+
+The whole block comes to about 192,000 cells (estimate) and 56 SRAMs. The top
+has no SRAM of its own. The measured cell counts are set from the first
+synthesis.
+
+SRAMs, clock gates and the reset synchronizer are used only through their
+wrappers (``rps_sram_256x64``, ``rps_sram_128x64``, ``rps_sram_32x46``,
+``rps_clock_gate`` and ``rps_sync``).
+
+Clock and modes
+---------------
+
+There is one clock, ``clk``, with one port and one constraint clock name in
+every mode. All registers are reset synchronously, because no ASAP7 scan flop
+has an asynchronous reset. The reset path is described under Reset below.
+
+=========  =======================  =========================================
+mode       period                   use
+=========  =======================  =========================================
+``func``   1.0666 ns (937.5 MHz)    functional, with ``scan_en`` held at 0
+``shift``  10 ns (100 MHz)          scan shift
+=========  =======================  =========================================
+
+Parameters
+----------
+
+=====================  ============  ========  =========  ==================================================
+parameter              level         range     planned    note
+=====================  ============  ========  =========  ==================================================
+``MIGRATION_ENTRIES``  ``rps_bank``  16 to 32  32         one 32x46 record memory holds 32 entries at most
+``SPINE_DEPTH``        ``rps_top``   1 or 2    1          register stages each way on the spine, all banks
+=====================  ============  ========  =========  ==================================================
+
+The requirements accept 16 to 64 in-flight entries. We stop at 32 because
+one record memory per bank holds no more.
+
+The spine depth is one parameter of the top and applies to all eight banks, so
+their latencies stay equal. Each added stage each way adds two cycles of
+latency, so a second stage would use the two cycles of reserve.
+
+Lookup pipeline
+---------------
+
+A lookup is answered 9 cycles after its request edge, which leaves 2 cycles in
+reserve below the latency limit. The edges are:
+
+=====  ==============  =====  ===============================================================
+edge   stage           place  work
+=====  ==============  =====  ===============================================================
+0      port register   foot   request sampled when valid and ready are both 1
+1      issue           foot   queue entry chosen (an empty queue is bypassed), crossbar into
+                              the bank's launch register
+2      spine           spine  one register stage, midway for the far pairs and near the bank
+                              for the near pairs
+3      bank S0         bank   input register at the partition pins
+4      bank S1         bank   slot decision, SRAM address and enable into the macros,
+                              in-flight table searched
+5      bank S2         bank   SRAM read data, forwarding and counter bypass, ordering check,
+                              answer mode and epoch decided
+6      bank S3         bank   counter write, new state word into the pending-write buffer,
+                              response into the output register
+7      spine           spine  one register stage
+8      capture         foot   response written into its port's reorder buffer by port tag and
+                              sequence
+9      port register   foot   ``lkP_rsp_valid`` and data, released in request order
+=====  ==============  =====  ===============================================================
+
+All banks have the same depth, so the answers of one bank come back in the
+order that bank took its requests. The reorder buffers restore request order
+for each port. The port budgets that fix edges 0 and 9 are given in the
+integration notes.
+
+Request queues and issue
+------------------------
+
+Each port has a four-entry request queue behind its port register. In each
+cycle the foot hands out the banks' slots to the ports in a rotating priority.
+The first port takes its oldest entry whose bank is free, the next port does
+the same among the banks still free, and so on. The first place moves on by
+one port each cycle. An entry never issues ahead of an older entry of its own
+port for the same bank, so each group's requests keep their order. A request
+that arrives at an empty queue and finds its bank free goes straight to the
+launch register.
+
+A bank's slot is not free to the ports while the bank is owed a bubble (see
+Bubbles and register broadcasts). Configuration operations come only on port 0
+and act as a barrier there, as the specification states under Lookup ports.
+
+Issuing from the head of each queue alone leaves throughput to head-of-line
+blocking. We compared the two rules with a transaction-level Python model of
+the allocation, with four saturated ports and groups drawn uniformly over the
+banks. The figures are estimates from that model, not measurements.
+
+======================  ===========  ==============  ===========================
+issue rule              queue        reorder buffer  lookups per cycle
+======================  ===========  ==============  ===========================
+head of queue only      4 entries    none needed     3.26 (estimate)
+greedy, rotating        4 entries    16 entries      3.97 (estimate)
+======================  ===========  ==============  ===========================
+
+The workload run of the testbench measures the real figure against the
+specification's goal.
+
+Reorder buffer
+--------------
+
+Each port has a 16-entry reorder buffer at the foot, indexed by a 4-bit
+sequence number. The port gives each accepted request the next number, the
+bank returns it with the answer, and the buffer releases answers in number
+order, one per cycle at most.
+
+The wait of an entry for its bank has no bound while port 0 sends register
+broadcasts (see Marker and mode change drain), so we do not size the buffer by
+a worst wait. Instead the port's ready counts the answers that are outstanding
+(accepted and not yet released) and falls when 16 would be outstanding. Ready
+is registered, so the count includes a transfer that may happen in the current
+cycle. The buffer therefore can't overflow, and a sequence number is never
+reused while its answer waits.
+
+For full rate a port must be able to keep latency plus queue depth requests
+outstanding, 9 + 4 = 13 entries. The 16 entries leave 3 for short waits at a
+contended bank.
+
+Bubbles and register broadcasts
+-------------------------------
+
+A bank uses cycles in which no request reaches it for its sweep and its state
+writes. When its sweep falls behind schedule or a state write waits, it asks
+for an empty slot (a bubble) with one ``slot_req`` pulse per slot wanted. It
+counts the pulses whose bubble has not arrived, and asks for no more than it
+needs. Pulses for the sweep alone are limited to one in four cycles. A level
+request would be seen for several cycles before its first bubble came back
+and would win about two bubbles for each one wanted.
+
+Each bank's arbiter at the foot gives a bubble priority over the ports. A
+register write on port 0 is broadcast in one slot to all eight banks and up
+the spine to the load monitor, and in that slot all arbiters grant port 0,
+ahead of any bubble. An arbiter that receives a ``slot_req`` pulse in a
+broadcast slot keeps it in a small count and grants the bubble in the
+following cycles. The bank's count of bubbles on their way is left as it
+was. The bank therefore neither misses the write nor waits for a bubble that
+will not come.
+
+A register read is answered from the decoder's master copy with the same slot
+timing as a lookup. Group reads and group writes go to the group's bank like a
+lookup.
+
+Marker and mode change drain
+----------------------------
+
+The specification (Migration) lets a marker leave only after every old-mode
+answer of its group has come out of its lookup port, and a mode change only
+after all its hold answers. Leaving the bank is not enough. An answer can
+wait in its port's reorder buffer behind older answers of the same port, and
+those can wait for a saturated bank. While port 0 sends register broadcasts, which win
+all arbiters, the other ports get no slot at all, so that wait has no bound.
+A fixed delay after the answer leaves the bank can't cover it.
+
+We drain by release counts instead:
+
+* For each port P the bank counts the answers it has sent (``sent_P``).
+* The foot pulses ``rsp_release[P]`` each time port P releases an answer of
+  this bank, and the bank counts these pulses (``released_P``).
+* A message enters the bank's outgoing queue once the answers given before it
+  have left the output register, with a copy of ``sent_P`` for every port.
+* The queue offers its head on ``marker_*`` or ``mode_*`` only once
+  ``released_P`` has reached its copy for every port.
+
+The comparison is for equality, kept in a sticky bit per port, so counter
+wrap-around doesn't matter. A later copy only delays a message, so a message
+that waits for a queue place keeps its flag and takes its copy when it enters.
+Messages of one bank leave in queue order, so a mode change can't pass its
+marker.
+
+Bank pipeline
+-------------
+
+The bank's stages are named by the register that ends them. A request that
+enters the input register at edge n leaves the output register at edge n+3.
+
+=====  ========  ==========================================================================
+stage  ends at   work
+=====  ========  ==========================================================================
+S0     n         input registers at the pins (request, acknowledgment behind a two-entry
+                 buffer, ``load_index``, ``rsp_release``)
+S1     n+1       slot decision, SRAM address and enable presented (the macros capture at
+                 n+1), in-flight table searched by the request's group, hit registered
+S2     n+2       macro read data, state word forwarding, counter bypass, ordering check
+                 with a same-cycle acknowledgment, answer mode and epoch registered
+S3     n+3       counter add or clear into the counter write pins, new state word into the
+                 pending-write buffer, response into the output register
+=====  ========  ==========================================================================
+
+The state store serves one access per cycle. At S1 the bank gives the slot,
+in this order of preference, to:
+
+1. A request in the input register. A lookup reads state and counters, a
+   group read or write reads state, and a register write updates the bank's
+   copies only.
+2. The oldest pending state write.
+3. An internal read-modify-write, either the flip read of a done in-flight
+   entry or a sweep visit that is due.
+
+State words
+~~~~~~~~~~~
+
+The state macro is single port without a write mask, so every update is a
+whole-word read-modify-write. Every read-modify-write (group write, sweep
+visit with a possible migration start, flip) has the same depth. It reads at
+S1, has the data at S2, builds the new word in S3 and puts it into the
+pending-write buffer at the end of S3.
+
+A state read at S2 takes the newest of three words for its group:
+
+1. The word being built in S3 by an update of the same group.
+2. The pending-write buffer's entry for the group.
+3. The macro's word.
+
+The buffer holds at most one entry per group. A new word for a group that
+already has an entry overwrites that entry and keeps its place. Entries retire
+in allocation order, and a retiring word leaves the buffer at the edge that
+writes the macro, so no read falls between the two. Lookups and group reads
+use the same forwarding, so a read sees all earlier updates, however close
+together they come.
+
+Sweep visits and flips start only when the buffer has room for their word and
+for the group writes that may already be in S1 to S3. Group writes reach a
+bank at most once per cycle and each waits for a slot that the bank asked
+for. The buffer depth is chosen in the RTL from this bound, and an assertion
+checks that it never overflows.
+
+Counters
+~~~~~~~~
+
+Lookups and sweep visits read the counters at S1. At S2 the counter word is
+bypassed from the lookup or sweep of the same group in S3 (the adder output,
+or zero for a clear), and from a register that holds the last group written
+and its value. The second path is needed because the register file returns
+the old word when a row is read on the edge that writes it. S3 adds one packet
+and the operand's bytes, saturating, or clears, and drives the write pins.
+
+In-flight table and records
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The searchable part of each entry (valid, phase, group, old and new mode, new
+epoch, marker sequence and flags for messages still to send) is held in flops.
+It is searched at S1 by the request's group and by each acknowledgment. The
+outstanding destinations sit in the record memory, one row per entry.
+
+An acknowledgment reads its entry's record row and forwards into it the
+newest record writes that the read data does not show yet. It then clears its
+destination's bit, writes the row back and decides completion on the forwarded
+set. Acknowledgments on consecutive cycles for one entry are each applied. A
+migration start and an acknowledgment can't both write records in one cycle,
+so the acknowledgment is held one cycle in its input buffer.
+
+The ordering check at S2 takes the S1 hit. A held entry answers hold and a
+done entry answers its new mode and new epoch. An acknowledgment that
+completes the same entry in the same cycle also gives the new mode and epoch.
+A migration whose destination set is empty at its start enters the done phase
+at once, after its marker has been queued.
+
+Reset
+-----
+
+The chip asserts ``rst_n`` asynchronously. The top passes it through the
+two-flop synchronizer and then through three register stages to its own logic
+and to each bank's ``rst_n``, so all registers take the reset at the same
+edge. While reset is asserted inside, each register returns to its reset
+value and the outputs behave as the specification (Reset) states.
+
+After release each bank clears its two state and four counter macros in
+parallel, row by row, and then raises ``init_done``. The top keeps all
+``lkP_req_ready`` and ``ack_ready`` low until all eight banks are done, so no
+port accepts a transfer in reset or while the memories are being cleared.
+``marker_ready`` and ``mode_ready`` are ignored in that time. The quiet period
+follows.
+
+The minimum assertion of ``rst_n`` is 8 cycles of ``clk``:
+
+==================  ======  ===============================================================
+part                cycles  reason
+==================  ======  ===============================================================
+synchronizer        2       the two flops behind the pin
+reset pipeline      3       the register stages that carry the reset to the top's logic
+                            and to each bank's ``rst_n``
+spine handshakes    3       reset held inside while the spine's valid/ready stages and
+                            their registered ready are cleared
+total               8
+==================  ======  ===============================================================
+
+The first five cycles keep the pin low until the reset has reached the last
+register. The last three keep it asserted inside for the spine's handshakes.
+All registers take the reset at the same edge, so one edge clears them. The
+other two cover a pulse that the synchronizer catches one cycle late. The
+reset run of the testbench holds ``rst_n`` for this minimum length.
+
+Partition floorplan
+-------------------
+
+Data enters a bank at its pins, goes through the input registers to the
+address logic, out to the macros and back to the read stage, and leaves
+through the output registers at the same pins. We therefore put all pins on
+the long edge that faces the spine, the pipeline logic next to it, and the
+macros in two columns behind the logic.
+
+Outline
+~~~~~~~
+
+The outline is a 3:2 rectangle at 53% utilization (cells, taps and macros
+over the core).
+
+=========================================  ==========  ===========
+item                                       each, um2   total, um2
+=========================================  ==========  ===========
+2 x ``fakeram_256x64`` (16.72 x 42.0 um)   702.2       1,404.4
+4 x ``fakeregfile_128x64`` (8.36 x 33.6)   280.9       1,123.6
+1 x ``fakeregfile_32x46`` (6.08 x 16.8)    102.1       102.1
+macros                                                 2,630
+standard cells and taps                                3,000 (estimate)
+total                                                  5,630
+outline at 53% (5,630 / 0.53)                          10,620
+first outline, 84 x 126 um                             10,584
+=========================================  ==========  ===========
+
+The outline is fixed at RTL freeze from the measured area. Until then the
+84 x 126 um outline stands, and the first synthesis gives the cell area that
+replaces the estimate.
+
+Macros and pins
+~~~~~~~~~~~~~~~
+
+In the N orientation the east long edge faces the spine. All pins sit on it,
+on the horizontal layers M4 and M6, with ``clk`` at its middle. The lookup pins
+(request, response, release, ``slot_req``, ``init_done``, reset and scan) take
+the south half, toward the foot. The migration pins and ``load_index`` take the
+north half. The mirrored copy keeps north and south, so both banks of a pair
+see the same order.
+
+The macros stand in two columns along the west edge, both 117.6 um tall. The
+outer column holds the two 256x64 macros, which are the widest, and one
+128x64. The inner column holds the other three 128x64 and the 32x46. Each
+macro is mirrored so that its M4 pin edge, on its west side in N, faces east
+toward the logic.
+
+====================  ==================================  ===========  ==========
+band, west to east    contents                            height, um   width, um
+====================  ==================================  ===========  ==========
+outer column          2 x 256x64, 1 x 128x64              117.6        16.7
+pin channel           hold delay cells, pin escapes                    5
+inner column          3 x 128x64, 1 x 32x46               117.6        8.4
+pin channel           hold delay cells, pin escapes                    5
+logic                 pipeline, in-flight table, sweep                 48.9
+====================  ==================================  ===========  ==========
+
+The columns leave 4.2 um above and below. The outer column's pins reach the
+logic over the inner column on M5 and M6. The partition routes on M1 to M6 and
+leaves M7 and above to the top.
+
+Top floorplan
+-------------
+
+Four mirrored pairs stand along a vertical spine 48 um wide. Even banks are
+placed N on the west side and odd banks MY (FN) on the east side, so both face
+the spine. Banks 0 and 1 are nearest the foot and banks 6 and 7 farthest.
+
+=====================  ==========  ==========  ========================================
+region                 from y, um  height, um  contents
+=====================  ==========  ==========  ========================================
+spine foot             0           40          lookup ports, queues, arbiters, crossbar,
+                                               reorder buffers, decoder
+banks 0 and 1          40          126
+channel                166         12          plain
+banks 2 and 3          178         126
+channel                304         12          plain
+banks 4 and 5          316         126
+channel                442         12          plain
+banks 6 and 7          454         126
+north end              580         30          load monitor, migration buses
+=====================  ==========  ==========  ========================================
+
+Across the die the bands are 84 um of even bank, 48 um of spine and 84 um of
+odd bank. The first die is therefore about 216 x 611 um. Channels between
+pairs are plain and at most 12 um.
+
+The lookup ports, ``clk``, ``rst_n`` and the scan ports sit on the south edge,
+with ``clk`` at the foot of the spine (about 307 pins). ``fabric_load`` and the
+three migration buses sit on the north edge (about 230 pins). The top routes
+signals on M1 to M7. M8 and M9 carry power.
+
+Spine
+~~~~~
+
+Vertical buses run on M5 and M7 in the spine, and on M7 over the partitions
+where needed. The busiest cross-section is the one between the first and
+second pairs. Six banks' lookup buses pass it on their way north, and two
+banks' migration buses on their way to the north end.
+
+=========================================================  ==========
+item                                                       count
+=========================================================  ==========
+lookup side, per bank (request, response, release,         87
+``slot_req``, ``init_done``, reset, scan)
+migration side, per bank (marker, acknowledgment, mode)    75
+busiest cross-section, 6 x 87 + 2 x 75 + ``load_index``    about 680
+M5 tracks across 48 um at 0.048 um                         1,000
+M7 tracks across 48 um at 0.064 um                         750
+=========================================================  ==========
+
+The buses use under 40% of the tracks, which leaves room for the clock trunk
+at double width and spacing and for the spine's register stages.
+
+The far pair's pins are about 520 um from the foot. With its spine stage
+midway, each hop is about 260 um, about 150 ps at the slow corner (estimate).
+Each side of a partition crossing is budgeted in the partition's constraints:
+
+====================================================  ========
+item                                                  ps
+====================================================  ========
+period                                                1,066.6
+outside the partition, per crossing                   590
+setup uncertainty                                     30
+inside the partition                                  446
+====================================================  ========
+
+Clock
+-----
+
+Insertion delay from ``clk`` to every flop and SRAM clock pin must be at most
+600 ps at the slow corner, with skew at most 100 ps across both levels. We
+split the cap as follows:
+
+==================================================  ===========  ========================
+part                                                budget, ps   expected, ps
+==================================================  ===========  ========================
+top trunk, ``clk`` pin to partition ``clk`` pins    330          250 to 300 (estimate)
+partition tree, ``clk`` pin to flops and SRAMs      200          set from the first
+                                                                 clock tree run
+margin                                              70
+cap                                                 600
+==================================================  ===========  ========================
+
+The trunk runs up the spine on M7 at double width and spacing as a binary tree
+with equal branch lengths. Each pair's tap therefore sees the far pair's wire
+length of about 520 um. Each tap sits in the spine at the height of its pair's
+``clk`` pins and drives both facing partitions, 24 um to each side.
+
+The top's own flops at the foot and the north end hang on delayed branches, so
+that they arrive in the same window as the partitions' flops. Inside a
+partition the SRAM clock pins are taken off the macro tree and hung on the
+register tree, so they are balanced with the flops. Left on a tree of their
+own they arrive early, and hold repair at the SRAM inputs grows.
+
+Mirrored partitions take the clock and the buses from opposite sides. The
+``clk`` pin at the middle of the edge keeps the tap distance equal for both,
+but the rows and tracks under them differ. The partition abstract is therefore
+timed in both orientations and at every row offset at which it is placed.
+
+Power
+-----
+
+==============  ===========  ===========================================================
+level           layers       use
+==============  ===========  ===========================================================
+``rps_bank``    M1, M2       rails along the cell rows
+``rps_bank``    M5, M6       straps, with the partition's supply pins on the M6 straps
+``rps_top``     M1, M2, M5,  rails and straps for the top's own cells
+                M6
+``rps_top``     M7           joins the mesh to the partitions' M6 pins
+``rps_top``     M8, M9       mesh over the whole die
+==============  ===========  ===========================================================
+
+Feed points for analysis are a bump grid on M9. The bump pitch is set from the
+first power grid run. Vias between M6 and M7 keep to the rule deck's cut
+spacing, which the grid generator's default arrays break. The kit gives M8 and
+M9 no resistance, so the analysis takes their values from the extraction
+rules.
+
+The static drops of the two levels add, so the 3% limit per rail is shared
+out:
+
+=============  =========
+level          IR drop
+=============  =========
+``rps_top``    2%
+``rps_bank``   1%
+total          3%
+=============  =========
+
+For the IR analysis each SRAM draws the power that the requirements give at
+the full lookup rate. The logic figures are estimates.
+
+===================================  ==========  ===========
+item                                 per bank    die
+===================================  ==========  ===========
+2 x 256x64 at 4 mW                   8 mW        64 mW
+4 x 128x64 at 3 mW                   12 mW       96 mW
+1 x 32x46 at 1 mW                    1 mW        8 mW
+bank logic (estimate)                15 mW       120 mW
+top logic (estimate)                             about 20 mW
+total (estimate)                                 about 310 mW
+===================================  ==========  ===========
+
+Over about 0.132 mm2 this is about 2.4 W/mm2 (estimate). The activity from the
+workload run replaces the logic estimates.
+
+SRAM timing
+-----------
+
+The macros have typical views only (0.7 V, 25 C), which every corner reuses.
+They give 218 ps from clock to output and 50 ps of setup and of hold. All
+timing figures that rest on them are estimates, and our constraints put a
+10% derate on the macros instead of the 5% on the cells.
+
+At the slow corner the derated read data arrives about 240 ps after the clock.
+After the setup uncertainty about 800 ps (estimate) remain for the forwarding
+multiplexers, the ordering check and the flop's setup in S2. S2 is therefore
+kept to the macro output, the forwarding multiplexer and a register.
+
+At the fast corner a scan flop's clock to output (30 to 43 ps) is below the
+macros' 50 ps hold plus the 10 ps hold uncertainty. Every flop that drives an
+SRAM input directly therefore misses hold by about 20 to 30 ps. We budget one
+delay cell per SRAM input, about 530 to 840 cells per bank (estimate), placed
+in the pin channels. The count is set from the first placement's hold repair.
+
+Test
+----
+
+The block has full scan and clock gating throughout. Shift runs at 100 MHz in
+the ``shift`` mode.
+
+===============  ================  ===========
+level            chains            count
+===============  ================  ===========
+``rps_top``      2                 2
+``rps_bank``     2 per bank        16
+total                              18
+===============  ================  ===========
+
+Synthesis uses only flops that have a scan twin. The flops are swapped to scan
+flops after the floorplan and stitched by location after a first global
+placement. The ASAP7 scan flop has only an inverting output, so each chain
+inverts its data at each flop, and the shift test expects the parity of its
+length. Chain lengths are set from the first synthesis. The scan ports are
+declared in the RTL, so the LEF and the RTL agree. Each clock gate has its
+test enable on ``scan_en``, and ``scan_en`` gets a buffer tree.
+
+Verification
+------------
+
+The specification and a SystemVerilog reference model come before the RTL.
+The self-checking top-level testbench is written from the specification by
+someone other than the RTL's author. It tests the partitions where they stand
+and compares each response, marker and mode change with the reference model,
+and each port's order with its requests.
+
+=======================  =========================================================  ==========================
+run                      what it does                                               figures
+=======================  =========================================================  ==========================
+``+test=workload``       sustained workload, groups drawn uniformly over the        ``lookups_per_cycle``
+                         banks, activity for power
+``+test=single_bank``    all four ports on one bank at the default window           ``bank_lookups_per_cycle``
+``+test=latency``        one request at a time to each bank                         ``latency_min_cycles``,
+                                                                                    ``latency_max_cycles``
+``+test=review``         the design review's directed cases and the protocol
+                         models' counterexamples
+``+test=migration``      migrations of every set size, random acknowledgment
+                         order, stale acknowledgments, random ready on
+                         ``marker_ready`` and ``mode_ready``
+``+test=config``         every global register written and read back, range
+                         errors, group operations, load filter changes
+``+test=reset``          reset when idle, in mid-traffic and in mid-migration, at
+                         the minimum length, around transfers, and an access in
+                         the first cycle after
+``+test=random``         all of the above mixed at random rates
+=======================  =========================================================  ==========================
+
+Beside the bench runs:
+
+* Two Murphi models, one of the migration messages and one of the bank
+  pipeline with its tables, bypasses and same-cycle acknowledgments, run by
+  ``make model`` outside CI. What each leaves out is stated with it, and each
+  counterexample becomes a case of the review run.
+* Mutants run from the first landing whose testbench passes, and coverage from
+  RTL freeze on. A surviving mutant gets a better test.
+* The macro models are checked by their own test, which writes and overwrites
+  each macro type.
+* Gate-level simulation of the synthesized and routed netlists, with the
+  project's macro models. A four-state run after reset checks that no control
+  output is unknown, and a shift simulation runs through all 18 chains.
+* The synthesized and routed netlists are proven equal to the RTL.
+* Flat timing across both levels with extracted parasitics at the slow and
+  fast corners gives insertion delay, skew and the paths that cross a
+  partition edge.
+* Our own scripts check utilization, keep-outs, pin sides, macro orientation,
+  scan chains, routing layers, the SLVT share and the spread of bank
+  latencies, since the sign-off command sees one level at a time.
+
+CI runs the sign-off command's lock, design and bench groups, the flow through
+global placement of ``rps_bank`` with an equivalence proof of its netlist, the
+early check on each level, and the floorplan and scan check.
+
+So far only the macro model test has been run, and it passes. The bank and top
+RTL, the testbench and the models are still to be written, and no flow run
+has been made.

@@ -1,0 +1,62 @@
+// Fabric load monitor that filters each link and keeps the largest filtered value.
+module rps_load_monitor (
+  input  logic         clk,
+  input  logic         reset_n,
+  input  logic [127:0] fabric_load,
+  input  logic [2:0]   load_shift,
+  output logic [7:0]   load_index
+);
+
+  localparam int LINKS = 16;
+
+  // PIN REGISTER
+  logic [127:0] link_load;
+
+  always_ff @(posedge clk) begin
+    link_load <= fabric_load;
+  end
+
+  // FILTERS
+  // Each average holds 8 integer and 8 fraction bits. The step is shifted arithmetically, so an average
+  // never leaves the range between its old value and the new sample.
+  logic [LINKS-1:0][15:0] average;
+
+  for (genvar link = 0; link < LINKS; link++) begin : link_filter
+    logic signed [16:0] difference;
+    logic [15:0]        step;
+
+    assign difference = {1'b0, link_load[8*link +: 8], 8'd0} - {1'b0, average[link]};
+    assign step = 16'(difference >>> load_shift);
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        average[link] <= 16'd0;
+      end
+      else begin
+        average[link] <= average[link] + step;
+      end
+    end
+  end
+
+  // LARGEST INTEGER PART
+  // The sixteen-way maximum takes two cycles, four values to one in each.
+  function automatic logic [7:0] largest(input logic [7:0] first, input logic [7:0] second);
+    largest = (first > second) ? first : second;
+  endfunction
+
+  logic [3:0][7:0] group_largest;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      group_largest <= '0;
+      load_index <= 8'd0;
+    end
+    else begin
+      for (int group = 0; group < 4; group++) begin
+        group_largest[group] <= largest(largest(average[4*group][15:8], average[4*group+1][15:8]), largest(average[4*group+2][15:8], average[4*group+3][15:8]));
+      end
+      load_index <= largest(largest(group_largest[0], group_largest[1]), largest(group_largest[2], group_largest[3]));
+    end
+  end
+
+endmodule
