@@ -18,8 +18,9 @@ run_picture = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(1) > $(2) 2>
 # Simulation: $(1) is a file list, $(2) the testbench top, $(3) the seed
 run_simulation = $(SIMULATOR_TOOL) sim -f $(1) --top $(2) --seed $(3)
 
-# Equivalence: $(1) is the job file
-run_equivalence = $(EQUIVALENCE_TOOL) --config $(1)
+# Equivalence of a layout netlist with the RTL: $(1) netlist, $(2) synthesis stages, $(3) output folder (no link
+# in its path), $(4) RTL files
+run_equivalence = MACROS="$(MACROS)" sh tools/equivalence.sh $(BLOCK) $(1) $(2) $(3) $(4)
 
 # VERSIONS
 tool_versions:
