@@ -1,0 +1,133 @@
+BLOCK ?= rps_bank
+THREADS ?= 8
+PYTHON ?= python3
+BUILD := build/$(BLOCK)
+SYNTH_DIR := $(BUILD)
+STAMPS := $(BUILD)/stamps
+
+include flow/kit.mk
+include tools/tools.mk
+
+# A level with hardened partitions reads their abstracts and leaves their RTL out.
+PARTITION_LEFS :=
+PARTITION_SLOW_LIBS :=
+PARTITION_FAST_LIBS :=
+-include flow/$(BLOCK)/level.mk
+PARTITION_VIEWS := $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS)
+
+RTL_FILES ?= $(wildcard rtl/*.sv)
+SDC_FUNC := constraints/$(BLOCK).func.sdc
+SDC_SHIFT := constraints/$(BLOCK).shift.sdc
+
+export BLOCK THREADS BUILD SYNTH_DIR SDC_FUNC SDC_SHIFT
+export PARTITION_LEFS PARTITION_SLOW_LIBS PARTITION_FAST_LIBS
+export SYNTH_RTL = $(RTL_FILES)
+export SYNTH_SDC = $(SDC_FUNC)
+
+FLOW_COMMON := flow/common.tcl flow/scan.tcl flow/checks.tcl flow/$(BLOCK)/setup.tcl $(PARTITION_VIEWS)
+KIT_SETTINGS := PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS DONT_USE
+
+.PHONY: synth floorplan place cts eco abstract picture check_floorplan clean_layout clean FORCE
+
+# STAGE INPUTS
+# A stage reruns when the content of its inputs changes, whatever their dates, so a fresh checkout beside
+# a kept build folder redoes only what changed. Each stage has a stamp with the hash of every input file
+# and the settings that it reads. The stamp is remade on every call and replaced only when it differs.
+define stamp_inputs
+@mkdir -p $(@D)
+@{ $(foreach name,$(2),echo '$(name) = $($(name))';) sha256sum $(1); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(BLOCK) $(@F): inputs changed"; fi
+endef
+
+# SYNTHESIS
+synth: $(BUILD)/synth.v
+
+$(STAMPS)/synth: $(PARTITION_VIEWS) FORCE
+	$(call stamp_inputs,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(PARTITION_VIEWS),RTL_FILES $(KIT_SETTINGS))
+
+$(BUILD)/synth.v: $(STAMPS)/synth
+	@mkdir -p $(BUILD)/logs
+	$(call run_synthesis,$(BUILD)/logs/synth.log) || (tail -20 $(BUILD)/logs/synth.log; exit 1)
+
+# LAYOUT
+# Each stage starts from the database that the stage before saved.
+floorplan: $(BUILD)/floorplan.odb
+place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+eco: $(BUILD)/eco.odb
+
+$(STAMPS)/floorplan: $(BUILD)/synth.v FORCE
+	$(call stamp_inputs,$(BUILD)/synth.v $(SDC_FUNC) flow/floorplan.tcl flow/$(BLOCK)/floorplan.tcl $(FLOW_COMMON),$(KIT_SETTINGS))
+
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan
+	$(call run_layout,flow/floorplan.tcl,$(BUILD)/logs/floorplan.log) || (tail -20 $(BUILD)/logs/floorplan.log; exit 1)
+
+$(STAMPS)/place: $(BUILD)/floorplan.odb FORCE
+	$(call stamp_inputs,$(BUILD)/floorplan.odb $(SDC_FUNC) flow/place.tcl $(FLOW_COMMON),$(KIT_SETTINGS))
+
+$(BUILD)/place.odb: $(STAMPS)/place
+	$(call run_layout,flow/place.tcl,$(BUILD)/logs/place.log) || (tail -20 $(BUILD)/logs/place.log; exit 1)
+
+$(STAMPS)/cts: $(BUILD)/place.odb FORCE
+	$(call stamp_inputs,$(BUILD)/place.odb $(SDC_FUNC) flow/cts.tcl flow/$(BLOCK)/clock.tcl $(FLOW_COMMON),$(KIT_SETTINGS))
+
+$(BUILD)/cts.odb: $(STAMPS)/cts
+	$(call run_layout,flow/cts.tcl,$(BUILD)/logs/cts.log) || (tail -20 $(BUILD)/logs/cts.log; exit 1)
+
+# The ECO round edits the last database in place of a rebuild: the clock tree's until routing exists.
+ECO_FROM ?= cts
+export ECO_FROM
+
+$(STAMPS)/eco: $(BUILD)/$(ECO_FROM).odb FORCE
+	$(call stamp_inputs,$(BUILD)/$(ECO_FROM).odb $(SDC_FUNC) flow/eco.tcl flow/$(BLOCK)/eco.tcl $(FLOW_COMMON),ECO_FROM $(KIT_SETTINGS))
+
+$(BUILD)/eco.odb: $(STAMPS)/eco
+	$(call run_layout,flow/eco.tcl,$(BUILD)/logs/eco.log) || (tail -20 $(BUILD)/logs/eco.log; exit 1)
+
+# ABSTRACT
+# The level above reads a partition by its LEF and a timing view per corner, each corner in a session of
+# its own. They come from the partition's latest database: placement until it is routed.
+ABSTRACT_FROM ?= place
+ABSTRACT := $(BUILD)/abstract
+export ABSTRACT_FROM FAST_LIBS
+
+abstract: $(ABSTRACT)/$(BLOCK).lef $(ABSTRACT)/$(BLOCK)_slow.lib $(ABSTRACT)/$(BLOCK)_fast.lib
+
+$(STAMPS)/abstract: $(BUILD)/$(ABSTRACT_FROM).odb FORCE
+	$(call stamp_inputs,$(BUILD)/$(ABSTRACT_FROM).odb $(SDC_FUNC) flow/abstract.tcl $(FLOW_COMMON),ABSTRACT_FROM FAST_LIBS $(KIT_SETTINGS))
+
+$(ABSTRACT)/$(BLOCK)_%.lib: $(STAMPS)/abstract
+	CORNER=$* $(call run_layout,flow/abstract.tcl,$(BUILD)/logs/abstract_$*.log) || (tail -20 $(BUILD)/logs/abstract_$*.log; exit 1)
+
+$(ABSTRACT)/$(BLOCK).lef: $(ABSTRACT)/$(BLOCK)_slow.lib
+
+# PICTURE
+picture: $(BUILD)/place.png
+
+$(STAMPS)/picture: $(BUILD)/place.odb FORCE
+	$(call stamp_inputs,$(BUILD)/place.def flow/picture.tcl $(PARTITION_LEFS),TECH_LEF CELL_LEFS MACRO_LEFS)
+
+$(BUILD)/place.png: $(STAMPS)/picture
+	DEF=$(BUILD)/place.def PICTURE=$@ $(call run_picture,flow/picture.tcl,$(BUILD)/logs/picture.log) || (tail -20 $(BUILD)/logs/picture.log; exit 1)
+
+# FLOORPLAN AND SCAN TARGETS
+check_floorplan: $(BUILD)/place.odb
+	$(PYTHON) scripts/check_floorplan.py --block $(BLOCK) --def $(BUILD)/place.def \
+	  --settings flow/$(BLOCK)/setup.tcl --limits signoff/$(BLOCK).limits.toml \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PARTITION_LEFS)
+
+FORCE:
+
+clean_layout:
+	rm -f $(BUILD)/*.odb $(BUILD)/*.def
+
+clean:
+	rm -rf $(BUILD)
+
+# EQUIVALENCE
+# The last layout netlist against the RTL. The proof refuses paths through a link, so the folder is resolved.
+EQUIVALENCE_FROM ?= place
+equivalence: $(BUILD)/$(EQUIVALENCE_FROM).odb
+	$(call run_equivalence,$(realpath $(BUILD))/$(EQUIVALENCE_FROM).v,$(realpath $(BUILD))/stages,$(realpath $(BUILD))/equivalence,$(abspath $(RTL_FILES)))
+
+.PHONY: equivalence

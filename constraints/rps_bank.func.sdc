@@ -1,0 +1,68 @@
+# CLOCK
+create_clock -name clk -period 1066.6 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The memories have a typical view only, which every corner reuses, so they take 10% instead of 5%.
+set memories [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64 */fakeregfile_32x46}]
+set_timing_derate -early 0.90 -cell_delay $memories
+set_timing_derate -late 1.10 -cell_delay $memories
+
+# MODE
+# Scan shift is timed in its own mode, so the functional mode holds the scan enable low.
+set_case_analysis 0 [get_ports scan_en]
+
+# PORT ELECTRICALS
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat [get_ports clk] $inputs]
+set_load 4 $outputs
+
+# PORT BUDGETS
+# Every port is registered on both sides of the partition edge. The spine's side of each crossing is given
+# 590 ps, which leaves 446 ps inside the partition after setup uncertainty.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Request and response
+set_input_delay {*}$outside -max 590 [get_ports {req_valid req_data[*] rsp_release[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {req_valid req_data[*] rsp_release[*]}]
+set_output_delay {*}$outside -max 590 [get_ports {rsp_valid rsp_data[*] slot_req}]
+set_output_delay {*}$outside -min 0 [get_ports {rsp_valid rsp_data[*] slot_req}]
+
+# Load index and reset
+set_input_delay {*}$outside -max 590 [get_ports {load_index[*] rst_n}]
+set_input_delay {*}$outside -min 0 [get_ports {load_index[*] rst_n}]
+
+# Marker insert
+# marker_ready drives the enable of the marker output register inside the partition.
+set_input_delay {*}$outside -max 590 [get_ports marker_ready]
+set_input_delay {*}$outside -min 0 [get_ports marker_ready]
+set_output_delay {*}$outside -max 590 [get_ports {marker_valid marker_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {marker_valid marker_data[*]}]
+
+# Marker acknowledgment
+set_input_delay {*}$outside -max 590 [get_ports {ack_valid ack_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {ack_valid ack_data[*]}]
+set_output_delay {*}$outside -max 590 [get_ports ack_ready]
+set_output_delay {*}$outside -min 0 [get_ports ack_ready]
+
+# Mode change
+# mode_ready drives the enable of the mode output register inside the partition.
+set_input_delay {*}$outside -max 590 [get_ports mode_ready]
+set_input_delay {*}$outside -min 0 [get_ports mode_ready]
+set_output_delay {*}$outside -max 590 [get_ports {mode_valid mode_data[*] init_done}]
+set_output_delay {*}$outside -min 0 [get_ports {mode_valid mode_data[*] init_done}]
+
+# Scan
+# The chains' ends are timed in functional mode too, with the ordinary budget, so no endpoint is left open.
+set_input_delay {*}$outside -max 590 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 590 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

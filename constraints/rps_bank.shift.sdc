@@ -1,0 +1,41 @@
+# CLOCK
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The memories have a typical view only, which every corner reuses, so they take 10% instead of 5%.
+set memories [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64 */fakeregfile_32x46}]
+set_timing_derate -early 0.90 -cell_delay $memories
+set_timing_derate -late 1.10 -cell_delay $memories
+
+# PORT ELECTRICALS
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat [get_ports clk] $inputs]
+set_load 4 $outputs
+
+# PORT BUDGETS
+# scan_en is left free in this mode, so shift and capture cycles are both timed at the shift clock.
+# Every port is given half the period on the outside, as the tester reaches it through the top.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Scan
+set_input_delay {*}$outside -max 5000 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 5000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# Functional ports
+set functional_inputs [get_ports {rst_n req_valid req_data[*] rsp_release[*] load_index[*] marker_ready ack_valid ack_data[*] mode_ready}]
+set functional_outputs [get_ports {rsp_valid rsp_data[*] slot_req marker_valid marker_data[*] ack_ready mode_valid mode_data[*] init_done}]
+set_input_delay {*}$outside -max 5000 $functional_inputs
+set_input_delay {*}$outside -min 0 $functional_inputs
+set_output_delay {*}$outside -max 5000 $functional_outputs
+set_output_delay {*}$outside -min 0 $functional_outputs

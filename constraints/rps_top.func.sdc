@@ -1,0 +1,75 @@
+# CLOCK
+create_clock -name clk -period 1066.6 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+# Scan shift is timed in its own mode, so the functional mode holds the scan enable low.
+set_case_analysis 0 [get_ports scan_en]
+
+# PORT ELECTRICALS
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat [get_ports clk] $inputs]
+set_load 4 $outputs
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Lookup ports
+set lookup_inputs [get_ports {lk*_req_valid lk*_req_data[*]}]
+set lookup_outputs [get_ports {lk*_req_ready lk*_rsp_valid lk*_rsp_data[*]}]
+set_input_delay {*}$outside -max 425 $lookup_inputs
+set_input_delay {*}$outside -min 0 $lookup_inputs
+set_output_delay {*}$outside -max 425 $lookup_outputs
+set_output_delay {*}$outside -min 0 $lookup_outputs
+
+# Fabric load
+set_input_delay {*}$outside -max 585 [get_ports {fabric_load[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {fabric_load[*]}]
+
+# Marker insert
+# marker_ready drives the enable of the marker output register directly.
+set_input_delay {*}$outside -max 535 [get_ports marker_ready]
+set_input_delay {*}$outside -min 0 [get_ports marker_ready]
+set_output_delay {*}$outside -max 535 [get_ports {marker_valid marker_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {marker_valid marker_data[*]}]
+
+# Marker acknowledgment
+set_input_delay {*}$outside -max 535 [get_ports {ack_valid ack_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {ack_valid ack_data[*]}]
+set_output_delay {*}$outside -max 535 [get_ports ack_ready]
+set_output_delay {*}$outside -min 0 [get_ports ack_ready]
+
+# Mode change
+# mode_ready drives the enable of the mode output register directly.
+set_input_delay {*}$outside -max 535 [get_ports mode_ready]
+set_input_delay {*}$outside -min 0 [get_ports mode_ready]
+set_output_delay {*}$outside -max 535 [get_ports {mode_valid mode_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {mode_valid mode_data[*]}]
+
+# Scan
+# The chain inputs are timed at half the period, although scan_en at 0 blocks them at every scan flop.
+set_input_delay {*}$outside -max 533 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+# The chain outputs carry no function while scan_en is 0, and the tester reads them only in shift mode,
+# where the shift constraints time them. The far pairs' chains end 500 um from the south pins, so they are
+# not timed at the functional period.
+set_output_delay {*}$outside -max 533 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
+
+# Reset
+# rst_n is asserted asynchronously and enters only the two-flop reset synchronizer. It keeps a bound of one
+# period to the first stage, counted without clock latency, and has no hold check, as nothing aligns it to clk.
+# The input delay of 0 only clocks the port, so that the bound has a start.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_max_delay 1066.6 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

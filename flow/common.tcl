@@ -1,0 +1,198 @@
+set block $env(BLOCK)
+set build $env(BUILD)
+file mkdir $build/reports
+
+# Kit views, read at one corner (slow unless named); the memories' typical views last, as they are in
+# ns and pF. A level with hardened partitions reads their abstracts too.
+proc read_kit {{corner SLOW}} {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(PARTITION_LEFS)] {
+        read_lef $lef
+    }
+    foreach lib [concat $::env(${corner}_LIBS) $::env(MACRO_LIBS) $::env(PARTITION_${corner}_LIBS)] {
+        read_liberty $lib
+    }
+    set_dont_use $::env(DONT_USE)
+}
+
+# Wire values of the platform, with those that a block adds for layers the platform leaves out, and
+# the layers that this block may route on.
+proc set_wires {} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    if {[info exists ::layer_resistance]} {
+        dict for {layer resistance} $::layer_resistance {
+            set_layer_rc -layer $layer -resistance $resistance
+        }
+    }
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Reads an SDC and fails on every object pattern that matches nothing. The queries are wrapped while the
+# file is read, and each pattern is tried alone, because a list query returns the objects of its other patterns.
+set query_commands {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+
+proc checked_query {command args} {
+    set found [::flow_query::$command {*}$args]
+    if {"-quiet" in $args} {
+        return $found
+    }
+    set options {}
+    set patterns {}
+    for {set index 0} {$index < [llength $args]} {incr index} {
+        set word [lindex $args $index]
+        if {$word in {-filter -of_objects -hsc -libraries}} {
+            lappend options $word [lindex $args [incr index]]
+        } elseif {[string match -* $word]} {
+            lappend options $word
+        } else {
+            lappend patterns {*}$word
+        }
+    }
+    foreach pattern $patterns {
+        if {[llength [::flow_query::$command {*}$options -quiet $pattern]] == 0} {
+            lappend ::unmatched [join [concat $command $options [list $pattern]]]
+        }
+    }
+    return $found
+}
+
+proc read_constraints {sdc} {
+    set ::unmatched {}
+    namespace eval ::flow_query {}
+    foreach command $::query_commands {
+        rename ::$command ::flow_query::$command
+        interp alias {} ::$command {} checked_query $command
+    }
+    set failed [catch {read_sdc $sdc} message]
+    foreach command $::query_commands {
+        interp alias {} ::$command {}
+        rename ::flow_query::$command ::$command
+    }
+    if {$failed} {
+        error $message
+    }
+    if {[llength $::unmatched]} {
+        error "$sdc: [llength $::unmatched] patterns match nothing: [join $::unmatched {; }]"
+    }
+}
+
+# Starts a stage from the database that the one before saved. Behind the clock tree the clocks are
+# propagated, and the port delays count from the mean arrival at the registers.
+proc open_stage {previous {tree_built 0}} {
+    read_kit
+    read_db $::build/$previous.odb
+    set ::clock_tree_built $tree_built
+    read_constraints $::env(SDC_FUNC)
+    if {$tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    set_wires
+}
+
+# Saves the stage for the next one (.odb) and for the open tools and the sign-off (.def, netlist).
+proc save_stage {stage} {
+    write_db $::build/$stage.odb
+    write_def $::build/$stage.def
+    write_verilog $::build/$stage.v
+}
+
+# Share of cells in each Vt flavour, by the suffix of the master's name.
+proc report_vt_mix {file} {
+    set counts [dict create L 0 R 0 SL 0]
+    set total 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isEndCap] || [string match TAPCELL* [$master getName]]} continue
+        if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+            dict incr counts $flavour
+            incr total
+        }
+    }
+    set channel [open $file w]
+    puts $channel [format "%-6s %8s %7s" flavour cells share]
+    foreach flavour {L R SL} {
+        set count [dict get $counts $flavour]
+        puts $channel [format "%-6s %8d %6.1f%%" $flavour $count [expr {100.0 * $count / max($total, 1)}]]
+    }
+    puts $channel [format "%-6s %8d" all $total]
+    close $channel
+}
+
+# Setup and hold summary with the worst paths, as the constraints give them at the slow corner.
+proc report_timing_summary {stage} {
+    set file $::build/reports/${stage}_timing.rpt
+    set channel [open $file w]
+    puts $channel "setup wns [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+    puts $channel "setup tns [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+    puts $channel "hold wns [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+    puts $channel "hold tns [sta::format_time [sta::total_negative_slack_cmd min] 1] ps"
+    close $channel
+    report_checks -path_delay max -group_path_count 10 -format end >> $file
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $file
+    report_checks -path_delay min -group_path_count 5 -digits 1 >> $file
+    report_design_area >> $file
+}
+
+# Macros of a master pattern, by instance path, that are not placed yet.
+proc unplaced_macros {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] && [string match $pattern [$master getName]] && ![$inst isPlaced]} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command compare_names $found]
+}
+
+proc placed_macros {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] && [string match $pattern [$master getName]] && [$inst isPlaced]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc compare_names {first second} {
+    string compare -nocase [$first getName] [$second getName]
+}
+
+# Removes the rows, or the parts of rows, inside a box in microns, and keeps the sites on either side.
+proc remove_rows_in {box} {
+    lassign [lmap value $box {ord::microns_to_dbu $value}] x1 y1 x2 y2
+    set block [ord::get_db_block]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMax] <= $y1 || [$row_box yMin] >= $y2 || [$row_box xMax] <= $x1 || [$row_box xMin] >= $x2} continue
+        set site [$row getSite]
+        set step [$row getSpacing]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set west [$row_box xMin]
+        set east [$row_box xMax]
+        set y [$row_box yMin]
+        set west_sites [expr {max(0, ($x1 - $west) / $step)}]
+        set resume [expr {$west + int(ceil(double($x2 - $west) / $step)) * $step}]
+        set east_sites [expr {max(0, ($east - $resume) / $step)}]
+        odb::dbRow_destroy $row
+        if {$west_sites > 0} {
+            odb::dbRow_create $block ${name}_west $site $west $y $orient HORIZONTAL $west_sites $step
+        }
+        if {$east_sites > 0} {
+            odb::dbRow_create $block $name $site $resume $y $orient HORIZONTAL $east_sites $step
+        }
+    }
+}
+
+proc find_site {name} {
+    foreach lib [[ord::get_db] getLibs] {
+        set site [$lib findSite $name]
+        if {$site ne "NULL"} {
+            return $site
+        }
+    }
+    error "no site $name in the libraries"
+}

@@ -1,0 +1,56 @@
+# FLOORPLAN
+set site_name asap7sc7p5t
+set utilization 0.53           ;# cells, taps and macros over the core
+set aspect_ratio 1.5           ;# core height over width
+set core_margin 0.54           ;# die edge to core, two rows
+set width_step 0.54            ;# core width in steps of ten sites
+set macro_channel 5.0          ;# beside each macro pin edge
+set macro_gap 0.54             ;# between macros of one column
+set macro_halo 0.54            ;# rows cut around each macro
+set channel_density 30         ;# percent, in the channels at the pin edges
+set macro_orientation MY       ;# pin edge, west in N, turned to face east
+set pin_layers {M4 M6}
+set pin_side right
+
+# Macro columns, west edge first: master name and how many instances of it, found by query in path order.
+set macro_columns {
+    {fakeram_256x64 2 fakeregfile_128x64 1}
+    {fakeregfile_128x64 3 fakeregfile_32x46 1}
+}
+
+# Pin groups along the east edge. The lookup side faces the spine's foot in the south, and the load index
+# and the migration buses its north end. clk sits alone at the middle.
+set pin_groups {
+    south {req_valid req_data* rsp_valid rsp_data* rsp_release* slot_req init_done rst_n scan_en scan_in* scan_out*}
+    north {load_index* marker_valid marker_ready marker_data* ack_valid ack_ready ack_data* mode_valid mode_ready mode_data*}
+}
+
+# POWER
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set rail_pitch 0.54
+set strap_pitch 5.4
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# SCAN
+set scan_chains 2
+set scan_bands 4.32            ;# band height of the serpentine order, 16 rows
+set scan_shape bands           ;# serpentine over the whole outline
+set scan_excluded {*first_stage*}   ;# synchronizer first stages stay out of the chains
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# PLACEMENT
+set place_density 0.62
+
+# CLOCK TREE
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_wire_layer M5
+set hold_margin 5              ;# ps
+
+# ECO
+set eco_setup_margin 10        ;# ps
+set eco_hold_margin 10         ;# ps

@@ -1,0 +1,84 @@
+# FLOORPLAN
+set site_name asap7sc7p5t
+set core_margin 0.54           ;# die edge to core, two rows
+set width_step 0.54            ;# core width in steps of ten sites
+set partition_master rps_bank
+set partition_pattern u_bank*  ;# numbered from the foot, even banks west
+set west_orientation R0        ;# pin edge east, facing the spine
+set east_orientation MY        ;# mirrored, pin edge west, facing the spine
+set spine_width 48.0           ;# between the pin edges of a pair
+set channel_limit 12.0         ;# plain channel between pairs, at most
+set foot_height 40.0           ;# lookup ports, queues, arbiters, reorder buffers, decoder
+set north_height 30.0          ;# load monitor and migration buses
+set partition_halo 1.08        ;# rows cut around each partition
+set partition_pin_layers {M4 M6}   ;# partitions stand on the grid of both
+
+# PINS
+# Lookup ports, clock, reset and scan at the foot of the spine, the fabric load and the migration buses
+# at its north end. Both groups stay within the spine's width.
+set pin_layers {M5 M7}
+set clock_pin_layer M7
+set south_pins {clk rst_n lk*_req_valid lk*_req_data* lk*_req_ready lk*_rsp_valid lk*_rsp_data* scan_en scan_in* scan_out*}
+set north_pins {fabric_load* marker_valid marker_ready marker_data* ack_valid ack_ready ack_data* mode_valid mode_ready mode_data*}
+
+# SPINE STAGES
+# Instance name prefixes of the top's registers and clock gates, with B for a bank and P for a pair.
+# The lookup side sits between the foot and the pair's lookup pins, the migration side between the north
+# end and the pair's migration pins. Each stage stands at its share of that distance from the foot or the
+# north end. Lookup stages stand midway for the far pairs and beside the partition for the near ones.
+# Migration stages stay near the north end, because the registered ready of each two-entry buffer is
+# computed from the merge's grant at the north end in the same cycle.
+set lookup_stage_cells {
+    spine_bank[B].u_request_stage. spine_bank[B].u_response_stage. spine_bank[B].u_release_stage.
+    spine_bank[B].u_status_stage. u_reset_pipeline.bank_reset_n[B]
+}
+set migration_stage_cells {migration_spine[B]. spine_bank[B].u_north_status_stage.}
+set pair_lookup_cells {u_reset_pipeline.pair_region[P] u_reset_pipeline.spine_reset_n[P]}
+set pair_migration_cells {spine_pair[P].u_load_index_stage.}
+set lookup_stage_share {1.0 1.0 0.5 0.5}     ;# pairs 0 to 3, from the foot
+set migration_stage_share {0.3 0.3 0.3 0.3}  ;# pairs 0 to 3, from the north end
+set stage_region_height 10.8
+set pair_region_height 2.16
+set foot_cells {
+    lookup_port[ u_issue. u_config_decoder. u_foot_delay0. foot_error_delay[ response_port[
+    u_reset_sync. u_reset_pipeline.root u_reset_pipeline.foot_ foot_banks_ready
+}
+set north_cells {
+    u_load_monitor. u_marker_merge. u_mode_merge. u_ack_router. u_reset_pipeline.north_ north_banks_ready
+    u_load_shift_stage.
+}
+
+# POWER
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set rail_pitch 0.54
+set strap_pitch 5.4            ;# M5 and M6, over the top's own rows
+set partition_strap_pitch 10.8 ;# M7, joining the partitions' M6 supply pins
+set mesh_pitch 25.2            ;# M8 and M9 over the whole die
+set bump_pitch 50.4            ;# feed points on M9, for each rail
+set bump_length 8.0
+set layer_resistance {M8 8.4e-3 M9 8.9e-3}   ;# the extraction rules' values, missing from the platform's
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# SCAN
+set scan_chains 2
+set scan_bands 4.32            ;# band height of the serpentine order, 16 rows
+set scan_shape loops           ;# each chain up the die and back to the foot
+set scan_excluded {*first_stage*}   ;# synchronizer first stages stay out of the chains
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# PLACEMENT
+set place_density 0.60
+
+# CLOCK TREE
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_wire_layer M7
+set hold_margin 5              ;# ps
+
+# ECO
+set eco_setup_margin 10        ;# ps
+set eco_hold_margin 10         ;# ps

@@ -1,0 +1,45 @@
+include = "signoff/rps_top.limits.toml"
+design = "designs/rps_top.json"
+patience = 4
+
+[files]
+synth = "build/rps_top/synth.v"
+def = "build/rps_top/final.def"
+gds = "build/rps_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rps_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rps_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "rps_bank"
+lef = "build/rps_bank/abstract/rps_bank.lef"
+gds = "build/rps_bank/final.gds"
+lib = { slow = "build/rps_bank/abstract/rps_bank_slow.lib", fast = "build/rps_bank/abstract/rps_bank_fast.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the chip asserts rst_n asynchronously; it passes a two-flop synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
