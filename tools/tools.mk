@@ -30,3 +30,11 @@ tool_versions:
 	@$(EQUIVALENCE_TOOL) --version
 
 .PHONY: tool_versions
+
+# Fails when a tool that the flow calls is not installed.
+tool_check:
+	@for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATOR_TOOL) $(EQUIVALENCE_TOOL); do \
+	  command -v $$tool > /dev/null || { echo "missing: $$tool"; exit 1; }; \
+	done
+
+.PHONY: tool_check
