@@ -114,7 +114,7 @@ $(BUILD)/place.png: $(STAMPS)/picture
 check_floorplan: $(BUILD)/place.odb
 	$(PYTHON) scripts/check_floorplan.py --block $(BLOCK) --def $(BUILD)/place.def \
 	  --settings flow/$(BLOCK)/setup.tcl --limits signoff/$(BLOCK).limits.toml \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PARTITION_LEFS)
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PARTITION_LEFS) --pending signoff/pending
 
 FORCE:
 
@@ -131,3 +131,24 @@ equivalence: $(BUILD)/$(EQUIVALENCE_FROM).odb
 	$(call run_equivalence,$(realpath $(BUILD))/$(EQUIVALENCE_FROM).v,$(realpath $(BUILD))/stages,$(realpath $(BUILD))/equivalence,$(abspath $(RTL_FILES)))
 
 .PHONY: equivalence
+
+# CONTINUOUS INTEGRATION
+# The testbench, mutants and the function checks at both levels, the partition through global placement with
+# its equivalence proof, the early constraint checks of both levels, and the floorplan targets. Each step fails
+# the run; the sign-off command exits 0 only on PASS, OPEN or PARTIAL.
+CI_OUT := build/signoff/ci
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+
+ci:
+	sh tests/macro_models.sh
+	signoff run signoff/rps_top.toml --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out $(CI_OUT)/rps_top
+	signoff run signoff/rps_bank.toml --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out $(CI_OUT)/rps_bank
+	$(MAKE) place equivalence check_floorplan BLOCK=rps_bank
+	signoff run signoff/rps_bank.toml --early build/rps_bank/place.def -j $(THREADS) --out $(CI_OUT)/rps_bank.early
+	$(MAKE) abstract BLOCK=rps_bank
+	$(MAKE) place check_floorplan BLOCK=rps_top
+	signoff run signoff/rps_top.toml --early build/rps_top/place.def -j $(THREADS) --out $(CI_OUT)/rps_top.early
+
+test: ci
+
+.PHONY: ci test

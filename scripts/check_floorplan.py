@@ -109,13 +109,37 @@ def overlaps(first, second, tolerance=0.001):
             and first[1] < second[3] - tolerance and second[1] < first[3] - tolerance)
 
 
+# A failure whose key stands in the pending list is printed as OPEN and does not fail the run.
 class Report:
-    def __init__(self):
+    def __init__(self, block, pending):
+        self.block = block
+        self.pending = pending
         self.failures = 0
+        self.open = 0
 
     def check(self, name, passed, detail):
-        self.failures += 0 if passed else 1
-        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+        key = f"{self.block}.floorplan.{name.replace(' ', '_')}"
+        if passed:
+            verdict = "PASS"
+        elif key in self.pending:
+            verdict = "OPEN"
+            self.open += 1
+        else:
+            verdict = "FAIL"
+            self.failures += 1
+        print(f"{verdict} {name}: {detail}")
+
+
+# Keys of the pending list: the first word of each row that is not a comment.
+def read_pending(path):
+    if not path:
+        return set()
+    keys = set()
+    for line in open(path):
+        words = line.split()
+        if words and not words[0].startswith("#"):
+            keys.add(words[0])
+    return keys
 
 
 def check_partition(design, settings, sizes, report):
@@ -448,13 +472,14 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--limits", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--pending")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
     limits = tomllib.load(open(arguments.limits, "rb"))
     sizes = read_lef_sizes(arguments.lef)
     design = read_def(arguments.def_file)
-    report = Report()
+    report = Report(arguments.block, read_pending(arguments.pending))
 
     # A level with hardened partitions names their master in its settings.
     if "partition_master" in settings:
@@ -464,7 +489,7 @@ def main():
     check_routing_layers(design, settings, limits, report)
     check_scan(design, settings, report)
 
-    print(f"{arguments.block}: {report.failures} failed")
+    print(f"{arguments.block}: {report.failures} failed, {report.open} open")
     return 1 if report.failures else 0
 
 
