@@ -1,0 +1,734 @@
+  // WORKLOAD
+  // Sustained lookups on all four ports with groups uniform over the banks.
+  task automatic test_workload();
+    longint start_cycle;
+    longint start_count;
+    reset_block(10);
+    for (int i = 0; i < 64; i++)
+      set_destinations($urandom_range(4095), $urandom);
+    wait_ports_idle();
+    config_percent = 4;
+    traffic(1);
+    wait_cycles(400);
+    start_cycle = cycle;
+    start_count = lookups_accepted;
+    wait_cycles(12000);
+    $display("FIGURE lookups_per_cycle %0.3f", real'(lookups_accepted - start_count) / real'(cycle - start_cycle));
+  endtask
+
+  // SINGLE BANK
+  task automatic test_single_bank();
+    longint start_cycle;
+    longint start_count;
+    real    rate;
+    reset_block(10);
+    for (int p = 0; p < 4; p++)
+      background_bank[p] = 3;
+    traffic(1);
+    wait_cycles(300);
+    start_cycle = cycle;
+    start_count = lookups_accepted;
+    wait_cycles(8192);
+    rate = real'(lookups_accepted - start_count) / real'(cycle - start_cycle);
+    $display("FIGURE bank_lookups_per_cycle %0.3f", rate);
+
+    // The sweep needs one slot in 128 at the default window, and state writes none here.
+    if (rate < 1.0 - 1.0 / 128.0 - 0.01)
+      bench_fail($sformatf("one bank takes %0.3f lookups per cycle, below one less the sweep's share", rate));
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    int latency [8][4];
+    int config_latency [$];
+    int least = 1000;
+    int most = 0;
+    int tag;
+    string line;
+    reset_block(10);
+    for (int bank = 0; bank < 8; bank++)
+      for (int p = 0; p < 4; p++) begin
+        tag = lookup(p, group_of(bank, $urandom_range(511)));
+        wait_answer(tag);
+        latency[bank][p] = answered_at[tag] - sent_at[tag];
+        if (latency[bank][p] < least) least = latency[bank][p];
+        if (latency[bank][p] > most) most = latency[bank][p];
+        wait_cycles(2);
+      end
+
+    step("configuration answers take the same path");
+    tag = register_read(ADDRESS_WINDOW_LOG2);
+    wait_answer(tag);
+    config_latency.push_back(answered_at[tag] - sent_at[tag]);
+    tag = register_write(ADDRESS_BYTE_THRESHOLD, 5000);
+    wait_answer(tag);
+    config_latency.push_back(answered_at[tag] - sent_at[tag]);
+    for (int bank = 0; bank < 8; bank++) begin
+      tag = group_read(group_of(bank, 7), 0);
+      wait_answer(tag);
+      config_latency.push_back(answered_at[tag] - sent_at[tag]);
+    end
+
+    $display("latency in cycles, request transfer to lkP_rsp_valid");
+    $display("bank  port 0  port 1  port 2  port 3");
+    for (int bank = 0; bank < 8; bank++)
+      $display("%4d  %6d  %6d  %6d  %6d", bank, latency[bank][0], latency[bank][1], latency[bank][2], latency[bank][3]);
+    foreach (config_latency[i])
+      if (config_latency[i] != 9)
+        bench_fail($sformatf("configuration answer %0d after %0d cycles, the specification's latency is 9", i, config_latency[i]));
+    for (int bank = 0; bank < 8; bank++)
+      for (int p = 0; p < 4; p++)
+        if (latency[bank][p] != 9)
+          bench_fail($sformatf("bank %0d port %0d latency %0d, the specification's is 9", bank, p, latency[bank][p]));
+    $display("FIGURE latency_min_cycles %0d", least);
+    $display("FIGURE latency_max_cycles %0d", most);
+  endtask
+
+  // MIGRATION
+  task automatic test_migration();
+    int forced_groups [$];
+    int group;
+    int tag;
+    int full [2];
+    int empty_group;
+    int decided [3];
+    int crowd [$];
+    logic [31:0] destinations;
+
+    start_fast(1);
+    background_local_lo = 256;
+    background_local_hi = 511;
+
+    step("forced groups, six per bank, with sets of every size");
+    for (int bank = 0; bank < 8; bank++)
+      for (int i = 0; i < 6; i++) begin
+        group = group_of(bank, 10 + 16 * i + bank);
+        destinations = (i == 0) ? 32'hffff_ffff : $urandom & $urandom;
+        if (destinations == 0)
+          destinations = 32'h0000_0100;
+        set_destinations(group, destinations);
+        forced_groups.push_back(group);
+      end
+    wait_ports_idle();
+    wait_quiet_over();
+
+    step("forced migrations under load, shuffled acknowledgments, random ready");
+    hot_groups = forced_groups;
+    for (int p = 0; p < 4; p++) begin
+      hot_percent[p] = 30;
+      valid_percent[p] = 70;
+    end
+    marker_ready_percent = 50;
+    mode_ready_percent = 50;
+    ready_burst_style = 1;
+    ack_order = 0;
+    ack_delay_max = 40;
+    ack_percent = 70;
+    traffic(1);
+    foreach (forced_groups[i])
+      void'(group_write(forced_groups[i], 2, $urandom_range(3, 2)));
+    foreach (forced_groups[i])
+      wait_modes(forced_groups[i], 1, 12000);
+
+    step("second migration of each, acknowledged in descending order with per-cycle ready");
+    ack_order = 2;
+    ready_burst_style = 0;
+    marker_ready_percent = 30;
+    mode_ready_percent = 70;
+    foreach (forced_groups[i])
+      void'(group_write(forced_groups[i], 2, (model.current_mode(forced_groups[i]) == MODE_FABRIC) ? 3 : 2));
+    foreach (forced_groups[i])
+      wait_modes(forced_groups[i], 2, 12000);
+
+    step("all 32 destinations on consecutive cycles, two groups of one bank interleaved");
+    marker_ready_percent = 100;
+    mode_ready_percent = 100;
+    ack_percent = 100;
+    ack_order = 1;
+    ack_delay_max = 0;
+    full[0] = group_of(5, 200);
+    full[1] = group_of(5, 201);
+    foreach (full[i]) begin
+      set_destinations(full[i], 32'hffff_ffff);
+      hold_group[full[i]] = 1;
+      void'(group_write(full[i], 2, 2));
+    end
+    foreach (full[i])
+      wait_markers(full[i], 1, 9000);
+    for (int d = 0; d < 32; d++) begin
+      queue_ack(held_acks[full[0]][d], cycle + 4 + 2 * d);
+      queue_ack(held_acks[full[1]][d], cycle + 5 + 2 * d);
+    end
+    foreach (full[i]) begin
+      held_acks.delete(full[i]);
+      hold_group.delete(full[i]);
+    end
+    foreach (full[i])
+      wait_modes(full[i], 1, 2000);
+
+    step("empty destination set");
+    empty_group = group_of(6, 150);
+    marker_ready_percent = 0;
+    void'(group_write(empty_group, 2, 2));
+    wait_cycles(4096 + 300);
+    marker_ready_percent = 100;
+    wait_modes(empty_group, 1, 9000);
+    expect_mode(empty_group, MODE_FABRIC);
+
+    step("decided migrations: fanout at the threshold, no traffic, heavy traffic");
+    decided[0] = group_of(1, 120);
+    decided[1] = group_of(2, 121);
+    decided[2] = group_of(3, 122);
+    void'(register_write(ADDRESS_PACKET_THRESHOLD, 16));
+    set_destinations(decided[0], 32'h0000_0008);
+    void'(group_write(decided[0], 2, 2));
+    set_destinations(decided[1], 32'h0000_00ff);
+    model.set_hint(decided[1], 1 << MODE_EGRESS);
+    set_destinations(decided[2], 32'h00ff_0000);
+    model.set_hint(decided[2], 1 << MODE_FABRIC);
+    add_burst(decided[2], cycle, cycle + 30000);
+    wait_modes(decided[0], 1, 9000);
+    void'(group_write(decided[0], 2, 0));
+    wait_modes(decided[0], 2, 9000);
+    wait_modes(decided[1], 1, 9000);
+    wait_modes(decided[2], 1, 9000);
+    expect_mode(decided[0], MODE_INGRESS);
+    expect_mode(decided[1], MODE_EGRESS);
+    expect_mode(decided[2], MODE_FABRIC);
+    burst_group.delete();
+    burst_from.delete();
+    burst_to.delete();
+    model.set_hint(decided[2], (1 << MODE_FABRIC) | (1 << MODE_EGRESS));
+
+    step("stale, wrong and duplicated acknowledgments, dropped and counted");
+    bad_ack_percent = 100;
+    for (int bank = 0; bank < 8; bank++)
+      void'(group_write(group_of(bank, 10 + bank), 2, 1));
+    for (int bank = 0; bank < 8; bank++)
+      wait_modes(group_of(bank, 10 + bank), 3, 9000);
+    bad_ack_percent = 0;
+    for (int i = 0; i < 12; i++)
+      queue_ack(taken_acks[$urandom_range(taken_acks.size() - 1)], cycle + i);
+    queue_ack({12'd4093, 5'd7, 5'd3, 10'd0}, cycle + 20);
+    wait_cycles(200);
+    for (int bank = 0; bank < 8; bank++)
+      tag = group_read(group_of(bank, 300), 3);
+    wait_answer(tag);
+
+    step("more migrations than entries in one bank");
+    hold_all_acks = 1;
+    for (int i = 0; i < 40; i++) begin
+      group = group_of(4, 130 + i);
+      set_destinations(group, 32'h0000_0003);
+      void'(group_write(group, 2, 3));
+      crowd.push_back(group);
+    end
+    wait_cycles(5000);
+    release_all_acks();
+    foreach (crowd[i])
+      wait_modes(crowd[i], 1, 12000);
+    traffic(0);
+  endtask
+
+  // CONFIGURATION
+  task automatic test_config();
+    int values [8];
+    int group;
+    int load_group;
+
+    reset_block(10);
+    for (int p = 1; p < 4; p++)
+      background[p] = 1;
+
+    step("every register written and read back");
+    values[0] = $urandom_range(32);
+    values[1] = $urandom_range(20'hfffff);
+    values[2] = $urandom_range(20'hfffff);
+    values[3] = $urandom_range(255);
+    values[4] = $urandom_range(15, 1);
+    values[5] = $urandom_range(20, 12);
+    values[6] = $urandom_range(7);
+    values[7] = $urandom_range(20'hfffff, 20000);
+    for (int address = 0; address < 8; address++) begin
+      void'(register_write(address, values[address]));
+      void'(register_read(address));
+    end
+    for (int address = 0; address < 8; address++)
+      void'(register_read(address));
+
+    step("range errors leave the register alone");
+    void'(register_write(ADDRESS_FANOUT_THRESHOLD, 33));
+    void'(register_write(ADDRESS_FANOUT_THRESHOLD, 63));
+    void'(register_write(ADDRESS_HYSTERESIS, 0));
+    void'(register_write(ADDRESS_WINDOW_LOG2, 11));
+    void'(register_write(ADDRESS_WINDOW_LOG2, 21));
+    void'(register_write(ADDRESS_WINDOW_LOG2, 0));
+    void'(register_write(ADDRESS_WINDOW_LOG2, 31));
+    for (int address = 8; address < 32; address += 7) begin
+      void'(register_write(address, 1));
+      void'(register_read(address));
+    end
+    void'(register_write(31, 0));
+    void'(register_read(31));
+    for (int address = 0; address < 8; address++)
+      void'(register_read(address));
+
+    step("group writes and reads");
+    for (int i = 0; i < 24; i++) begin
+      group = $urandom_range(4095);
+      void'(group_write(group, 0, $urandom));
+      void'(group_write(group, 1, $urandom));
+      void'(group_write(group, 2, $urandom_range(3)));
+      void'(group_write(group, 3, $urandom));
+      for (int field = 0; field < 4; field++)
+        void'(group_read(group, field));
+      void'(group_write(group, 2, 0));
+    end
+
+    step("errors on ports 1 to 3 and reserved operations");
+    for (int p = 0; p < 4; p++)
+      for (int op = (p == 0) ? 5 : 1; op < 8; op++)
+        void'(send(p, op, $urandom_range(4095), $urandom));
+    wait_port_idle(0);
+    traffic(0);
+    wait_ports_idle();
+
+    step("the load index follows a filter change through the decision");
+    reset_block(8);
+    void'(register_write(ADDRESS_WINDOW_LOG2, 12));
+    void'(register_write(ADDRESS_HYSTERESIS, 1));
+    void'(register_write(ADDRESS_PACKET_THRESHOLD, 0));
+    void'(register_write(ADDRESS_LOAD_THRESHOLD, 100));
+    load_style = 1;
+    load_group = group_of(4, 33);
+    set_destinations(load_group, 32'h0000_00ff);
+    model.set_hint(load_group, 1 << MODE_FABRIC);
+    add_burst(load_group, cycle, cycle + 1000000);
+    for (int p = 1; p < 4; p++)
+      valid_percent[p] = 5;
+    wait_port_idle(0);
+    wait_quiet_over();
+    wait_modes(load_group, 1, 9000);
+    expect_mode(load_group, MODE_FABRIC);
+
+    // Four pulsed links give an index of about 136 at shift 1, 77 at shift 3 and 67 at shift 5.
+    model.set_hint(load_group, 1 << MODE_EGRESS);
+    void'(register_write(ADDRESS_LOAD_SHIFT, 1));
+    wait_modes(load_group, 2, 9000);
+    expect_mode(load_group, MODE_EGRESS);
+    model.set_hint(load_group, 1 << MODE_FABRIC);
+    void'(register_write(ADDRESS_LOAD_SHIFT, 5));
+    wait_modes(load_group, 3, 9000);
+    expect_mode(load_group, MODE_FABRIC);
+    burst_group.delete();
+    burst_from.delete();
+    burst_to.delete();
+    model.set_hint(load_group, (1 << MODE_FABRIC) | (1 << MODE_EGRESS));
+  endtask
+
+  // DESIGN REVIEW CASES
+  task automatic test_review();
+    int group;
+    int flip_groups [$];
+    int update_groups [$];
+    int pair [2];
+    int sweep_groups [4];
+    longint first_marker [4];
+    longint start_cycle;
+    longint start_count;
+    real rate;
+    int window_groups [$];
+    longint window_write;
+    int rob_groups [4];
+    int broadcast_groups [$];
+    int threshold;
+    longint last_ack;
+    int empty_group;
+
+    start_fast(1);
+    background_local_lo = 256;
+    background_local_hi = 511;
+
+    step("back-to-back group writes to one group, read back, with lookups of it on ports 1 to 3");
+    for (int bank = 0; bank < 8; bank++) begin
+      group = group_of(bank, 5);
+      add_burst(group, cycle, cycle + 60);
+      void'(group_write(group, 0, $urandom));
+      void'(group_write(group, 1, $urandom));
+      void'(group_write(group, 0, $urandom));
+      void'(group_write(group, 2, 0));
+      void'(group_write(group, 1, $urandom));
+      void'(group_read(group, 0));
+      void'(group_read(group, 1));
+      void'(group_read(group, 2));
+    end
+
+    step("every register written and read back, then the run's settings again");
+    for (int address = 0; address < 8; address++) begin
+      void'(register_write(address, (address == ADDRESS_WINDOW_LOG2) ? 20 : REGISTER_RESET[address] ^ 1));
+      void'(register_read(address));
+    end
+    for (int address = 0; address < 8; address++)
+      void'(register_write(address, REGISTER_RESET[address]));
+    void'(register_write(ADDRESS_WINDOW_LOG2, 12));
+    void'(register_write(ADDRESS_HYSTERESIS, 1));
+    wait_ports_idle();
+    wait_quiet_over();
+
+    step("sweep visit in the cycles around a flip: the last acknowledgment near the next visit");
+    for (int i = 0; i < 24; i++) begin
+      group = group_of(i % 8, 40 + i);
+      set_destinations(group, (32'h1 << i) | (32'h1 << ((i + 5) % 32)));
+      hold_group[group] = 1;
+      void'(group_write(group, 2, 3));
+      flip_groups.push_back(group);
+    end
+
+    step("state updates a cycle apart: a group write near the acknowledgment that flips the group");
+    for (int i = 0; i < 20; i++) begin
+      group = group_of(i % 8, 80 + i);
+      set_destinations(group, 32'h0000_000e);
+      hold_group[group] = 1;
+      void'(group_write(group, 2, 2));
+      update_groups.push_back(group);
+    end
+
+    step("both destinations of a pair acknowledged on consecutive cycles");
+    pair[0] = group_of(7, 60);
+    pair[1] = group_of(7, 61);
+    foreach (pair[i]) begin
+      set_destinations(pair[i], 32'hffff_ffff);
+      hold_group[pair[i]] = 1;
+      void'(group_write(pair[i], 2, 2));
+    end
+
+    foreach (update_groups[i]) begin
+      wait_markers(update_groups[i], 1, 9000);
+      last_ack = cycle + 24;
+      queue_ack(held_acks[update_groups[i]][0], last_ack - 6);
+      queue_ack(held_acks[update_groups[i]][1], last_ack - 3);
+      queue_ack(held_acks[update_groups[i]][2], last_ack);
+      held_acks.delete(update_groups[i]);
+      hold_group.delete(update_groups[i]);
+      add_burst(update_groups[i], last_ack - 8, last_ack + 40);
+      if (i % 2 == 0)
+        void'(group_write(update_groups[i], 0, 16'h00f0, last_ack + i - 8));
+      else
+        void'(group_write(update_groups[i], 2, 2, last_ack + i - 8));
+      wait_cycles(60);
+      void'(group_read(update_groups[i], 0));
+      void'(group_read(update_groups[i], 2));
+    end
+
+    foreach (flip_groups[i]) begin
+      wait_markers(flip_groups[i], 1, 9000);
+      last_ack = marker_time_of[flip_groups[i]] + 4096 - 24 + 2 * i;
+      queue_ack(held_acks[flip_groups[i]][0], marker_time_of[flip_groups[i]] + 100);
+      queue_ack(held_acks[flip_groups[i]][1], last_ack);
+      held_acks.delete(flip_groups[i]);
+      hold_group.delete(flip_groups[i]);
+      add_burst(flip_groups[i], last_ack - 4, last_ack + 40);
+    end
+
+    foreach (pair[i])
+      wait_markers(pair[i], 1, 9000);
+    for (int d = 0; d < 32; d++) begin
+      queue_ack(held_acks[pair[0]][d], cycle + 4 + 2 * d);
+      queue_ack(held_acks[pair[1]][d], cycle + 5 + 2 * d);
+    end
+    foreach (pair[i]) begin
+      held_acks.delete(pair[i]);
+      hold_group.delete(pair[i]);
+    end
+    foreach (pair[i])
+      wait_modes(pair[i], 1, 2000);
+    foreach (flip_groups[i])
+      wait_modes(flip_groups[i], 1, 9000);
+    wait_cycles(200);
+    foreach (flip_groups[i]) begin
+      void'(group_read(flip_groups[i], 2));
+      expect_mode(flip_groups[i], MODE_EGRESS);
+    end
+    foreach (update_groups[i])
+      expect_mode(update_groups[i], MODE_FABRIC);
+
+    step("empty destination set, its marker held back");
+    empty_group = group_of(2, 70);
+    marker_ready_percent = 0;
+    void'(group_write(empty_group, 2, 3));
+    wait_cycles(4096 + 300);
+    marker_ready_percent = 100;
+    wait_modes(empty_group, 1, 9000);
+    expect_mode(empty_group, MODE_EGRESS);
+
+    step("sweep share at the shortest window with one bank saturated, and the bubble count");
+    for (int p = 0; p < 4; p++)
+      background_bank[p] = 6;
+    traffic(1);
+    foreach (sweep_groups[i]) begin
+      sweep_groups[i] = group_of(6, 10 + 120 * i);
+      set_destinations(sweep_groups[i], 32'h0000_0001);
+      void'(group_write(sweep_groups[i], 2, 2));
+    end
+    foreach (sweep_groups[i]) begin
+      wait_modes(sweep_groups[i], 1, 9000);
+      first_marker[i] = marker_time_of[sweep_groups[i]];
+      void'(group_write(sweep_groups[i], 2, 3));
+    end
+    start_cycle = cycle;
+    start_count = lookups_accepted;
+    wait_cycles(4096);
+    rate = real'(lookups_accepted - start_count) / real'(cycle - start_cycle);
+    $display("bank 6 saturated at the 2^12 window: %0.3f lookups per cycle", rate);
+    if (rate < 0.86)
+      bench_fail($sformatf("bank 6 takes %0.3f lookups per cycle at the 2^12 window, the sweep needs only one slot in 8", rate));
+    foreach (sweep_groups[i]) begin
+      wait_markers(sweep_groups[i], 2, 9000);
+      if (marker_time_of[sweep_groups[i]] - first_marker[i] < 4096 - 48 ||
+          marker_time_of[sweep_groups[i]] - first_marker[i] > 4096 + 48)
+        bench_fail($sformatf("group %0d visited again after %0d cycles under saturation, the window is 4096",
+                             sweep_groups[i], marker_time_of[sweep_groups[i]] - first_marker[i]));
+    end
+    traffic(0);
+    wait_ports_idle();
+    wait_migrations_done(9000);
+
+    step("window change mid-pass: the following pass only clears");
+    void'(register_write(ADDRESS_HYSTERESIS, 15));
+    for (int i = 0; i < 16; i++) begin
+      group = group_of(i % 8, 100 + i);
+      set_destinations(group, 32'h0000_00ff);
+      model.set_hint(group, 1 << MODE_EGRESS);
+      window_groups.push_back(group);
+    end
+    wait_ports_idle();
+    wait_cycles(1000 + $urandom_range(2000));
+    void'(register_write(ADDRESS_WINDOW_LOG2, 13));
+    void'(register_write(ADDRESS_HYSTERESIS, 1));
+    window_write = cycle;
+    foreach (window_groups[i])
+      wait_modes(window_groups[i], 1, 20000);
+    foreach (window_groups[i])
+      if (marker_time_of[window_groups[i]] < window_write + 8192)
+        bench_fail($sformatf("group %0d migrated %0d cycles after the window write, inside the clearing pass",
+                             window_groups[i], marker_time_of[window_groups[i]] - window_write));
+    void'(register_write(ADDRESS_WINDOW_LOG2, 12));
+    wait_ports_idle();
+    wait_cycles(4200);
+
+    step("marker behind an old answer held in the reorder buffer by a saturated bank");
+    for (int p = 0; p < 4; p++)
+      background_bank[p] = 0;
+    foreach (rob_groups[i]) begin
+      rob_groups[i] = group_of(7 - i, 20 + i);
+      set_destinations(rob_groups[i], 32'h0000_0030);
+      hot_groups.push_back(rob_groups[i]);
+    end
+    hot_percent[0] = 25;
+    traffic(1);
+    for (int round = 0; round < 3; round++) begin
+      foreach (rob_groups[i])
+        void'(group_write(rob_groups[i], 2, (round == 0) ? 2 : (round == 1) ? 3 : 1));
+      foreach (rob_groups[i])
+        wait_modes(rob_groups[i], round + 1, 9000);
+    end
+    traffic(0);
+    hot_groups.delete();
+    hot_percent[0] = 0;
+    wait_ports_idle();
+
+    step("register broadcasts next to slot requests of a saturated bank");
+    for (int p = 1; p < 4; p++)
+      background_bank[p] = 5;
+    for (int p = 1; p < 4; p++)
+      background[p] = 1;
+    for (int i = 0; i < 16; i++) begin
+      group = group_of(5, 140 + i);
+      set_destinations(group, 32'h0000_00ff);
+      model.set_hint(group, 1 << MODE_EGRESS);
+      broadcast_groups.push_back(group);
+    end
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 24; i++) begin
+        void'(group_write(broadcast_groups[$urandom_range(15)], 1, 0));
+        threshold = (round % 2 == 0) ? $urandom_range(7) : $urandom_range(32, 8);
+        void'(register_write(ADDRESS_FANOUT_THRESHOLD, threshold));
+      end
+      void'(register_write(ADDRESS_FANOUT_THRESHOLD, (round % 2 == 0) ? 0 : 32));
+      wait_port_idle(0);
+      wait_cycles(4096 + 300);
+      wait_migrations_done(3000);
+      foreach (broadcast_groups[i])
+        expect_mode(broadcast_groups[i], (round % 2 == 0) ? MODE_EGRESS : MODE_INGRESS);
+    end
+    traffic(0);
+  endtask
+
+  // RESET
+  task automatic test_reset();
+    int groups [8];
+    logic [31:0] replay [$];
+    int bank_of_trial;
+    longint transfer_edge;
+    int offset;
+    int trial_group [3];
+
+    step("reset alone: registers and groups back to their reset values");
+    reset_block(10);
+    for (int address = 0; address < 8; address++)
+      void'(register_write(address, (address == ADDRESS_WINDOW_LOG2) ? 13 : REGISTER_RESET[address] + 1));
+    for (int bank = 0; bank < 8; bank++) begin
+      set_destinations(group_of(bank, 9), $urandom);
+      void'(group_write(group_of(bank, 9), 2, 1 + bank % 3));
+    end
+    wait_ports_idle();
+    reset_block(8);
+    for (int address = 0; address < 8; address++)
+      void'(register_read(address));
+    for (int bank = 0; bank < 8; bank++)
+      for (int field = 0; field < 4; field++)
+        void'(group_read(group_of(bank, 9), field));
+    wait_ports_idle();
+
+    step("minimum reset in mid-traffic; requests and an acknowledgment wait through it");
+    config_percent = 40;
+    traffic(1);
+    wait_cycles(300 + $urandom_range(50));
+    queue_ack({12'd1234, 5'd1, 5'd0, 10'd0}, 0);
+    @(negedge clk);
+    rst_n = 1'b0;
+    queue_ack({12'd1235, 5'd1, 5'd0, 10'd0}, 0);
+    wait_cycles(8);
+    rst_n = 1'b1;
+    wait_ready();
+    wait_cycles(200);
+    traffic(0);
+    wait_ports_idle();
+    void'(group_read(1234, 3));
+    void'(group_read(1235, 3));
+    wait_ports_idle();
+
+    step("reset in mid-migration; the old acknowledgments come back in the quiet period");
+    void'(register_write(ADDRESS_WINDOW_LOG2, 12));
+    wait_ports_idle();
+    wait_quiet_over();
+    hold_all_acks = 1;
+    for (int bank = 0; bank < 8; bank++) begin
+      groups[bank] = group_of(bank, 50 + bank);
+      set_destinations(groups[bank], 32'h0000_0f00 << bank);
+      void'(group_write(groups[bank], 2, 2 + bank % 2));
+    end
+    foreach (groups[bank])
+      wait_markers(groups[bank], 1, 9000);
+    foreach (held_acks[g]) begin
+      logic [31:0] words [$] = held_acks[g];
+      foreach (words[i])
+        replay.push_back(words[i]);
+    end
+    traffic(1);
+    wait_cycles(20);
+    reset_block(8);
+    traffic(0);
+    hold_all_acks = 0;
+    held_acks.delete();
+    foreach (replay[i])
+      queue_ack(replay[i], cycle + i);
+    wait_ports_idle();
+    wait_cycles(200);
+    for (int bank = 0; bank < 8; bank++)
+      void'(group_read(group_of(bank, 0), 3));
+    void'(register_write(ADDRESS_WINDOW_LOG2, 12));
+    foreach (groups[bank]) begin
+      set_destinations(groups[bank], 32'h0000_0f00 << bank);
+      void'(group_write(groups[bank], 2, 2 + bank % 2));
+    end
+    wait_ports_idle();
+    wait_quiet_over();
+    foreach (groups[bank])
+      wait_modes(groups[bank], 1, 9000);
+    foreach (groups[bank])
+      expect_mode(groups[bank], 1 + bank % 2);
+
+    step("reset asserted in each cycle around transfers on the three migration buses");
+    // The synchronizer and reset pipeline take 5 edges, so these offsets land the internal reset
+    // from one cycle before the transfers to two after.
+    for (int trial = 0; trial < 4; trial++) begin
+      offset = trial - 6;
+      foreach (trial_group[i]) begin
+        trial_group[i] = group_of(i, 200 + trial);
+        set_destinations(trial_group[i], 32'h0000_000f);
+      end
+      hold_all_acks = 1;
+      marker_ready_percent = 100;
+      mode_ready_percent = 0;
+      void'(group_write(trial_group[0], 2, 3));
+      void'(group_write(trial_group[1], 2, 3));
+      wait_markers(trial_group[0], modes_started(trial_group[0]) + 1, 9000);
+      wait_markers(trial_group[1], modes_started(trial_group[1]) + 1, 9000);
+      release_acks(trial_group[0], cycle, 1);
+      marker_ready_percent = 0;
+      void'(group_write(trial_group[2], 2, 3));
+      while (marker_valid !== 1'b1 || mode_valid !== 1'b1)
+        @(negedge clk);
+      wait_cycles(3);
+      transfer_edge = cycle + 2;
+      marker_ready_percent = 100;
+      mode_ready_percent = 100;
+      release_acks(trial_group[1], transfer_edge, 1);
+      while (cycle < transfer_edge + offset - 1)
+        @(negedge clk);
+      rst_n = 1'b0;
+      wait_cycles(8);
+      rst_n = 1'b1;
+      hold_all_acks = 0;
+      held_acks.delete();
+      hold_group.delete();
+      wait_ready();
+      void'(register_write(ADDRESS_WINDOW_LOG2, 12));
+      wait_ports_idle();
+      if (trial < 3)
+        wait_quiet_over();
+    end
+  endtask
+
+  // RANDOM
+  task automatic test_random();
+    int hysteresis = $urandom_range(3, 1);
+    start_fast(hysteresis);
+    for (int i = 0; i < 48; i++) begin
+      hot_groups.push_back($urandom_range(4095));
+      set_destinations(hot_groups[i], $urandom & $urandom);
+    end
+    wait_ports_idle();
+    wait_quiet_over();
+    for (int p = 0; p < 4; p++) begin
+      hot_percent[p] = 60;
+      valid_percent[p] = $urandom_range(100, 40);
+    end
+    config_mix = 1;
+    config_percent = 80;
+    ack_order = 0;
+    ack_delay_max = 60;
+    ack_percent = 60;
+    bad_ack_percent = 25;
+    ready_burst_style = $urandom_range(1);
+    marker_ready_percent = $urandom_range(90, 20);
+    mode_ready_percent = $urandom_range(90, 20);
+    load_style = 2;
+    traffic(1);
+    for (int phase = 0; phase < 6; phase++) begin
+      wait_cycles(4000);
+      ready_burst_style = $urandom_range(1);
+      marker_ready_percent = $urandom_range(100, 10);
+      mode_ready_percent = $urandom_range(100, 10);
+      for (int p = 0; p < 4; p++)
+        valid_percent[p] = $urandom_range(100, 30);
+    end
+    traffic(0);
+    for (int p = 0; p < 4; p++)
+      valid_percent[p] = 100;
+    marker_ready_percent = 100;
+    mode_ready_percent = 100;
+    ack_percent = 100;
+    bad_ack_percent = 0;
+  endtask
