@@ -262,7 +262,9 @@ bits       field
 * ``marker_ready`` and ``mode_ready`` act in the cycle they are given: each
   message is transferred exactly once, whatever the pattern of ready.
 * Messages of the eight banks are merged by round robin. Messages of one bank
-  keep their order on each interface.
+  keep their order on each interface, and a bank's mode change leaves
+  ``mode_*`` only after every marker that bank sent before it has left
+  ``marker_*``.
 * ``ack_ready`` is 0 during reset and until every bank has cleared its
   memories. Acknowledgments are steered to the bank that group bits [2:0]
   select. One acknowledgment is taken per cycle at most.

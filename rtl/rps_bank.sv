@@ -32,8 +32,9 @@ module rps_bank #(
 );
 
   // Every buffered state write has asked for its own empty slot, so the buffer holds at most
-  // the writes of one slot request round trip. Eight entries cover a round trip of up to nine
-  // edges from slot_req to the empty slot in the input register.
+  // the writes of one slot request round trip and the sweep write-backs among them. Eight
+  // entries cover a round trip of up to six edges from slot_req to the empty slot in the input
+  // register, against five through the top.
   localparam int BUFFER_ENTRIES = 8;
   localparam logic [2:0] OP_REGISTER_WRITE = 3'd1;
   localparam logic [2:0] KIND_SWEEP = 3'd5;
@@ -189,7 +190,7 @@ module rps_bank #(
   logic [8:0]                  flip_group;
   logic [4:0]                  flip_entry;
   logic                        flip_issue;
-  logic                        sweep_due;
+  logic [3:0]                  sweep_backlog;
   logic [8:0]                  sweep_group;
   logic                        sweep_clear_only;
   logic                        sweep_issue;
@@ -218,7 +219,7 @@ module rps_bank #(
     .flip_valid           (flip_valid),
     .flip_group           (flip_group),
     .flip_issue           (flip_issue),
-    .sweep_due            (sweep_due),
+    .sweep_backlog        (sweep_backlog),
     .sweep_group          (sweep_group),
     .sweep_issue          (sweep_issue),
     .address_kind         (address_kind),
@@ -381,7 +382,7 @@ module rps_bank #(
     .window_log2        (window_log2),
     .window_written     (window_written),
     .load_index         (load_level),
-    .sweep_due          (sweep_due),
+    .sweep_backlog      (sweep_backlog),
     .sweep_group        (sweep_group),
     .sweep_clear_only   (sweep_clear_only),
     .sweep_issue        (sweep_issue),

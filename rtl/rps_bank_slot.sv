@@ -22,7 +22,7 @@ module rps_bank_slot #(
   input  logic        flip_valid,
   input  logic [8:0]  flip_group,
   output logic        flip_issue,
-  input  logic        sweep_due,
+  input  logic [3:0]  sweep_backlog,
   input  logic [8:0]  sweep_group,
   output logic        sweep_issue,
 
@@ -85,14 +85,20 @@ module rps_bank_slot #(
   // a flip or a sweep visit. Register writes and empty slots leave the memories free.
   // A visit waits one slot behind a state write of its own group, so that the visit's decision
   // takes its word from the buffer and not from the write's update stage.
+  // The empty slot that the sweep asked for goes to the sweep ahead of the retire. Otherwise a
+  // stream of group writes keeps a write waiting in every free slot and the sweep never gets one.
   logic request_owns;
   logic visit_blocked;
+  logic sweep_due;
+  logic sweep_slot;
+  logic sweep_first;
 
   function automatic logic inserts(input logic [2:0] kind);
     return kind == KIND_GROUP_WRITE || kind == KIND_FLIP;
   endfunction
 
   assign visit_blocked = inserts(address_kind) && address_group == sweep_group;
+  assign sweep_due = sweep_backlog != '0;
 
   assign request_owns = request_valid
                         && (request_operation == OP_LOOKUP || request_operation == OP_GROUP_READ
@@ -108,9 +114,11 @@ module rps_bank_slot #(
         default: slot_kind = KIND_NONE;
       endcase
     end
-    buffer_retire = !clear_active && !request_owns && buffer_available;
+    sweep_first = sweep_slot && sweep_due && !flip_valid && !visit_blocked;
+    buffer_retire = !clear_active && !request_owns && buffer_available && !sweep_first;
     flip_issue = !clear_active && !request_owns && !buffer_available && flip_valid;
-    sweep_issue = !clear_active && !request_owns && !buffer_available && !flip_valid && sweep_due && !visit_blocked;
+    sweep_issue = !clear_active && !request_owns && (!buffer_available || sweep_first) && !flip_valid && sweep_due
+                  && !visit_blocked;
     if (flip_issue) begin
       slot_kind = KIND_FLIP;
     end
@@ -169,42 +177,70 @@ module rps_bank_slot #(
   // EMPTY-SLOT REQUESTS
   // The bank counts the slots it asked for that have not arrived. Any cycle without a request
   // counts as an arrival, so a request that has been met by an idle port is not repeated.
-  // Requests for buffered writes go out at once; requests for flips and sweep visits keep
-  // at least three cycles between pulses, so that the ports keep three slots in four.
-  logic [4:0] outstanding;
-  logic [4:0] outstanding_left;
-  logic [5:0] write_needs;
-  logic [5:0] all_needs;
-  logic [1:0] pulse_gap;
-  logic       pulse;
+  // Requests for state writes and flips go out at once. The sweep asks for one slot per visit
+  // due, at most one in four cycles, and the gap counts from its own requests only, because
+  // write requests every other cycle would otherwise hold it off.
+  // Slots arrive in the order they were asked for, so the bank marks the places of the sweep's
+  // slots among those to come and gives each to the sweep when it arrives. Writes and flips
+  // count only the other slots, so a write never waits longer than with the sweep idle.
+  localparam int PLACES = 16;
+
+  logic [4:0]        outstanding;
+  logic [4:0]        outstanding_left;
+  logic [PLACES-1:0] sweep_places;        // bit k: the slot k places ahead was asked for by the sweep
+  logic [PLACES-1:0] places_left;
+  logic [3:0]        sweep_asked;
+  logic [3:0]        sweep_asked_left;
+  logic [3:0]        sweep_wanted;
+  logic [5:0]        write_needs;
+  logic [1:0]        pulse_gap;
+  logic              write_pulse;
+  logic              sweep_pulse;
+  logic              pulse;
+  logic              arrival;
+
+  assign arrival = !request_valid && outstanding != '0;
+  assign sweep_slot = arrival && sweep_places[0];
 
   always_comb begin
     outstanding_left = outstanding;
-    if (!request_valid && outstanding != '0) begin
+    places_left = sweep_places;
+    sweep_asked_left = sweep_asked;
+    if (arrival) begin
       outstanding_left = outstanding - 1'b1;
+      places_left = sweep_places >> 1;
+    end
+    if (sweep_slot) begin
+      sweep_asked_left = sweep_asked - 1'b1;
     end
     write_needs = 6'(buffer_occupancy) - (buffer_retire ? 6'd1 : 6'd0)
                   + (inserts(read_kind) ? 6'd1 : 6'd0)
                   + (inserts(address_kind) ? 6'd1 : 6'd0)
-                  + (inserts(slot_kind) ? 6'd1 : 6'd0);
-    all_needs = write_needs
-                + ((flip_valid && !flip_issue) ? 6'd1 : 6'd0)
-                + ((sweep_due && !sweep_issue) ? 6'd1 : 6'd0);
-    pulse = init_done
-            && (write_needs > 6'(outstanding_left)
-                || (all_needs > 6'(outstanding_left) && pulse_gap == '0));
+                  + (inserts(slot_kind) ? 6'd1 : 6'd0)
+                  + ((flip_valid && !flip_issue) ? 6'd1 : 6'd0);
+    sweep_wanted = sweep_backlog - (sweep_issue ? 4'd1 : 4'd0);
+    write_pulse = init_done && write_needs > 6'(outstanding_left - 5'(sweep_asked_left));
+    sweep_pulse = init_done && !write_pulse && pulse_gap == '0 && sweep_wanted > sweep_asked_left
+                  && int'(outstanding_left) < PLACES;
+    pulse = write_pulse || sweep_pulse;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= '0;
+      sweep_places <= '0;
+      sweep_asked <= '0;
       pulse_gap <= '0;
       slot_req <= 1'b0;
     end
     else begin
       outstanding <= outstanding_left + (pulse ? 5'd1 : 5'd0);
+      sweep_places <= places_left;
+      sweep_asked <= sweep_asked_left;
       slot_req <= pulse;
-      if (pulse) begin
+      if (sweep_pulse) begin
+        sweep_places[outstanding_left[3:0]] <= 1'b1;
+        sweep_asked <= sweep_asked_left + 1'b1;
         pulse_gap <= 2'd3;
       end
       else if (pulse_gap != '0) begin
@@ -217,6 +253,8 @@ module rps_bank_slot #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       no_outstanding_overflow: assert (!(pulse && outstanding_left == 5'd31));
+      sweep_places_counted: assert ($countones(sweep_places) == int'(sweep_asked));
+      sweep_places_outstanding: assert ((32'(sweep_places) >> outstanding) == '0);
     end
   end
 

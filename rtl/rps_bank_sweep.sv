@@ -15,7 +15,7 @@ module rps_bank_sweep (
   input  logic [7:0]  load_index,
 
   // SCHEDULE
-  output logic        sweep_due,
+  output logic [3:0]  sweep_backlog,
   output logic [8:0]  sweep_group,
   output logic        sweep_clear_only,
   input  logic        sweep_issue,
@@ -84,7 +84,7 @@ module rps_bank_sweep (
     end
   end
 
-  assign sweep_due = dues != '0;
+  assign sweep_backlog = dues;
   assign sweep_clear_only = clearing_left != '0;
 
   // DECISION

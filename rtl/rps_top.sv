@@ -488,6 +488,31 @@ module rps_top #(
     .merged_ready (marker_ready)
   );
 
+  // MODE AFTER MARKER
+  // Markers and mode changes travel in separate buffers, so a mode change could pass its own marker while
+  // marker_ready is low. A bank's mode changes are held back while any marker of that bank is on the way.
+  logic [BANKS-1:0][4:0] markers_on_the_way;
+  logic [BANKS-1:0]      mode_allowed;
+
+  always_ff @(posedge clk) begin
+    if (!north_reset_n) begin
+      markers_on_the_way <= '0;
+    end
+    else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        markers_on_the_way[bank] <= markers_on_the_way[bank]
+                                    + 5'(bank_marker_valid[bank] && bank_marker_ready[bank])
+                                    - 5'(marker_valid && marker_ready && merged_marker[30:28] == 3'(bank));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      mode_allowed[bank] = markers_on_the_way[bank] == '0;
+    end
+  end
+
   rps_message_merge #(
     .WIDTH (22)
   ) u_mode_merge (
@@ -495,7 +520,7 @@ module rps_top #(
     .reset_n      (north_reset_n),
     .pin_reset_n  (north_pin_reset_n),
     .scan_en      (scan_en),
-    .source_valid (north_mode_valid),
+    .source_valid (north_mode_valid & mode_allowed),
     .source_ready (north_mode_ready),
     .source_data  (north_mode_data),
     .merged_valid (mode_valid),
