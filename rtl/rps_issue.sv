@@ -68,16 +68,14 @@ module rps_issue (
   // GRANT CHAINS
   // One chain per priority order, each evaluated in parallel. The chains of the inactive orders start with
   // every bank busy, so only the active one grants. A port takes the bank of its oldest entry whose bank is
-  // still free, which is the bank not yet busy whose older entries' banks are all busy.
-  logic [3:0][7:0] wanted;
+  // still free, which is the bank not yet busy whose older entries' banks are all busy. A broadcast takes
+  // every bank, so it starts every chain with all banks busy.
   logic [3:0][3:0][7:0] chain_grant;   // [order][port]
-
-  assign wanted = bank_wanted & {4{~{8{broadcast_grant}}}};
 
   for (genvar order = 0; order < 4; order++) begin : priority_order
     logic [3:0][7:0] busy;
 
-    assign busy[0] = bubble_pending | {8{~rotation[order]}};
+    assign busy[0] = bubble_pending | {8{~rotation[order] | broadcast_grant}};
 
     for (genvar position = 0; position < 4; position++) begin : chain_position
       localparam int PORT = (order + position) % 4;
@@ -85,7 +83,7 @@ module rps_issue (
 
       always_comb begin
         for (int bank = 0; bank < 8; bank++) begin
-          take[bank] = wanted[PORT][bank] & ~busy[position][bank] & ~|(bank_ahead[PORT][bank] & ~busy[position]);
+          take[bank] = bank_wanted[PORT][bank] & ~busy[position][bank] & ~|(bank_ahead[PORT][bank] & ~busy[position]);
         end
       end
 

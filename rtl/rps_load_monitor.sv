@@ -19,21 +19,30 @@ module rps_load_monitor (
   // FILTERS
   // Each average holds 8 integer and 8 fraction bits. The step is shifted arithmetically, so an average
   // never leaves the range between its old value and the new sample.
+  // The sample has no fraction bits and the shift is at most 7, so the step equals the shifted sample less
+  // the shifted average, less 1 when the bits shifted out of the average are not all 0. The update is
+  // written that way, as one three-term sum, to keep a single carry chain in the loop.
   logic [LINKS-1:0][15:0] average;
+  logic [LINKS-1:0][15:0] average_next;
 
   for (genvar link = 0; link < LINKS; link++) begin : link_filter
-    logic signed [16:0] difference;
-    logic [15:0]        step;
+    logic [15:0] sample_part;
+    logic [15:0] average_part;
+    logic [15:0] average_rest;
+    logic        exact;
 
-    assign difference = {1'b0, link_load[8*link +: 8], 8'd0} - {1'b0, average[link]};
-    assign step = 16'(difference >>> load_shift);
+    assign sample_part = {link_load[8*link +: 8], 8'd0} >> load_shift;
+    assign average_part = average[link] >> load_shift;
+    assign average_rest = average[link] & ~(16'hffff << load_shift);
+    assign exact = average_rest == 16'd0;
+    assign average_next[link] = average[link] + sample_part + ~average_part + 16'(exact);
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         average[link] <= 16'd0;
       end
       else begin
-        average[link] <= average[link] + step;
+        average[link] <= average_next[link];
       end
     end
   end
@@ -57,6 +66,15 @@ module rps_load_monitor (
       end
       load_index <= largest(largest(group_largest[0], group_largest[1]), largest(group_largest[2], group_largest[3]));
     end
+  end
+
+  // CHECKS
+  for (genvar link = 0; link < LINKS; link++) begin : link_checks
+    logic signed [16:0] difference;
+
+    assign difference = {1'b0, link_load[8*link +: 8], 8'd0} - {1'b0, average[link]};
+
+    filter_follows_definition : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) average_next[link] == average[link] + 16'(difference >>> load_shift));
   end
 
 endmodule

@@ -33,7 +33,7 @@ module rps_lookup_port #(
   // The port register takes the pins only while ready is 1. With ready 0 it can hold a request that found
   // the queue full, which then still competes for its bank as the newest candidate.
   logic        waiting;
-  logic [39:0] pin_data;
+  logic [36:0] pin_data;         // request without its bank bits
   logic [3:0]  pin_sequence;
   logic        ready_before;
   logic        arrived;
@@ -58,21 +58,13 @@ module rps_lookup_port #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (request_ready) begin
-      pin_data <= request_data;
-      pin_sequence <= arrival_next;
-    end
-  end
-
-  // NEW REQUEST DECODE
-  logic [2:0]  new_operation;
-  logic [24:0] new_operand;
-  logic [7:0]  new_bank;
-  logic        new_bank_operation;
-  logic        new_register;
-  logic        new_write;
-  logic [41:0] new_payload;
+  // REQUEST DECODE
+  // The request is decoded on its way into the port register, so that the issue logic starts from flops.
+  logic [2:0] request_operation;
+  logic       request_bank_operation;
+  logic [7:0] new_bank;
+  logic       new_bank_operation;
+  logic       new_write;
 
   function automatic logic write_in_range(input logic [24:0] operand);
     logic [19:0] value;
@@ -86,22 +78,39 @@ module rps_lookup_port #(
     endcase
   endfunction
 
-  assign new_operation = pin_data[39:37];
-  assign new_operand = pin_data[24:0];
-  assign new_bank = 8'b1 << pin_data[27:25];
+  assign request_operation = request_data[39:37];
+
+  always_ff @(posedge clk) begin
+    if (request_ready) begin
+      pin_data <= {request_data[39:28], request_data[24:0]};
+      pin_sequence <= arrival_next;
+      new_bank <= 8'b1 << request_data[27:25];
+      new_bank_operation <= request_bank_operation;
+    end
+  end
 
   if (PORT == 0) begin : configuration_port
-    assign new_bank_operation = new_operation == 3'd0 || new_operation == 3'd3 || new_operation == 3'd4;
-    assign new_register = new_operation == 3'd1 || new_operation == 3'd2;
-    assign new_write = new_operation == 3'd1 && write_in_range(new_operand);
+    assign request_bank_operation = request_operation == 3'd0 || request_operation == 3'd3 || request_operation == 3'd4;
+
+    always_ff @(posedge clk) begin
+      if (request_ready) begin
+        new_write <= request_operation == 3'd1 && write_in_range(request_data[24:0]);
+      end
+    end
   end
   else begin : lookup_only_port
-    assign new_bank_operation = new_operation == 3'd0;
-    assign new_register = 1'b0;
+    assign request_bank_operation = request_operation == 3'd0;
     assign new_write = 1'b0;
   end
 
-  assign new_payload = {new_write, new_operation, pin_sequence, pin_data[36:28], new_operand};
+  // NEW REQUEST
+  logic [2:0]  new_operation;
+  logic [24:0] new_operand;
+  logic [41:0] new_payload;
+
+  assign new_operation = pin_data[36:34];
+  assign new_operand = pin_data[24:0];
+  assign new_payload = {new_write, new_operation, pin_sequence, pin_data[33:25], new_operand};
 
   // QUEUE SLOTS
   // Slots never move. A slot's age against the others is kept in slot_ahead, set when it is loaded.
@@ -157,7 +166,7 @@ module rps_lookup_port #(
       logic write;
 
       always_ff @(posedge slot_clock) begin
-        register_operation <= new_register;
+        register_operation <= new_operation == 3'd1 || new_operation == 3'd2;
         write <= new_write;
       end
 
@@ -170,104 +179,192 @@ module rps_lookup_port #(
     end
   end
 
-  // CANDIDATES
-  // The port register is the newest candidate, so a request can issue in the cycle after its transfer.
-  logic [CANDIDATES-1:0]                 candidate_valid;
-  logic [CANDIDATES-1:0][7:0]            candidate_bank;
-  logic [CANDIDATES-1:0]                 candidate_bank_operation;
-  logic [CANDIDATES-1:0]                 candidate_register;
-  logic [CANDIDATES-1:0]                 candidate_write;
-  logic [CANDIDATES-1:0][CANDIDATES-1:0] candidate_ahead;
+  // SLOT FLAGS
+  // The issue flags of the slots and the per-bank masks that the arbiters read are registers, so that the
+  // grant chains start from flops. Each is computed for the next cycle from the order of the slots, and the
+  // entry that issues in this cycle is taken out only at the last gates, because the grant arrives late.
+  logic [SLOTS-1:0]      slot_write;
+  logic [SLOTS-1:0][7:0] slot_eligible_bank;      // bank of a first entry with no register operation ahead
+  logic [SLOTS-1:0]      slot_oldest;
+  logic [SLOTS-1:0]      slot_oldest_foot;        // oldest, answered at the foot
+  logic [SLOTS-1:0]      slot_oldest_write;       // oldest, a register write to broadcast
+  logic [7:0]            queue_wanted;            // banks with an eligible entry in the slots
+  logic [7:0][7:0]       queue_ahead;             // per bank: banks of the entries ahead of its first entry
 
   always_comb begin
-    for (int index = 0; index < SLOTS; index++) begin
-      candidate_valid[index] = slot_valid[index];
-      candidate_bank[index] = slot_bank[index];
-      candidate_bank_operation[index] = slot_bank_operation[index];
-      candidate_register[index] = slot_register[index];
-      candidate_write[index] = slot_payload[index][41];
-      candidate_ahead[index] = {1'b0, slot_ahead[index]};
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_write[slot] = slot_payload[slot][41];
     end
-    candidate_valid[NEWEST] = waiting;
-    candidate_bank[NEWEST] = new_bank;
-    candidate_bank_operation[NEWEST] = new_bank_operation;
-    candidate_register[NEWEST] = new_register;
-    candidate_write[NEWEST] = new_write;
-    candidate_ahead[NEWEST] = {1'b0, {SLOTS{1'b1}}};
   end
+
+  // QUEUE SUMMARY
+  logic [7:0] queue_banks;                        // banks of the valid bank operations
+  logic       queue_empty;
+  logic       queue_register;
+  logic       queue_foot;
+  logic       queue_write;
+
+  always_comb begin
+    queue_register = 1'b0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      queue_register = queue_register | (slot_valid[slot] & slot_register[slot]);
+    end
+  end
+
+  assign queue_empty = ~|slot_valid;
+  assign queue_foot = |slot_oldest_foot;
+  assign queue_write = |slot_oldest_write;
+
+  // NEWEST CANDIDATE
+  // The port register competes as the newest candidate, so a request can issue in the cycle after its
+  // transfer. It is first for its bank when no slot holds a bank operation for that bank.
+  logic [7:0] newest_first;
+  logic [7:0] newest_eligible;
+  logic       newest_oldest;
+
+  assign newest_first = new_bank & ~queue_banks & {8{waiting & new_bank_operation}};
+  assign newest_eligible = newest_first & {8{~queue_register}};
+  assign newest_oldest = waiting & queue_empty;
 
   // ISSUE CANDIDATES
-  logic [CANDIDATES-1:0][7:0] lookup_ahead;
-  logic [CANDIDATES-1:0]      register_ahead;
-  logic [CANDIDATES-1:0]      anything_ahead;
-  logic [CANDIDATES-1:0]      first;
-  logic [CANDIDATES-1:0]      eligible;
-  logic [CANDIDATES-1:0]      oldest;
-  logic                       foot_issue;
-
-  always_comb begin
-    for (int index = 0; index < CANDIDATES; index++) begin
-      lookup_ahead[index] = '0;
-      register_ahead[index] = 1'b0;
-      anything_ahead[index] = 1'b0;
-      for (int other = 0; other < CANDIDATES; other++) begin
-        if (candidate_ahead[index][other] && candidate_valid[other]) begin
-          anything_ahead[index] = 1'b1;
-          register_ahead[index] = register_ahead[index] | candidate_register[other];
-          if (candidate_bank_operation[other]) begin
-            lookup_ahead[index] = lookup_ahead[index] | candidate_bank[other];
-          end
-        end
-      end
-    end
-  end
-
-  // An older entry for the same bank always goes first, so each group keeps its order.
-  always_comb begin
-    for (int index = 0; index < CANDIDATES; index++) begin
-      first[index] = candidate_valid[index] & candidate_bank_operation[index] & ~|(lookup_ahead[index] & candidate_bank[index]);
-      eligible[index] = first[index] & ~register_ahead[index];
-      oldest[index] = candidate_valid[index] & ~anything_ahead[index];
-    end
-  end
-
   // Other operations are answered at the foot and leave only from the head of the queue.
-  assign foot_issue = |(oldest & ~candidate_bank_operation & ~candidate_write);
-  assign broadcast_request = |(oldest & candidate_write);
+  logic foot_issue;
+
+  assign foot_issue = queue_foot | (newest_oldest & ~new_bank_operation & ~new_write);
+  assign broadcast_request = queue_write | (newest_oldest & new_write);
 
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
-      bank_wanted[bank] = 1'b0;
-      bank_ahead[bank] = '0;
-      for (int index = 0; index < CANDIDATES; index++) begin
-        if (candidate_bank[index][bank]) begin
-          bank_wanted[bank] = bank_wanted[bank] | (eligible[index] & ~foot_issue);
-          bank_ahead[bank] = bank_ahead[bank] | (lookup_ahead[index] & {8{first[index]}});
-        end
-      end
+      bank_wanted[bank] = (queue_wanted[bank] | newest_eligible[bank]) & ~foot_issue;
+      bank_ahead[bank] = queue_ahead[bank] | (queue_banks & {8{newest_first[bank]}});
     end
   end
 
   // ISSUED ENTRIES
-  logic                  issued_any;
+  logic issued_any;
 
   always_comb begin
-    for (int index = 0; index < CANDIDATES; index++) begin
-      issued[index] = (eligible[index] & |(bank_grant & candidate_bank[index])) | (oldest[index] & (foot_issue | (candidate_write[index] & broadcast_grant)));
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      issued[slot] = |(bank_grant & slot_eligible_bank[slot]) | slot_oldest_foot[slot] | (slot_oldest_write[slot] & broadcast_grant);
     end
+    issued[NEWEST] = |(bank_grant & newest_eligible) | (newest_oldest & (foot_issue | (new_write & broadcast_grant)));
   end
 
   assign issued_any = |bank_grant | foot_issue | broadcast_grant;
 
   // SLOT STATE
+  // A loaded slot counts every valid slot as older. Every other slot keeps its order and loses the slot
+  // that issues. At most one entry issues in a cycle, and a bank operation only by a grant of its own bank,
+  // so each flag needs only the count of older entries that could hold it back and the grant.
+  logic [SLOTS-1:0]            slot_valid_next;
+  logic [SLOTS-1:0][7:0]       bank_next;
+  logic [SLOTS-1:0]            bank_operation_next;
+  logic [SLOTS-1:0]            foot_next;
+  logic [SLOTS-1:0]            write_next;
+  logic [SLOTS-1:0][SLOTS-1:0] older;             // [i][j]: slot j is valid and older than slot i after the load
+  logic [SLOTS-1:0][SLOTS-1:0] older_same_bank;
+  logic [SLOTS-1:0]            registers_cleared;  // every older register operation issues now
+  logic [SLOTS-1:0][7:0]       older_banks_all;
+  logic [SLOTS-1:0][7:0]       older_banks_single; // banks with exactly one older bank operation
+  logic [7:0]                  queue_single;       // banks with exactly one valid bank operation
+  logic [SLOTS-1:0]            first_next;
+  logic [SLOTS-1:0]            eligible_next;
+  logic [SLOTS-1:0]            oldest_next;
+  logic [SLOTS-1:0][7:0]       older_banks_next;
+  logic [7:0]                  queue_banks_next;
+  logic [SLOTS-1:0][7:0]       first_bank_next;
+  logic [SLOTS-1:0][7:0]       eligible_bank_next;
+  logic [7:0]                  queue_wanted_next;
+  logic [7:0][7:0]             queue_ahead_next;
+
+  function automatic logic at_most_one(input logic [SLOTS-1:0] bits);
+    at_most_one = (bits & (bits - 1'b1)) == '0;
+  endfunction
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_valid_next[slot] = (slot_valid[slot] & ~issued[slot]) | (slot_load[slot] & ~issued[NEWEST]);
+      bank_next[slot] = slot_load[slot] ? new_bank : slot_bank[slot];
+      bank_operation_next[slot] = slot_load[slot] ? new_bank_operation : slot_bank_operation[slot];
+      write_next[slot] = slot_load[slot] ? new_write : slot_write[slot];
+      foot_next[slot] = ~bank_operation_next[slot] & ~write_next[slot];
+      registers_cleared[slot] = 1'b1;
+      for (int other = 0; other < SLOTS; other++) begin
+        older[slot][other] = slot_valid[other] & (slot_load[slot] | slot_ahead[slot][other]);
+        older_same_bank[slot][other] = older[slot][other] & slot_bank_operation[other] & |(slot_bank[other] & bank_next[slot]);
+        if (older[slot][other] && slot_register[other]) begin
+          registers_cleared[slot] = registers_cleared[slot] & (slot_oldest_foot[other] | (slot_oldest_write[other] & broadcast_grant));
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        logic [SLOTS-1:0] holders;
+        for (int other = 0; other < SLOTS; other++) begin
+          holders[other] = older[slot][other] & slot_bank_operation[other] & slot_bank[other][bank];
+        end
+        older_banks_all[slot][bank] = |holders;
+        older_banks_single[slot][bank] = |holders & at_most_one(holders);
+      end
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      logic [SLOTS-1:0] holders;
+      for (int other = 0; other < SLOTS; other++) begin
+        holders[other] = slot_valid[other] & slot_bank_operation[other] & slot_bank[other][bank];
+      end
+      queue_single[bank] = at_most_one(holders);
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      first_next[slot] = slot_valid_next[slot] & bank_operation_next[slot] & (older_same_bank[slot] == '0 || (at_most_one(older_same_bank[slot]) && |(bank_grant & bank_next[slot])));
+      eligible_next[slot] = first_next[slot] & registers_cleared[slot];
+      oldest_next[slot] = slot_valid_next[slot] & (older[slot] == '0 || (at_most_one(older[slot]) && |(older[slot] & issued[SLOTS-1:0])));
+      older_banks_next[slot] = older_banks_all[slot] & ~(bank_grant & older_banks_single[slot]);
+    end
+  end
+
+  always_comb begin
+    queue_wanted_next = '0;
+    queue_ahead_next = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      first_bank_next[slot] = bank_next[slot] & {8{first_next[slot]}};
+      eligible_bank_next[slot] = bank_next[slot] & {8{eligible_next[slot]}};
+      queue_wanted_next = queue_wanted_next | eligible_bank_next[slot];
+      for (int bank = 0; bank < 8; bank++) begin
+        queue_ahead_next[bank] = queue_ahead_next[bank] | (older_banks_next[slot] & {8{first_bank_next[slot][bank]}});
+      end
+    end
+  end
+
+  assign queue_banks_next = (queue_banks & ~(bank_grant & queue_single)) | (new_bank & {8{waiting & slot_available & new_bank_operation & ~issued[NEWEST]}});
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       slot_valid <= '0;
       slot_ahead <= '0;
+      slot_eligible_bank <= '0;
+      slot_oldest <= '0;
+      slot_oldest_foot <= '0;
+      slot_oldest_write <= '0;
+      queue_banks <= '0;
+      queue_wanted <= '0;
+      queue_ahead <= '0;
     end
     else begin
+      slot_valid <= slot_valid_next;
+      slot_oldest <= oldest_next;
+      slot_oldest_foot <= oldest_next & foot_next;
+      slot_oldest_write <= oldest_next & write_next;
+      queue_banks <= queue_banks_next;
+      queue_wanted <= queue_wanted_next;
+      queue_ahead <= queue_ahead_next;
+      slot_eligible_bank <= eligible_bank_next;
       for (int slot = 0; slot < SLOTS; slot++) begin
-        slot_valid[slot] <= (slot_valid[slot] & ~issued[slot]) | (slot_load[slot] & ~issued[NEWEST]);
         for (int other = 0; other < SLOTS; other++) begin
           if (other != slot && slot_load[slot]) begin
             slot_ahead[slot][other] <= slot_valid[other];
@@ -287,6 +384,13 @@ module rps_lookup_port #(
   logic [SLOTS-1:0]      launch_oldest;
   logic [CANDIDATES-1:0] launch_select;
   logic [7:0]            launch_newest_bank;
+  logic [SLOTS-1:0]      slot_eligible;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_eligible[slot] = |slot_eligible_bank[slot];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -300,8 +404,8 @@ module rps_lookup_port #(
   end
 
   always_ff @(posedge clk) begin
-    launch_first <= {eligible[NEWEST] & ~slot_available, eligible[SLOTS-1:0] | (slot_target & {SLOTS{eligible[NEWEST]}})};
-    launch_oldest <= oldest[SLOTS-1:0] | (slot_target & {SLOTS{oldest[NEWEST]}});
+    launch_first <= {|newest_eligible & ~slot_available, slot_eligible | (slot_target & {SLOTS{|newest_eligible}})};
+    launch_oldest <= slot_oldest | (slot_target & {SLOTS{newest_oldest}});
     launch_newest_bank <= new_bank;
   end
 
@@ -362,6 +466,48 @@ module rps_lookup_port #(
   end
 
   // CHECKS
+  // The registered flags must equal those that the slots' order gives in every cycle.
+  logic [SLOTS-1:0][7:0] reference_older_banks;
+  logic [SLOTS-1:0]      reference_register_ahead;
+  logic [SLOTS-1:0]      reference_anything_ahead;
+  logic [SLOTS-1:0][7:0] reference_first_bank;
+  logic [SLOTS-1:0][7:0] reference_eligible_bank;
+  logic [SLOTS-1:0]      reference_oldest;
+  logic [7:0][7:0]       reference_queue_ahead;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      reference_older_banks[slot] = '0;
+      reference_register_ahead[slot] = 1'b0;
+      reference_anything_ahead[slot] = 1'b0;
+      for (int other = 0; other < SLOTS; other++) begin
+        if (slot_ahead[slot][other] && slot_valid[other]) begin
+          reference_anything_ahead[slot] = 1'b1;
+          reference_register_ahead[slot] = reference_register_ahead[slot] | slot_register[other];
+          if (slot_bank_operation[other]) begin
+            reference_older_banks[slot] = reference_older_banks[slot] | slot_bank[other];
+          end
+        end
+      end
+      reference_first_bank[slot] = slot_bank[slot] & {8{slot_valid[slot] & slot_bank_operation[slot] & ~|(reference_older_banks[slot] & slot_bank[slot])}};
+      reference_eligible_bank[slot] = reference_first_bank[slot] & {8{~reference_register_ahead[slot]}};
+      reference_oldest[slot] = slot_valid[slot] & ~reference_anything_ahead[slot];
+    end
+    reference_queue_ahead = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        reference_queue_ahead[bank] = reference_queue_ahead[bank] | (reference_older_banks[slot] & {8{reference_first_bank[slot][bank]}});
+      end
+    end
+  end
+
+  eligible_flags_follow_order : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) slot_eligible_bank == reference_eligible_bank);
+  oldest_flags_follow_order : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) slot_oldest == reference_oldest);
+  oldest_kinds_follow_order : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) slot_oldest_foot == (slot_oldest & ~slot_bank_operation & ~slot_write) && slot_oldest_write == (slot_oldest & slot_write));
+  queue_banks_follow_slots : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) queue_banks == (reference_first_bank[0] | reference_first_bank[1] | reference_first_bank[2] | reference_first_bank[3]));
+  wanted_masks_follow_slots : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) queue_wanted == (reference_eligible_bank[0] | reference_eligible_bank[1] | reference_eligible_bank[2] | reference_eligible_bank[3]));
+  ahead_masks_follow_slots : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) queue_ahead == reference_queue_ahead);
+  one_oldest_entry : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (slot_oldest & (slot_oldest - 1'b1)) == '0 && (queue_empty || slot_oldest != '0));
   queue_never_overflows : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(waiting && !slot_available && request_ready));
   buffer_never_overflows : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) 6'(outstanding) + 6'(arrived) <= 6'd16);
   one_issue_per_cycle : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (issued & (issued - 1'b1)) == '0);

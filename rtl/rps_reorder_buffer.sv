@@ -76,23 +76,32 @@ module rps_reorder_buffer #(
   end
 
   // RELEASE
-  logic [3:0]  head;
-  logic [27:0] head_data;
+  // The head is kept one-hot, so that the wide answer select needs no decoder in front of it.
+  logic [ENTRIES-1:0] head;
+  logic [27:0]        head_data;
 
-  assign released = entry_valid[head];
-  assign head_data = entry_data[head];
+  assign released = |(entry_valid & head);
+
+  always_comb begin
+    head_data = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      head_data = head_data | (entry_data[entry] & {28{head[entry]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       entry_valid <= '0;
-      head <= 4'd0;
+      head <= ENTRIES'(1);
       release_bank <= '0;
     end
     else begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        entry_valid[entry] <= (entry_valid[entry] && !(released && head == 4'(entry))) || entry_load[entry];
+        entry_valid[entry] <= (entry_valid[entry] && !(released && head[entry])) || entry_load[entry];
       end
-      head <= head + 4'(released);
+      if (released) begin
+        head <= {head[ENTRIES-2:0], head[ENTRIES-1]};
+      end
       release_bank <= (8'b1 << head_data[26:24]) & {8{released & head_data[27]}};
     end
   end
@@ -122,6 +131,7 @@ module rps_reorder_buffer #(
   assign sources = {hit, foot_valid};
 
   one_answer_per_cycle : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (sources & (sources - 1'b1)) == '0);
+  head_is_one_hot : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) head != '0 && (head & (head - 1'b1)) == '0);
   entry_free_at_capture : assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(capture && entry_valid[capture_sequence]));
 
 endmodule
