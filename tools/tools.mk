@@ -18,6 +18,52 @@ run_picture = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(1) > $(2) 2>
 # Simulation: $(1) is a file list, $(2) the testbench top, $(3) the seed
 run_simulation = $(SIMULATOR_TOOL) sim -f $(1) --top $(2) --seed $(3)
 
+# TESTBENCH RUNS IN THE SIMULATOR
+# Four-state runs and runs from random start states, each with its own log under build/sim. A run passes
+# only when the simulator exits 0, its log ends in BENCH PASS and no error or failed assertion is reported.
+SIM_DIR := build/sim
+SIM_THREADS ?= 4
+SIM_PERIOD_NS := 1.0666
+SIM_RTL_DIR ?= rtl
+SIM_CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+FOUR_STATE_TESTS := reset latency
+RANDOM_START_TESTS := reset config
+RANDOM_START_SEEDS := 11 23 37
+
+# The clock gate's cell model is read from the kit at run time.
+$(SIM_DIR)/files.f: FORCE
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' '-I tb' '-v $(SIM_CELL_MODELS)' $(wildcard models/*.sv) $(wildcard $(SIM_RTL_DIR)/*.sv) \
+	  tb/rps_model.sv tb/rps_tb.sv > $@
+
+# One run: $(1) test, $(2) log, $(3) options
+run_bench = $(SIMULATOR_TOOL) sim -f $(SIM_DIR)/files.f --top rps_tb --timescale 1ns/1ps --threads $(SIM_THREADS) \
+  $(3) +test=$(1) +period_ns=$(SIM_PERIOD_NS) > $(2) 2>&1
+
+# Verdict of one run: $(1) simulator exit code, $(2) log
+judge_bench = if [ $(1) -eq 0 ] && [ "$$(tail -n 1 $(2))" = "BENCH PASS" ] \
+    && ! grep -q -E '^ERROR|BENCH FAIL|FATAL' $(2); then echo "pass  $(2)"; \
+  else echo "FAIL  $(2): exit $(1), $$(grep -c -E '^ERROR' $(2)) errors, last line: $$(tail -n 1 $(2))"; \
+    grep -m 3 -E -A 1 '^ERROR|BENCH FAIL' $(2) | sed 's/^/      /'; false; fi
+
+four_state: $(SIM_DIR)/files.f
+	@failed=0; for test in $(FOUR_STATE_TESTS); do \
+	  log=$(SIM_DIR)/four_state_$$test.log; \
+	  $(call run_bench,$$test,$$log,); code=$$?; \
+	  $(call judge_bench,$$code,$$log) || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "four_state: $$failed runs failed"; exit 1; fi
+
+random_start: $(SIM_DIR)/files.f
+	@failed=0; for seed in $(RANDOM_START_SEEDS); do for test in $(RANDOM_START_TESTS); do \
+	  log=$(SIM_DIR)/random_start_$${test}_$$seed.log; \
+	  $(call run_bench,$$test,$$log,--two-state=random:$$seed --two-state-module rps_top); code=$$?; \
+	  $(call judge_bench,$$code,$$log) || failed=$$((failed + 1)); \
+	done; done; \
+	if [ $$failed -ne 0 ]; then echo "random_start: $$failed runs failed"; exit 1; fi
+
+.PHONY: four_state random_start
+
 # Equivalence of a layout netlist with the RTL: $(1) netlist, $(2) synthesis stages, $(3) output folder (no link
 # in its path), $(4) RTL files
 run_equivalence = MACROS="$(MACROS)" sh tools/equivalence.sh $(BLOCK) $(1) $(2) $(3) $(4)
