@@ -387,10 +387,12 @@ module rps_bank_migration #(
   end
 
   // CHECKS
+  // The acknowledgment path keeps no reset on its data, so ack_match is judged only while an
+  // acknowledgment is at the head.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       one_entry_per_group: assert ((search_match & (search_match - 1'b1)) == '0);
-      one_entry_per_acknowledgment: assert ((ack_match & (ack_match - 1'b1)) == '0);
+      one_entry_per_acknowledgment: assert (!ack_valid || (ack_match & (ack_match - 1'b1)) == '0);
       start_has_entry: assert (!(start && !entry_free));
       record_port_free: assert (!(start && applied));
       completion_in_held_phase: assert (!(completes && entry_done[apply_entry]));
