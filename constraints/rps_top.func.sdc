@@ -56,7 +56,8 @@ set_output_delay {*}$outside -max 535 [get_ports {mode_valid mode_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {mode_valid mode_data[*]}]
 
 # Scan
-# The chain inputs are timed at half the period, although scan_en at 0 blocks them at every scan flop.
+# The chain inputs are timed at half the period into the partitions' pins, whose timing views keep an arc
+# from scan_in.
 set_input_delay {*}$outside -max 533 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 # The chain outputs carry no function while scan_en is 0, and the tester reads them only in shift mode,

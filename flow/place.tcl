@@ -23,6 +23,13 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
+
+# SETUP REPAIR
+# Synthesis spends spare slack on area, so placed paths land a few tens of picoseconds either side of zero.
+# A margin here keeps room for the clock tree and routing.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin
+detailed_placement
 check_placement -verbose
 
 # REPORTS AND CHECKS

@@ -43,6 +43,7 @@ set scan_excluded {*first_stage*}   ;# synchronizer first stages stay out of the
 set scan_out_buffer BUFx2_ASAP7_75t_R
 
 # PLACEMENT
+set place_setup_margin 40      ;# ps, kept after placement for the tree and routing
 set place_density 0.62
 
 # CLOCK TREE
