@@ -12,6 +12,7 @@ include tools/tools.mk
 PARTITION_LEFS :=
 PARTITION_SLOW_LIBS :=
 PARTITION_FAST_LIBS :=
+PARTITION_TYPICAL_LIBS :=
 -include flow/$(BLOCK)/level.mk
 PARTITION_VIEWS := $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS)
 
@@ -20,7 +21,7 @@ SDC_FUNC := constraints/$(BLOCK).func.sdc
 SDC_SHIFT := constraints/$(BLOCK).shift.sdc
 
 export BLOCK THREADS BUILD SYNTH_DIR SDC_FUNC SDC_SHIFT
-export PARTITION_LEFS PARTITION_SLOW_LIBS PARTITION_FAST_LIBS
+export PARTITION_LEFS PARTITION_SLOW_LIBS PARTITION_FAST_LIBS PARTITION_TYPICAL_LIBS
 export SYNTH_RTL = $(RTL_FILES)
 export SYNTH_SDC = $(SDC_FUNC)
 
@@ -89,12 +90,12 @@ $(BUILD)/eco.odb: $(STAMPS)/eco
 # its own. They come from the partition's latest database: placement until it is routed.
 ABSTRACT_FROM ?= place
 ABSTRACT := $(BUILD)/abstract
-export ABSTRACT_FROM FAST_LIBS
+export ABSTRACT_FROM FAST_LIBS TYPICAL_LIBS
 
-abstract: $(ABSTRACT)/$(BLOCK).lef $(ABSTRACT)/$(BLOCK)_slow.lib $(ABSTRACT)/$(BLOCK)_fast.lib
+abstract: $(ABSTRACT)/$(BLOCK).lef $(ABSTRACT)/$(BLOCK)_slow.lib $(ABSTRACT)/$(BLOCK)_fast.lib $(ABSTRACT)/$(BLOCK)_typical.lib
 
 $(STAMPS)/abstract: $(BUILD)/$(ABSTRACT_FROM).odb FORCE
-	$(call stamp_inputs,$(BUILD)/$(ABSTRACT_FROM).odb $(SDC_FUNC) flow/abstract.tcl $(FLOW_COMMON),ABSTRACT_FROM FAST_LIBS $(KIT_SETTINGS))
+	$(call stamp_inputs,$(BUILD)/$(ABSTRACT_FROM).odb $(SDC_FUNC) flow/abstract.tcl $(FLOW_COMMON),ABSTRACT_FROM FAST_LIBS TYPICAL_LIBS $(KIT_SETTINGS))
 
 $(ABSTRACT)/$(BLOCK)_%.lib: $(STAMPS)/abstract
 	CORNER=$* $(call run_layout,flow/abstract.tcl,$(BUILD)/logs/abstract_$*.log) || (tail -20 $(BUILD)/logs/abstract_$*.log; exit 1)
@@ -152,3 +153,14 @@ ci:
 test: ci
 
 .PHONY: ci test
+
+# DOCUMENT PICTURES
+# Small copies of the placed layouts for the README and the plan, made from each level's picture.
+doc_pictures:
+	$(MAKE) picture BLOCK=rps_bank
+	$(MAKE) picture BLOCK=rps_top
+	mkdir -p doc/images
+	convert build/rps_bank/place.png -resize 240x doc/images/rps_bank_place.png
+	convert build/rps_top/place.png -resize 200x doc/images/rps_top_place.png
+
+.PHONY: doc_pictures

@@ -13,6 +13,7 @@ kit_libs = $(foreach vt,$(VT_FLAVOURS), \
 
 SLOW_LIBS := $(call kit_libs,SS)
 FAST_LIBS := $(call kit_libs,FF)
+TYPICAL_LIBS := $(call kit_libs,TT)
 
 # The memories have one typical view, used at every corner.
 MACROS := fakeram_256x64 fakeregfile_128x64 fakeregfile_32x46
@@ -25,4 +26,4 @@ CELL_LEFS := $(VT_TAGS:%=$(PLATFORM_DIR)/lef/asap7sc7p5t_28_%_1x_220121a.lef)
 # The smallest drive strengths have pins that crowd M1 and M2 access, as in the platform's own setting.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7*
 
-export PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_LIBS MACRO_LEFS TECH_LEF CELL_LEFS DONT_USE
+export PLATFORM_DIR SLOW_LIBS FAST_LIBS TYPICAL_LIBS MACRO_LIBS MACRO_LEFS TECH_LEF CELL_LEFS DONT_USE

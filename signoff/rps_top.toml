@@ -31,7 +31,7 @@ model = ["models/fakeregfile_32x46.sv"]
 name = "rps_bank"
 lef = "build/rps_bank/abstract/rps_bank.lef"
 gds = "build/rps_bank/final.gds"
-lib = { slow = "build/rps_bank/abstract/rps_bank_slow.lib", fast = "build/rps_bank/abstract/rps_bank_fast.lib" }
+lib = { slow = "build/rps_bank/abstract/rps_bank_slow.lib", typical = "build/rps_bank/abstract/rps_bank_typical.lib", fast = "build/rps_bank/abstract/rps_bank_fast.lib" }
 
 [[crossing]]
 scheme = "reset"
@@ -43,3 +43,30 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# The project's own budgets: scan ports at half the period in the functional mode, every port at half the
+# shift period in the shift mode, and the drive of the clock and reset ports.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.533]
+output_ns = [0.0, 0.533]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
