@@ -164,3 +164,11 @@ doc_pictures:
 	convert build/rps_top/place.png -resize 200x doc/images/rps_top_place.png
 
 .PHONY: doc_pictures
+
+# PROTOCOL MODELS
+# Outside CI. The model checker comes from the distribution's packages.
+model:
+	command -v rumur > /dev/null || (apt-get update && apt-get install -y rumur)
+	$(MAKE) -C model
+
+.PHONY: model

@@ -267,7 +267,9 @@ bits       field
   ``marker_*``.
 * ``ack_ready`` is 0 during reset and until every bank has cleared its
   memories. Acknowledgments are steered to the bank that group bits [2:0]
-  select. One acknowledgment is taken per cycle at most.
+  select. One acknowledgment is taken per cycle at most, and ``ack_ready``
+  can also fall for a cycle while a bank's record memory is busy with a
+  migration start, or while a bank's acknowledgment buffer is full.
 
 Group state and decision
 ------------------------
