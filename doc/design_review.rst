@@ -31,7 +31,7 @@ been made says so under status.
        writes no state for a group with an in-flight entry.
      - ``+test=review`` (back-to-back group writes read back, sweep visits
        around a flip), pipeline model
-     - not yet run
+     - passes in run B2 (cb7a1e6); pipeline model passes
    * - R2
      - Two destinations acknowledge on consecutive cycles. The second reads
        the record before the first write shows, so neither sees the set
@@ -41,7 +41,7 @@ been made says so under status.
        and completion is decided on the forwarded set.
      - ``+test=migration`` (all 32 destinations on consecutive cycles),
        ``+test=review``, pipeline model
-     - not yet run
+     - passes in run B2 (cb7a1e6); pipeline model passes
    * - R3
      - With issue from the queue head only, a head that waits for a busy bank
        blocks entries for idle banks. Four saturated ports with uniform groups
@@ -52,7 +52,7 @@ been made says so under status.
        request order.
      - ``+test=workload`` (goal on lookups per cycle), order check in every
        run
-     - not yet run
+     - passes in run B2 (cb7a1e6): 3.95 lookups per cycle
    * - R4
      - Between the last acknowledgment and the flip's state write, lookups
        took the new mode from the entry and the old epoch from memory, so one
@@ -61,7 +61,7 @@ been made says so under status.
      - The in-flight entry holds the new epoch and answers with it.
      - ``+test=review`` (lookups of a group in every cycle from its last
        acknowledgment until the flip write retires)
-     - not yet run
+     - passes in run B2 (cb7a1e6)
    * - R5
      - At the shortest window with all four ports on one bank, round robin
        gave ``slot_req`` one slot in five, while the sweep needs two in eight.
@@ -72,7 +72,7 @@ been made says so under status.
      - ``+test=review`` (sweep share at the shortest window with one bank
        saturated), ``+test=single_bank`` (goal on bank lookups per cycle at the
        default window)
-     - not yet run
+     - passes in run B2 (cb7a1e6); run B1 found the sweep starved by group-write streams, fixed in cb7a1e6
    * - R6
      - Reset comes in mid-migration while acknowledgments for the marker still
        wait outside. After reset the same group starts a migration with the
@@ -83,7 +83,7 @@ been made says so under status.
        and every acknowledgment is dropped and counted.
      - ``+test=reset`` (reset in mid-migration, old acknowledgments replayed),
        message model with a reset rule
-     - not yet run
+     - passes in run B2 (cb7a1e6); messages model passes
    * - R7
      - With ``marker_ready`` registered behind its pin, the receiver takes a
        marker at one edge while the output register still offers it at the
@@ -93,7 +93,7 @@ been made says so under status.
        Valid/ready stages on the spine use two-entry buffers, so their ready
        is registered.
      - ``+test=migration`` (random ready patterns, every message taken once)
-     - not yet run
+     - passes in run B2 (cb7a1e6)
    * - R8
      - The macros were counted as 1,630 um2 instead of 2,630 um2, which put
        the old outline at 57% utilization instead of 53%.
@@ -102,7 +102,7 @@ been made says so under status.
        about 216 x 611 um and the far clock tap at about 520 um.
      - Floorplan check in CI (utilization, aspect ratio), outline fixed at RTL
        freeze
-     - not yet run
+     - utilization 53.3% passes in run F1 (b430082); the 1.68 aspect against about 3:2 is open
    * - R9
      - The kit's macro models OR each write into the old word, so a clear
        leaves unknown bits and a mode change from 1 to 2 stores 3. The
@@ -119,7 +119,7 @@ been made says so under status.
      - One ``slot_req`` pulse per bubble wanted, and the bank counts the
        bubbles on their way.
      - ``+test=review`` (bubbles counted against the sweep's needs)
-     - not yet run
+     - passes in run B2 (cb7a1e6)
    * - R11
      - The window drops from 2^20 to 2^12 in mid-pass. The next groups are
        judged on up to 2^20 cycles of counts, and hundreds want a migration at
@@ -128,7 +128,7 @@ been made says so under status.
      - After a window-length write, one full pass only clears counters.
      - ``+test=review`` (window change in mid-pass, no migration in the
        following pass)
-     - not yet run
+     - passes in run B2 (cb7a1e6)
    * - R12
      - Register writes went only to the banks and reads came from bank 0, so
        the load monitor never saw a change of the filter shift.
@@ -137,7 +137,7 @@ been made says so under status.
        also go up the spine to the load monitor.
      - ``+test=config`` (every global register written and read back, load
        index follows a filter change)
-     - not yet run
+     - passes in run B2 (cb7a1e6)
    * - R13
      - The macros' 50 ps hold plus the 10 ps hold uncertainty exceeds a scan
        flop's 30 to 43 ps clock to output at the fast corner, so every flop
@@ -146,7 +146,7 @@ been made says so under status.
      - One delay cell per SRAM input is budgeted (about 530 to 840 per bank,
        estimate), and SRAM figures are marked as typical-only estimates.
      - Hold at the fast corner in the partition's sign-off run
-     - not yet run
+     - not yet run; it needs the clock tree
    * - R14
      - A lookup of a group leaves its bank in the old mode and waits in its
        port's reorder buffer behind older answers for a busy bank. The sweep
@@ -162,7 +162,7 @@ been made says so under status.
      - ``+test=review`` (old answer held in a reorder buffer by a saturated
        bank), ``+test=random`` (markers and mode changes checked against each
        port's answers under register broadcasts)
-     - not yet run
+     - passes in run B2 (cb7a1e6); messages model passes
    * - R15
      - The flip of a group reads its state word, and a group write to the same
        group reads it one cycle later, before the flip's word has reached the
@@ -176,7 +176,7 @@ been made says so under status.
        pending-write buffer, as well as from the buffer.
      - ``+test=review`` (flip and group write one cycle apart, group writes
        one cycle apart), pipeline model
-     - not yet run
+     - passes in run B2 (cb7a1e6); pipeline model passes
    * - R16
      - A group loses its last destination and the sweep moves it to ingress
        with nothing outstanding. No acknowledgment ever comes, the group
@@ -188,7 +188,7 @@ been made says so under status.
        marker still goes out first, and the flip and the mode change follow.
      - ``+test=review``, ``+test=migration`` (migration of a group without
        destinations)
-     - not yet run
+     - run B1 found the mode change able to pass its marker; fixed in cb7a1e6, passes in run B2
    * - R17
      - A register broadcast meets a bank's ``slot_req`` pulse in one cycle. If
        the bubble wins, that bank misses the write and judges with the old
@@ -200,7 +200,7 @@ been made says so under status.
        bank's count of bubbles on their way stays right.
      - ``+test=review`` (register broadcasts next to the ``slot_req`` pulses
        of a saturated bank)
-     - not yet run
+     - passes in run B2 (cb7a1e6) as a randomized stress; the exact coincidence is not forced
 
 The first pass also checked the following and found them sound: the request
 and response layouts, the record width, both macro columns, the pin counts,

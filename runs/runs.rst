@@ -1,0 +1,45 @@
+Runs
+====
+
+Every run that was read is listed here. Timing is setup at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV, the 10% derate on the SRAMs' typical views
+and 30 ps of setup uncertainty. Before the clock tree, clocks are ideal and
+hold is not meaningful, so the hold column shows the placed estimate only.
+Overflow and DRC come from routing, which no run has reached yet.
+
+Layout runs
+-----------
+
+=====  ==========  =========  ===========  ========  =========  ===========  ========  =====  ============================
+run    level       commit     stage        WNS, ps   TNS, ps    hold, ps     overflow  DRC    area
+=====  ==========  =========  ===========  ========  =========  ===========  ========  =====  ============================
+P1     rps_bank    4dceacc    placement    +27.4     0          -10.2 (est)  n/a       n/a    11,206 cells, 53.5%
+P1     rps_top     d41e0d3    placement    -198.4    -4,817     -7.5 (est)   n/a       n/a    193.9 x 593.5 um die
+P2     rps_top     f3811c3    placement    -6.2      -9.5       n/a          n/a       n/a    22,481 synthesized cells
+P3     rps_bank    b430082    placement    +106.1    0          -11.7 (est)  n/a       n/a    11,264 cells, 53.3%
+P3     rps_top     b430082    placement    +55.4     0          -8.5 (est)   n/a       n/a    38,050 cells placed
+=====  ==========  =========  ===========  ========  =========  ===========  ========  =====  ============================
+
+Function runs
+-------------
+
+=====  ==========  =========  ==========================  ============================================================
+run    level       commit     check                       result
+=====  ==========  =========  ==========================  ============================================================
+B1     rps_top     b49a354    bench (9 runs)              8 of 12 items; migration, review and random runs fail
+B2     rps_top     cb7a1e6    bench (9 runs)              12 of 12 items, 35 s; 3.95 and 0.992 lookups per cycle,
+                                                          latency 9 on every bank
+M1     rps_top     cb7a1e6    mutants                     23 of 30 caught over all modules (26 needed); control
+                                                          draw passed
+E1     rps_bank    4dceacc    equivalence with the RTL    placed netlist proved equal in 6 s; a copy with one gate
+                                                          changed was found not equivalent
+F1     rps_bank    b430082    floorplan targets           all pass but the outline's aspect (listed as open)
+F1     rps_top     b430082    floorplan targets           all 24 pass
+=====  ==========  =========  ==========================  ============================================================
+
+Records
+-------
+
+Each run that decided something has a short record beside this table:
+"First placement of both levels" (P1 to P3), "First bench runs on the whole
+design" (B1 and B2) and "First mutant run" (M1).

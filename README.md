@@ -1,0 +1,87 @@
+# Kahala-RPS
+
+Kahala-RPS is the multicast replication-point selector of a VOQ fabric-interface chip. For each of 4,096
+multicast groups it chooses ingress, fabric or egress replication from the group's fanout, its traffic
+over a measurement window and the fabric's load, and moves a group between modes without reordering its
+packets. It is built in ASAP7 at 937.5 MHz as a top level, `rps_top`, around eight copies of one hardened
+partition, `rps_bank`, each holding 512 groups and seven SRAMs.
+
+<img src="doc/images/rps_top_place.png" alt="rps_top placed" height="400"> <img src="doc/images/rps_bank_place.png" alt="rps_bank placed" height="200">
+
+The design is **not signed off**. Both levels are placed at full size; clock trees, routing, GDS and a
+whole sign-off run are still to come. Open items stand in `signoff/pending`.
+
+## Targets
+
+Figures name the run in `runs/` and the commit they come from. Placed timing is before the clock tree,
+with ideal clocks.
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | partition +106.1 ps, top +55.4 ps (placed) | P3, b430082 |
+| hold at FF, 10 ps uncertainty | slack >= 0 | not run | |
+| insertion delay, clock port to every flop and SRAM | <= 600 ps | not run | |
+| skew across both levels | <= 100 ps | not run | |
+| lookup latency, every bank | <= 11 cycles, equal | 9 cycles on every bank and port | B2, cb7a1e6 |
+| lookups per cycle, groups spread | >= 3.9 | 3.95 | B2, cb7a1e6 |
+| lookups per cycle, one bank | >= 0.9 | 0.992 | B2, cb7a1e6 |
+| SLVT share of cells | <= 35% | partition 7.9%, top 9.5% (placed) | P3, b430082 |
+| partition outline | about 3:2 at 53% | 1.68 at 53.3% (open) | F1, b430082 |
+| partition pins | all on the spine-facing edge | 171 of 171 on the east edge | F1, b430082 |
+| plain channels between partitions | <= 12 um | 11.94 um | F1, b430082 |
+| routing layers | M1-M6 partition; M1-M7 top, M8/M9 power | as required | F1, b430082 |
+| static IR drop | <= 3% per rail | not run | |
+| cells | 22,000 per partition, 16,000 top (estimates) | 10,547 and 22,358 synthesized | P3, b430082 |
+| mutants caught | 26 of 30, 14 of 20 control | 23 of 30 (open), control passed | M1, cb7a1e6 |
+| placed netlist equal to RTL | proved | proved (partition) | E1, 4dceacc |
+
+The partition is half its planned size because its logic came out smaller than estimated with the
+largest in-flight table the record memory allows (32 entries); nothing was added to reach a size.
+
+## Building
+
+The project needs the installed sign-off command `signoff`, the synthesis, layout, simulation and
+equivalence tools named in `tools/README.rst`, Verilator, OpenROAD, KLayout and the ASAP7 platform in
+`$FLOW_HOME`. Everything is rebuilt from the committed files; `build/` holds only results.
+
+```
+make ci                          # the test command: what CI runs
+make place BLOCK=rps_bank        # synthesis, floorplan, placement of one level
+make abstract BLOCK=rps_bank     # the partition's LEF and timing views for the top
+make place BLOCK=rps_top
+make equivalence BLOCK=rps_bank  # the placed netlist against the RTL
+make model                       # the Murphi protocol models (outside CI)
+make four_state random_start     # the project's own simulations of reset
+```
+
+`make ci` runs the sign-off command's lock, design, bench and mutant checks at both levels, the macro
+model test, the partition through placement with its equivalence proof, the early constraint checks of
+both levels on their placed layouts, and the floorplan and scan targets. Only `SIGNOFF PASS` from
+`signoff run signoff/NAME.toml` is a sign-off.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | the RTL, one module per file; SRAMs, clock gates and the reset synchronizer behind wrappers |
+| `models/` | the project's own models of the three SRAM macros |
+| `tb/` | the reference model and the self-checking testbench |
+| `model/` | the Murphi protocol models |
+| `constraints/` | SDC by level and mode |
+| `flow/` | the layout scripts, common and per level |
+| `tools/` | everything that names a particular tool, with its versions |
+| `signoff/` | the sign-off configurations, the locked limits and the pending list |
+| `designs/` | the design descriptions that the sign-off command reads |
+| `doc/` | the interface specification, the plan, integration notes, the review table and the protocol models |
+| `runs/` | the run table and a record of each run that decided something |
+| `scripts/` | the floorplan and scan target check |
+| `tests/` | the macro model test |
+
+## Known misses
+
+- The partition's outline is 1.68 tall for 1 wide at 53.3% utilization, against about 3:2 at 53%; it
+  is settled at RTL freeze.
+- The testbench catches 23 of 30 drawn mutants, against 26.
+- The random-start simulation target fails: the design's assertions fire in the first five cycles,
+  before reset has reached them, because the reset synchronizer itself starts at random.
+- Clock tree, routing, GDS, hold at the fast corner, IR drop, DRC and LVS have not been run.
