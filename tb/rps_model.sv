@@ -6,6 +6,9 @@ package rps_model_pkg;
   // Cycles an acknowledgment may take from the pin to its bank's table.
   localparam int ACK_REACH = 32;
 
+  // Cycles a register write may take from the pin to every bank.
+  localparam int QUIET_REACH = 40;
+
   // Cycles after a mode change message in which the entry may still be seen in use.
   localparam int FREE_SLACK = 64;
 
@@ -243,6 +246,27 @@ package rps_model_pkg;
       ready_time = t;
       quiet_lo = t + register_value[ADDRESS_QUIET_PERIOD] - 8;
       quiet_hi = t + register_value[ADDRESS_QUIET_PERIOD] + 16;
+    endfunction
+
+    // The period counts from the flag's rise, and the bank compares it with the value in force, so
+    // a write that arrives after the new length has passed ends the period on arrival.
+    function void quiet_write(longint t, int unsigned data);
+      longint end_lo = ready_time + data - 8;
+      longint end_hi = ready_time + data + 16;
+      if (end_lo < t)
+        end_lo = t;
+      if (end_hi < t + QUIET_REACH)
+        end_hi = t + QUIET_REACH;
+      if (t + QUIET_REACH < quiet_lo) begin
+        quiet_lo = end_lo;
+        quiet_hi = end_hi;
+      end
+      else begin
+        if (end_lo < quiet_lo)
+          quiet_lo = end_lo;
+        if (end_hi > quiet_hi)
+          quiet_hi = end_hi;
+      end
     endfunction
 
     function group_track track(int group);
@@ -499,12 +523,8 @@ package rps_model_pkg;
             register_value[address] = data;
             registers[address].set(data, t + 1);
             r.expected = {2'd0, 2'd0, 4'd0, data[15:0]};
-            if (address == ADDRESS_QUIET_PERIOD && ready_time != NEVER && t < quiet_hi) begin
-              if (t + data - 8 < quiet_lo)
-                quiet_lo = (t + data - 8 > t) ? t + data - 8 : t;
-              if (ready_time + data + 16 > quiet_hi)
-                quiet_hi = ready_time + data + 16;
-            end
+            if (address == ADDRESS_QUIET_PERIOD && ready_time != NEVER && t < quiet_hi)
+              quiet_write(t, data);
           end
         end
         OP_REGISTER_READ: begin

@@ -140,8 +140,9 @@ module rps_tb;
   longint      ready_time;
 
   // FABRIC LOAD
-  int          load_style;           // 0 level, 1 four pulsed links, 2 random
+  int          load_style;           // 0 level, 1 four pulsed links, 2 random, 3 pattern
   int          load_level;
+  logic [7:0]  load_pattern [16];
 
   // BACKGROUND TRAFFIC
   bit          background [4];
@@ -156,6 +157,17 @@ module rps_tb;
   int          hot_groups [$];
   int          config_percent;
   int          drain_window;
+  int          pair_group [4];       // -1 for none
+  int          pair_percent;
+
+  // SWEEP PHASE
+  // A visit of one group in each bank, seen through a forced migration's marker.
+  bit          visit_known [8];
+  longint      visit_anchor [8];
+  int          visit_anchor_local [8];
+  longint      window_cycles;
+  longint      window_write_time;
+  int          quiet_cycles;
 
   // CLOCK
   initial begin
@@ -382,6 +394,7 @@ module rps_tb;
       0: for (int link = 0; link < 16; link++) fabric_load[8 * link +: 8] <= load_level[7:0];
       1: for (int link = 0; link < 16; link++)
            fabric_load[8 * link +: 8] <= (link < 4 && (cycle + 1) % 4 == link) ? 8'd255 : 8'd0;
+      3: for (int link = 0; link < 16; link++) fabric_load[8 * link +: 8] <= load_pattern[link];
       default: fabric_load <= {$urandom, $urandom, $urandom, $urandom};
     endcase
   endfunction
@@ -507,6 +520,8 @@ module rps_tb;
           void'(lookup(p, group));
         else if (!background[p])
           break;
+        else if (pair_group[p] >= 0 && $urandom_range(99) < pair_percent)
+          void'(lookup(p, pair_group[p]));
         else if (p == 0 && $urandom_range(999) < config_percent)
           background_config();
         else
@@ -698,14 +713,67 @@ module rps_tb;
     wait_ready();
   endtask
 
-  // Reset, then the short window and a fast hysteresis once the ports are ready.
-  task automatic start_fast(int hysteresis);
-    reset_block(10);
+  // Reset, then a short quiet period, the short window and a fast hysteresis once the ports are ready.
+  // Local group 511 of every bank is forced to fabric so that its marker shows the sweep's phase.
+  task automatic start_fast(int hysteresis, int reset_length = 10);
+    reset_block(reset_length);
     drain_window = 4200;
+    void'(register_write(ADDRESS_QUIET_PERIOD, quiet_cycles));
+    window_write_time = cycle;
     void'(register_write(ADDRESS_WINDOW_LOG2, 12));
     void'(register_write(ADDRESS_HYSTERESIS, hysteresis));
+    window_cycles = 4096;
+    for (int bank = 0; bank < 8; bank++) begin
+      visit_known[bank] = 0;
+      void'(group_write(group_of(bank, 511), 2, 2));
+    end
     wait_ports_idle();
   endtask
+
+  // The clearing pass takes one window from the window write, and the forced group is visited
+  // within the next, so every bank's marker is due two windows after the write.
+  task automatic calibrate_sweep();
+    longint due = window_write_time + 2 * window_cycles + 300;
+    for (int bank = 0; bank < 8; bank++) begin
+      wait_markers(group_of(bank, 511), 1, 3 * window_cycles);
+      if (marker_time_of[group_of(bank, 511)] > due)
+        bench_fail($sformatf("bank %0d: forced migration's marker at cycle %0d, due by %0d", bank,
+                             marker_time_of[group_of(bank, 511)], due));
+      note_visit(group_of(bank, 511));
+    end
+  endtask
+
+  // A marker leaves a few cycles after its visit when no answers hold it back.
+  function automatic void note_visit(int group);
+    int bank = group % 8;
+    visit_known[bank] = 1;
+    visit_anchor[bank] = marker_time_of[group] - 10;
+    visit_anchor_local[bank] = group / 8;
+  endfunction
+
+  // First visit of the group at or after the given edge, from the sweep's order and spacing
+  function automatic longint next_visit(int group, longint after);
+    int bank = group % 8;
+    longint spacing = window_cycles / 512;
+    longint t;
+    if (!visit_known[bank]) begin
+      bench_fail($sformatf("bank %0d: the sweep's phase is not known", bank));
+      return after;
+    end
+    t = visit_anchor[bank] + spacing * ((group / 8 - visit_anchor_local[bank] + 512) % 512);
+    if (t < after)
+      t += window_cycles * ((after - t + window_cycles - 1) / window_cycles);
+    return t;
+  endfunction
+
+  // Local group that the bank's sweep visits next after the given edge
+  function automatic int local_at(int bank, longint t);
+    longint spacing = window_cycles / 512;
+    longint since = t - visit_anchor[bank];
+    if (since < 0)
+      since += window_cycles * ((-since + window_cycles - 1) / window_cycles);
+    return (visit_anchor_local[bank] + (since + spacing - 1) / spacing) % 512;
+  endfunction
 
   function automatic void quiet_settings();
     for (int p = 0; p < 4; p++) begin
@@ -730,6 +798,9 @@ module rps_tb;
     ready_burst_style = 0;
     load_style = 0;
     load_level = 0;
+    for (int p = 0; p < 4; p++)
+      pair_group[p] = -1;
+    pair_percent = 50;
   endfunction
 
   function automatic void traffic(bit on);
@@ -776,6 +847,17 @@ module rps_tb;
   // TESTS
   `include "rps_tb_tests.svh"
 
+  // ASSERTIONS
+  // The design's assertions judge state that reset defines. From a random start the reset synchronizer and
+  // the reset pipeline start at random too, so the assertions wait until reset has been low long enough to
+  // reach every register of both levels.
+  initial begin
+    $assertoff(0, dut);
+    wait (rst_n === 1'b0);
+    repeat (12) @(posedge clk);
+    $asserton(0, dut);
+  end
+
   // MAIN
   initial begin
     cycle = 0;
@@ -815,6 +897,11 @@ module rps_tb;
     quiet_settings();
     cycle_limit = 400000;
     drain_window = 0;
+    quiet_cycles = 1500;
+    window_cycles = 4096;
+    window_write_time = 0;
+    foreach (visit_known[bank])
+      visit_known[bank] = 0;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";

@@ -215,19 +215,77 @@
       tag = group_read(group_of(bank, 300), 3);
     wait_answer(tag);
 
-    step("more migrations than entries in one bank");
+    step("more migrations than entries in every bank, with lookups of each group");
+    calibrate_sweep();
     hold_all_acks = 1;
-    for (int i = 0; i < 40; i++) begin
-      group = group_of(4, 130 + i);
-      set_destinations(group, 32'h0000_0003);
-      void'(group_write(group, 2, 3));
-      crowd.push_back(group);
-    end
+    for (int bank = 0; bank < 8; bank++)
+      for (int i = 0; i < ((bank == 4) ? 40 : 34); i++) begin
+        group = group_of(bank, (bank == 4) ? 130 + i : 160 + i);
+        set_destinations(group, (32'h0000_0003 << (i % 30)) | 32'h8000_0000);
+        void'(group_write(group, 2, 3));
+        crowd.push_back(group);
+      end
+    hot_groups = crowd;
     wait_cycles(5000);
     release_all_acks();
     foreach (crowd[i])
       wait_modes(crowd[i], 1, 12000);
+
+    step("every in-flight entry taken again");
+    hold_all_acks = 1;
+    foreach (crowd[i])
+      void'(group_write(crowd[i], 2, 1));
+    wait_cycles(4600);
+    release_all_acks();
+    foreach (crowd[i])
+      wait_modes(crowd[i], 2, 12000);
     traffic(0);
+    hot_groups.delete();
+    wait_ports_idle();
+
+    write_storms();
+  endtask
+
+  // Ports 1 to 3 saturate one bank while port 0 streams group writes and reads to the groups
+  // that its sweep is about to visit, so the pending-write buffer fills and visits meet writes.
+  task automatic write_storms();
+    int lowest;
+    int group;
+    step("group write streams against a saturated bank and its sweep, every bank");
+    void'(register_write(ADDRESS_HYSTERESIS, 15));
+    wait_ports_idle();
+    for (int p = 0; p < 4; p++)
+      hot_percent[p] = 0;
+    background[0] = 0;
+    for (int bank = 0; bank < 8; bank++) begin
+      lowest = local_at(bank, cycle + 40);
+      if (lowest > 440)
+        lowest = 0;
+      background_local_lo = lowest;
+      background_local_hi = lowest + 40;
+      for (int p = 1; p < 4; p++) begin
+        background_bank[p] = bank;
+        background[p] = 1;
+      end
+      for (int i = 0; i < 120; i++) begin
+        group = group_of(bank, lowest + $urandom_range(40));
+        if ($urandom_range(9) < 7)
+          void'(group_write(group, $urandom_range(1), $urandom));
+        else
+          void'(group_read(group, $urandom_range(2)));
+      end
+      wait_port_idle(0);
+      for (int i = 0; i <= 40; i++)
+        void'(group_read(group_of(bank, lowest + i), i % 2));
+      wait_port_idle(0);
+    end
+    traffic(0);
+    wait_ports_idle();
+    void'(register_write(ADDRESS_HYSTERESIS, 1));
+    background_local_lo = 256;
+    background_local_hi = 511;
+    for (int p = 0; p < 4; p++)
+      background_bank[p] = -1;
   endtask
 
   // CONFIGURATION
@@ -294,9 +352,7 @@
     wait_ports_idle();
 
     step("the load index follows a filter change through the decision");
-    reset_block(8);
-    void'(register_write(ADDRESS_WINDOW_LOG2, 12));
-    void'(register_write(ADDRESS_HYSTERESIS, 1));
+    start_fast(1, 8);
     void'(register_write(ADDRESS_PACKET_THRESHOLD, 0));
     void'(register_write(ADDRESS_LOAD_THRESHOLD, 100));
     load_style = 1;
@@ -324,6 +380,130 @@
     burst_from.delete();
     burst_to.delete();
     model.set_hint(load_group, (1 << MODE_FABRIC) | (1 << MODE_EGRESS));
+    for (int p = 1; p < 4; p++)
+      valid_percent[p] = 100;
+    wait_ports_idle();
+
+    calibrate_sweep();
+    count_decisions();
+    load_decisions();
+  endtask
+
+  // Two groups in every bank and counter macro get exactly PACKET_THRESHOLD and one more lookups
+  // between two visits. The visit after judges the first egress and the second fabric.
+  task automatic count_decisions();
+    localparam int LIMIT = 11;
+    int     at_group [32];
+    int     over_group [32];
+    longint from [32];
+    longint due [32];
+    int     order [$];
+    int     next;
+    int     port;
+    int     started [32];
+    step("decisions on exact packet counts in every bank and counter macro");
+    void'(register_write(ADDRESS_PACKET_THRESHOLD, LIMIT));
+    void'(register_write(ADDRESS_BYTE_THRESHOLD, 20'hfffff));
+    void'(register_write(ADDRESS_LOAD_THRESHOLD, 255));
+    for (int i = 0; i < 32; i++) begin
+      at_group[i] = group_of(i % 8, 128 * (i / 8) + 70 + 2 * (i % 8));
+      over_group[i] = at_group[i] + 8;
+      set_destinations(at_group[i], 32'h0000_ff00);
+      set_destinations(over_group[i], 32'h00ff_0000);
+      model.set_hint(at_group[i], 1 << MODE_EGRESS);
+      model.set_hint(over_group[i], 1 << MODE_EGRESS);
+    end
+    for (int i = 0; i < 32; i++) begin
+      wait_modes(at_group[i], 1, 9000);
+      wait_modes(over_group[i], 1, 9000);
+    end
+    wait_ports_idle();
+
+    // Lookups go out in the order of their windows, so that no port queue waits behind a later one.
+    for (int i = 0; i < 32; i++) begin
+      from[i] = next_visit(over_group[i], cycle + 200);
+      if (next_visit(at_group[i], cycle + 200) > from[i])
+        from[i] = next_visit(at_group[i], cycle + 200);
+      from[i] += 100;
+      due[i] = next_visit(over_group[i], from[i]);
+      order.push_back(i);
+      started[i] = modes_started(at_group[i]);
+      model.set_hint(over_group[i], 1 << MODE_FABRIC);
+    end
+    order.sort() with (from[item]);
+    port = 0;
+    foreach (order[k]) begin
+      next = order[k];
+      for (int n = 0; n < LIMIT + 1; n++) begin
+        void'(lookup(port, over_group[next], from[next]));
+        port = (port + 1) % 4;
+        if (n < LIMIT) begin
+          void'(lookup(port, at_group[next], from[next]));
+          port = (port + 1) % 4;
+        end
+      end
+    end
+    for (int i = 0; i < 32; i++) begin
+      wait_markers(over_group[i], 2, 9000);
+      if (marker_time_of[over_group[i]] < due[i] || marker_time_of[over_group[i]] > due[i] + 200)
+        bench_fail($sformatf("group %0d: fabric migration's marker at cycle %0d, its visit is due at %0d",
+                             over_group[i], marker_time_of[over_group[i]], due[i]));
+    end
+    foreach (due[i])
+      while (cycle < due[i] + 300)
+        @(negedge clk);
+    for (int i = 0; i < 32; i++) begin
+      if (modes_started(at_group[i]) != started[i])
+        bench_fail($sformatf("group %0d migrated on exactly PACKET_THRESHOLD packets", at_group[i]));
+      model.set_hint(over_group[i], (1 << MODE_FABRIC) | (1 << MODE_EGRESS));
+    end
+    wait_migrations_done(9000);
+  endtask
+
+  // The fabric load changes every 256 cycles. Its largest link moves round the links, and a fresh
+  // group visited in each step is judged with LOAD_THRESHOLD at the index or one above it.
+  task automatic load_decisions();
+    longint start;
+    int     group [16];
+    int     largest;
+    int     threshold [16];
+    int     local_index;
+    int     bank;
+    step("decisions on the load index with the largest link moving");
+    void'(register_write(ADDRESS_PACKET_THRESHOLD, 0));
+    void'(register_write(ADDRESS_LOAD_SHIFT, 1));
+    wait_ports_idle();
+    start = cycle + 4 * 4096 / 8;
+    for (int step_index = 0; step_index < 16; step_index++) begin
+      bank = step_index % 8;
+      local_index = local_at(bank, start + 256 * step_index + 150);
+      while (model.group_open(group_of(bank, local_index)) > 0 || model.current_mode(group_of(bank, local_index)) != MODE_INGRESS ||
+             local_index == 511)
+        local_index = (local_index + 1) % 512;
+      group[step_index] = group_of(bank, local_index);
+      set_destinations(group[step_index], 32'h0f0f_0000);
+      void'(lookup(1 + step_index % 3, group[step_index], start + 256 * step_index - 600));
+    end
+    load_style = 3;
+    for (int step_index = 0; step_index < 16; step_index++) begin
+      while (cycle < start + 256 * step_index - 24)
+        @(negedge clk);
+      largest = $urandom_range(1) ? $urandom_range(127, 65) : $urandom_range(255, 193);
+      for (int link = 0; link < 16; link++)
+        load_pattern[link] = $urandom_range(1) ? $urandom_range(largest - 1, largest - 64) : $urandom_range(largest - 1);
+      load_pattern[(step_index * 7) % 16] = largest;
+      // A steady load x settles at an index of x - 1 with shift 1.
+      threshold[step_index] = largest - 1 + step_index % 2;
+      model.set_hint(group[step_index], (step_index % 2) ? (1 << MODE_FABRIC) : (1 << MODE_EGRESS));
+      void'(register_write(ADDRESS_LOAD_THRESHOLD, threshold[step_index]));
+    end
+    while (cycle < start + 256 * 16)
+      @(negedge clk);
+    load_style = 0;
+    for (int step_index = 0; step_index < 16; step_index++)
+      wait_modes(group[step_index], 1, 4000);
+    for (int step_index = 0; step_index < 16; step_index++)
+      model.set_hint(group[step_index], (1 << MODE_FABRIC) | (1 << MODE_EGRESS));
   endtask
 
   // DESIGN REVIEW CASES
@@ -339,7 +519,6 @@
     real rate;
     int window_groups [$];
     longint window_write;
-    int rob_groups [4];
     int broadcast_groups [$];
     int threshold;
     longint last_ack;
@@ -370,6 +549,7 @@
     end
     for (int address = 0; address < 8; address++)
       void'(register_write(address, REGISTER_RESET[address]));
+    void'(register_write(ADDRESS_QUIET_PERIOD, quiet_cycles));
     void'(register_write(ADDRESS_WINDOW_LOG2, 12));
     void'(register_write(ADDRESS_HYSTERESIS, 1));
     wait_ports_idle();
@@ -516,26 +696,7 @@
     wait_ports_idle();
     wait_cycles(4200);
 
-    step("marker behind an old answer held in the reorder buffer by a saturated bank");
-    for (int p = 0; p < 4; p++)
-      background_bank[p] = 0;
-    foreach (rob_groups[i]) begin
-      rob_groups[i] = group_of(7 - i, 20 + i);
-      set_destinations(rob_groups[i], 32'h0000_0030);
-      hot_groups.push_back(rob_groups[i]);
-    end
-    hot_percent[0] = 25;
-    traffic(1);
-    for (int round = 0; round < 3; round++) begin
-      foreach (rob_groups[i])
-        void'(group_write(rob_groups[i], 2, (round == 0) ? 2 : (round == 1) ? 3 : 1));
-      foreach (rob_groups[i])
-        wait_modes(rob_groups[i], round + 1, 9000);
-    end
-    traffic(0);
-    hot_groups.delete();
-    hot_percent[0] = 0;
-    wait_ports_idle();
+    rob_markers();
 
     step("register broadcasts next to slot requests of a saturated bank");
     for (int p = 1; p < 4; p++)
@@ -562,6 +723,61 @@
         expect_mode(broadcast_groups[i], (round % 2 == 0) ? MODE_EGRESS : MODE_INGRESS);
     end
     traffic(0);
+  endtask
+
+  // In the cycles around each group's visit, one port alternates lookups of the group with
+  // lookups of a neighbouring bank that the other ports saturate, so old-mode answers of the group
+  // wait in that port's reorder buffer when its marker becomes due. Each round tests one port.
+  task automatic rob_markers();
+    int     targets [8];
+    longint visit [8];
+    longint first;
+    int     next;
+    int     forced;
+    step("markers behind old answers held in each port's reorder buffer, every bank");
+    foreach (targets[bank]) begin
+      targets[bank] = group_of(bank, 300 + 24 * bank);
+      set_destinations(targets[bank], 32'h0000_0030);
+      void'(group_write(targets[bank], 2, 2));
+    end
+    foreach (targets[bank]) begin
+      wait_markers(targets[bank], 1, 9000);
+      note_visit(targets[bank]);
+    end
+    foreach (targets[bank])
+      wait_modes(targets[bank], 1, 9000);
+
+    pair_percent = 75;
+    traffic(1);
+    for (int round = 0; round < 4; round++) begin
+      forced = (round % 3 == 0) ? 3 : (round == 1) ? 1 : 2;
+      foreach (targets[bank])
+        void'(group_write(targets[bank], 2, forced));
+      foreach (targets[bank])
+        visit[bank] = next_visit(targets[bank], cycle + 80);
+      for (int served = 0; served < 8; served++) begin
+        next = -1;
+        foreach (visit[bank])
+          if (visit[bank] > 0 && (next < 0 || visit[bank] < visit[next]))
+            next = bank;
+        first = visit[next];
+        visit[next] = 0;
+        while (cycle < first - 48)
+          @(negedge clk);
+        for (int p = 0; p < 4; p++)
+          background_bank[p] = (next + 1) % 8;
+        pair_group[round] = targets[next];
+        while (cycle < first + 32)
+          @(negedge clk);
+        pair_group[round] = -1;
+        for (int p = 0; p < 4; p++)
+          background_bank[p] = -1;
+      end
+      foreach (targets[bank])
+        wait_modes(targets[bank], round + 2, 9000);
+    end
+    traffic(0);
+    wait_ports_idle();
   endtask
 
   // RESET
@@ -609,6 +825,7 @@
     wait_ports_idle();
 
     step("reset in mid-migration; the old acknowledgments come back in the quiet period");
+    void'(register_write(ADDRESS_QUIET_PERIOD, quiet_cycles));
     void'(register_write(ADDRESS_WINDOW_LOG2, 12));
     wait_ports_idle();
     wait_quiet_over();
@@ -684,6 +901,7 @@
       held_acks.delete();
       hold_group.delete();
       wait_ready();
+      void'(register_write(ADDRESS_QUIET_PERIOD, quiet_cycles));
       void'(register_write(ADDRESS_WINDOW_LOG2, 12));
       wait_ports_idle();
       if (trial < 3)
