@@ -422,8 +422,10 @@ Load monitor
 ``fabric_load`` is sampled every cycle. Each link's occupancy ``x`` is filtered
 as ``f = f + ((x - f) >> LOAD_SHIFT)``, with ``f`` held as 8 integer and 8
 fraction bits and reset to 0. The shift is arithmetic on the signed
-difference, so a steady occupancy ``x`` settles just below ``x`` (an index of
-199 for a load of 200 at ``LOAD_SHIFT`` 3). The load index is the largest integer part of
+difference, which rounds toward minus infinity. A steady occupancy ``x``
+reached from below therefore settles just below ``x`` (an index of 199 for a
+load of 200 at ``LOAD_SHIFT`` 3), and one reached from above settles at
+exactly ``x``. The load index is the largest integer part of
 the 16 filtered values. It reaches every bank a few cycles later. The
 decision reads the index at the visit.
 

@@ -466,6 +466,7 @@
     longint start;
     int     group [16];
     int     largest;
+    int     previous;
     int     threshold [16];
     int     local_index;
     int     bank;
@@ -484,16 +485,19 @@
       set_destinations(group[step_index], 32'h0f0f_0000);
       void'(lookup(1 + step_index % 3, group[step_index], start + 256 * step_index - 600));
     end
+    for (int link = 0; link < 16; link++)
+      load_pattern[link] = 8'd0;
     load_style = 3;
     for (int step_index = 0; step_index < 16; step_index++) begin
       while (cycle < start + 256 * step_index - 24)
         @(negedge clk);
       largest = $urandom_range(1) ? $urandom_range(127, 65) : $urandom_range(255, 193);
+      previous = load_pattern[(step_index * 7) % 16];
       for (int link = 0; link < 16; link++)
         load_pattern[link] = $urandom_range(1) ? $urandom_range(largest - 1, largest - 64) : $urandom_range(largest - 1);
       load_pattern[(step_index * 7) % 16] = largest;
-      // A steady load x settles at an index of x - 1 with shift 1.
-      threshold[step_index] = largest - 1 + step_index % 2;
+      // A steady load x settles at an index of x - 1 when it rose to x, and at x when it fell.
+      threshold[step_index] = ((previous >= largest) ? largest : largest - 1) + step_index % 2;
       model.set_hint(group[step_index], (step_index % 2) ? (1 << MODE_FABRIC) : (1 << MODE_EGRESS));
       void'(register_write(ADDRESS_LOAD_THRESHOLD, threshold[step_index]));
     end
