@@ -31,6 +31,8 @@ B2     rps_top     cb7a1e6    bench (9 runs)              12 of 12 items, 35 s; 
                                                           latency 9 on every bank
 M1     rps_top     cb7a1e6    mutants                     23 of 30 caught over all modules (26 needed); control
                                                           draw passed
+M2     rps_top     5b96737    mutants                     27 of 30 over all modules, 17 of 20 control: passes
+M2     rps_bank    5b96737    mutants                     20 of 30 over all modules (open), 18 of 20 control
 E1     rps_bank    4dceacc    equivalence with the RTL    placed netlist proved equal in 6 s; a copy with one gate
                                                           changed was found not equivalent
 F1     rps_bank    b430082    floorplan targets           all pass but the outline's aspect (listed as open)
@@ -42,4 +44,4 @@ Records
 
 Each run that decided something has a short record beside this table:
 "First placement of both levels" (P1 to P3), "First bench runs on the whole
-design" (B1 and B2) and "First mutant run" (M1).
+design" (B1 and B2) and "First mutant run" (M1 and M2).

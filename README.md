@@ -32,7 +32,7 @@ with ideal clocks.
 | routing layers | M1-M6 partition; M1-M7 top, M8/M9 power | as required | F1, b430082 |
 | static IR drop | <= 3% per rail | not run | |
 | cells | 22,000 per partition, 16,000 top (estimates) | 10,547 and 22,358 synthesized | P3, b430082 |
-| mutants caught | 26 of 30, 14 of 20 control | 23 of 30 (open), control passed | M1, cb7a1e6 |
+| mutants caught | 26 of 30, 14 of 20 control | top 27 and 17; partition 20 (open) and 18 | M2, 5b96737 |
 | placed netlist equal to RTL | proved | proved (partition) | E1, 4dceacc |
 
 The partition is half its planned size because its logic came out smaller than estimated with the
@@ -81,7 +81,5 @@ both levels on their placed layouts, and the floorplan and scan targets. Only `S
 
 - The partition's outline is 1.68 tall for 1 wide at 53.3% utilization, against about 3:2 at 53%; it
   is settled at RTL freeze.
-- The testbench catches 23 of 30 drawn mutants, against 26.
-- The random-start simulation target fails: the design's assertions fire in the first five cycles,
-  before reset has reached them, because the reset synchronizer itself starts at random.
+- The testbench catches 20 of the 30 mutants drawn in the partition's own modules, against 26.
 - Clock tree, routing, GDS, hold at the fast corner, IR drop, DRC and LVS have not been run.
