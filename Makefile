@@ -13,6 +13,8 @@ PARTITION_LEFS :=
 PARTITION_SLOW_LIBS :=
 PARTITION_FAST_LIBS :=
 PARTITION_TYPICAL_LIBS :=
+PARTITION_CLOCK_REPORT :=
+PARTITION_GDS :=
 -include flow/$(BLOCK)/level.mk
 PARTITION_VIEWS := $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS)
 
@@ -21,14 +23,14 @@ SDC_FUNC := constraints/$(BLOCK).func.sdc
 SDC_SHIFT := constraints/$(BLOCK).shift.sdc
 
 export BLOCK THREADS BUILD SYNTH_DIR SDC_FUNC SDC_SHIFT
-export PARTITION_LEFS PARTITION_SLOW_LIBS PARTITION_FAST_LIBS PARTITION_TYPICAL_LIBS
+export PARTITION_LEFS PARTITION_SLOW_LIBS PARTITION_FAST_LIBS PARTITION_TYPICAL_LIBS PARTITION_CLOCK_REPORT
 export SYNTH_RTL = $(RTL_FILES)
 export SYNTH_SDC = $(SDC_FUNC)
 
 FLOW_COMMON := flow/common.tcl flow/scan.tcl flow/checks.tcl flow/$(BLOCK)/setup.tcl $(PARTITION_VIEWS)
 KIT_SETTINGS := PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS DONT_USE
 
-.PHONY: synth floorplan place cts eco abstract picture check_floorplan clean_layout clean FORCE
+.PHONY: synth floorplan place cts route final gds eco abstract picture check_floorplan clean_layout clean FORCE
 
 # STAGE INPUTS
 # A stage reruns when the content of its inputs changes, whatever their dates, so a fresh checkout beside
@@ -70,10 +72,43 @@ $(BUILD)/place.odb: $(STAMPS)/place
 	$(call run_layout,flow/place.tcl,$(BUILD)/logs/place.log) || (tail -20 $(BUILD)/logs/place.log; exit 1)
 
 $(STAMPS)/cts: $(BUILD)/place.odb FORCE
-	$(call stamp_inputs,$(BUILD)/place.odb $(SDC_FUNC) flow/cts.tcl flow/$(BLOCK)/clock.tcl $(FLOW_COMMON),$(KIT_SETTINGS))
+	$(call stamp_inputs,$(BUILD)/place.odb $(SDC_FUNC) $(SDC_SHIFT) flow/cts.tcl flow/$(BLOCK)/clock.tcl $(FLOW_COMMON) $(wildcard $(PARTITION_CLOCK_REPORT)),$(KIT_SETTINGS))
 
 $(BUILD)/cts.odb: $(STAMPS)/cts
 	$(call run_layout,flow/cts.tcl,$(BUILD)/logs/cts.log) || (tail -20 $(BUILD)/logs/cts.log; exit 1)
+
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
+$(STAMPS)/route: $(BUILD)/cts.odb FORCE
+	$(call stamp_inputs,$(BUILD)/cts.odb $(SDC_FUNC) flow/route.tcl $(FLOW_COMMON),$(KIT_SETTINGS))
+
+$(BUILD)/route.odb: $(STAMPS)/route
+	$(call run_layout,flow/route.tcl,$(BUILD)/logs/route.log) || (tail -20 $(BUILD)/logs/route.log; exit 1)
+
+# The final database is saved as DEF for the sign-off, with its netlist, before it is extracted.
+$(STAMPS)/final: $(BUILD)/route.odb FORCE
+	$(call stamp_inputs,$(BUILD)/route.odb $(SDC_FUNC) $(SDC_SHIFT) flow/final.tcl $(FLOW_COMMON),$(KIT_SETTINGS))
+
+$(BUILD)/final.odb: $(STAMPS)/final
+	$(call run_layout,flow/final.tcl,$(BUILD)/logs/final.log) || (tail -20 $(BUILD)/logs/final.log; exit 1)
+
+# STREAM
+# The routed DEF with the kit's cell layouts merged in. The memories have no layout and stay empty cells.
+# A partition comes from its own stream once it has one, and stays an empty abstract until then.
+CELL_GDS := $(VT_TAGS:%=$(PLATFORM_DIR)/gds/asap7sc7p5t_28_%_220121a.gds)
+LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
+PARTITION_STREAMS := $(wildcard $(PARTITION_GDS))
+EMPTY_ALLOWED := fake* $(if $(PARTITION_STREAMS),,$(PARTITION))
+
+$(STAMPS)/gds: $(BUILD)/final.odb FORCE
+	$(call stamp_inputs,$(BUILD)/final.def flow/gds.py $(CELL_GDS) $(LAYER_MAP) $(PARTITION_STREAMS),TECH_LEF CELL_LEFS MACRO_LEFS EMPTY_ALLOWED)
+
+$(BUILD)/final.gds: $(STAMPS)/gds
+	DEF=$(BUILD)/final.def GDS=$@ LAYER_MAP=$(LAYER_MAP) LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(abspath $(PARTITION_LEFS))" \
+	  CELL_GDS="$(CELL_GDS)" PARTITION_GDS="$(PARTITION_STREAMS)" EMPTY_ALLOWED="$(EMPTY_ALLOWED)" $(PYTHON) flow/gds.py > $(BUILD)/logs/gds.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/gds.log; exit 1)
 
 # The ECO round edits the last database in place of a rebuild: the clock tree's until routing exists.
 ECO_FROM ?= cts
@@ -87,8 +122,8 @@ $(BUILD)/eco.odb: $(STAMPS)/eco
 
 # ABSTRACT
 # The level above reads a partition by its LEF and a timing view per corner, each corner in a session of
-# its own. They come from the partition's latest database: placement until it is routed.
-ABSTRACT_FROM ?= place
+# its own. They come from the partition's final routed database; CI takes them from placement.
+ABSTRACT_FROM ?= final
 ABSTRACT := $(BUILD)/abstract
 export ABSTRACT_FROM FAST_LIBS TYPICAL_LIBS
 
@@ -103,13 +138,16 @@ $(ABSTRACT)/$(BLOCK)_%.lib: $(STAMPS)/abstract
 $(ABSTRACT)/$(BLOCK).lef: $(ABSTRACT)/$(BLOCK)_slow.lib
 
 # PICTURE
-picture: $(BUILD)/place.png
+# Of the placement by default; PICTURE_FROM=final draws the routed partition.
+PICTURE_FROM ?= place
+picture: $(BUILD)/$(PICTURE_FROM).png
 
-$(STAMPS)/picture: $(BUILD)/place.odb FORCE
-	$(call stamp_inputs,$(BUILD)/place.def flow/picture.tcl $(PARTITION_LEFS),TECH_LEF CELL_LEFS MACRO_LEFS)
+$(STAMPS)/picture_$(PICTURE_FROM): $(BUILD)/$(PICTURE_FROM).odb FORCE
+	$(call stamp_inputs,$(BUILD)/$(PICTURE_FROM).def flow/picture.tcl $(PARTITION_LEFS),TECH_LEF CELL_LEFS MACRO_LEFS)
 
-$(BUILD)/place.png: $(STAMPS)/picture
-	DEF=$(BUILD)/place.def PICTURE=$@ $(call run_picture,flow/picture.tcl,$(BUILD)/logs/picture.log) || (tail -20 $(BUILD)/logs/picture.log; exit 1)
+$(BUILD)/$(PICTURE_FROM).png: $(STAMPS)/picture_$(PICTURE_FROM)
+	DEF=$(BUILD)/$(PICTURE_FROM).def PICTURE=$@ $(call run_picture,flow/picture.tcl,$(BUILD)/logs/picture_$(PICTURE_FROM).log) \
+	  || (tail -20 $(BUILD)/logs/picture_$(PICTURE_FROM).log; exit 1)
 
 # FLOORPLAN AND SCAN TARGETS
 check_floorplan: $(BUILD)/place.odb
@@ -118,6 +156,9 @@ check_floorplan: $(BUILD)/place.odb
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PARTITION_LEFS) --pending signoff/pending
 
 FORCE:
+
+# A stage that fails after saving leaves no database behind, so the next call runs it again.
+.DELETE_ON_ERROR:
 
 clean_layout:
 	rm -f $(BUILD)/*.odb $(BUILD)/*.def
@@ -146,7 +187,7 @@ ci:
 	signoff run signoff/rps_bank.toml --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out $(CI_OUT)/rps_bank
 	$(MAKE) place equivalence check_floorplan BLOCK=rps_bank
 	signoff run signoff/rps_bank.toml --early build/rps_bank/place.def -j $(THREADS) --out $(CI_OUT)/rps_bank.early
-	$(MAKE) abstract BLOCK=rps_bank
+	$(MAKE) abstract BLOCK=rps_bank ABSTRACT_FROM=place
 	$(MAKE) place check_floorplan BLOCK=rps_top
 	signoff run signoff/rps_top.toml --early build/rps_top/place.def -j $(THREADS) --out $(CI_OUT)/rps_top.early
 

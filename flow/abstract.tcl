@@ -29,7 +29,13 @@ if {$tree_built} {
     set_propagated_clock [all_clocks]
 }
 set_wires
-estimate_parasitics -placement
+
+# A routed database is extracted. Before routing the wires are estimated from the placement.
+if {$source in {route final}} {
+    extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+} else {
+    estimate_parasitics -placement
+}
 
 # TIMING VIEW
 # One corner a session, because with both loaded every view would take the slow clock to output.

@@ -1,13 +1,31 @@
 # Checks that stop the flow. Each writes its findings into the stage's check report and
 # returns how many it found.
 
+# Once the tree is built, the port delays name a reference pin, and the timer then lists input ports that
+# drive nothing (ack_data[9:0] at the top) among the unconstrained endpoints. Such a port ends no path,
+# so it is left out of the count and named in the report.
 proc check_endpoints {channel} {
     with_output_to_variable text { check_setup -unconstrained_endpoints -verbose }
-    set text [string trim $text]
-    if {$text eq ""} {
+    set endpoints {}
+    set unloaded {}
+    foreach line [split [string trim $text] \n] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Warning:* $name]} continue
+        set port [get_ports -quiet $name]
+        if {[llength $port] == 1 && [get_property $port direction] eq "input" &&
+                [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+            lappend unloaded $name
+        } else {
+            lappend endpoints $name
+        }
+    }
+    if {[llength $unloaded]} {
+        puts $channel "input ports that drive nothing: [join $unloaded]"
+    }
+    if {[llength $endpoints] == 0} {
         return 0
     }
-    puts $channel "unconstrained endpoints:\n$text"
+    puts $channel "unconstrained endpoints:\n[join $endpoints \n]"
     return 1
 }
 

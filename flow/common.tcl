@@ -2,15 +2,22 @@ set block $env(BLOCK)
 set build $env(BUILD)
 file mkdir $build/reports
 
-# Kit views, read at one corner (slow unless named); the memories' typical views last, as they are in
-# ns and pF. A level with hardened partitions reads their abstracts too.
-proc read_kit {{corner SLOW}} {
+# Kit views, read at one corner (slow unless named) or at several, each a timing corner of its own; the
+# memories' typical views last, as they are in ns and pF. A level with hardened partitions reads their
+# abstracts too.
+proc read_kit {{corners SLOW}} {
     read_lef $::env(TECH_LEF)
     foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(PARTITION_LEFS)] {
         read_lef $lef
     }
-    foreach lib [concat $::env(${corner}_LIBS) $::env(MACRO_LIBS) $::env(PARTITION_${corner}_LIBS)] {
-        read_liberty $lib
+    if {[llength $corners] > 1} {
+        define_corners {*}[string tolower $corners]
+    }
+    foreach corner $corners {
+        set option [expr {[llength $corners] > 1 ? [list -corner [string tolower $corner]] : {}}]
+        foreach lib [concat $::env(${corner}_LIBS) $::env(MACRO_LIBS) $::env(PARTITION_${corner}_LIBS)] {
+            read_liberty {*}$option $lib
+        }
     }
     set_dont_use $::env(DONT_USE)
 }
@@ -78,8 +85,8 @@ proc read_constraints {sdc} {
 
 # Starts a stage from the database that the one before saved. Behind the clock tree the clocks are
 # propagated, and the port delays count from the mean arrival at the registers.
-proc open_stage {previous {tree_built 0}} {
-    read_kit
+proc open_stage {previous {tree_built 0} {corners SLOW}} {
+    read_kit $corners
     read_db $::build/$previous.odb
     set ::clock_tree_built $tree_built
     read_constraints $::env(SDC_FUNC)
@@ -96,13 +103,13 @@ proc save_stage {stage} {
     write_verilog $::build/$stage.v
 }
 
-# Share of cells in each Vt flavour, by the suffix of the master's name.
+# Share of cells in each Vt flavour, by the suffix of the master's name, with taps and fill left out.
 proc report_vt_mix {file} {
     set counts [dict create L 0 R 0 SL 0]
     set total 0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master isEndCap] || [string match TAPCELL* [$master getName]]} continue
+        if {[$master isBlock] || [$master isEndCap] || [$master isFiller] || [string match TAPCELL* [$master getName]]} continue
         if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
             dict incr counts $flavour
             incr total
@@ -131,6 +138,18 @@ proc report_timing_summary {stage} {
     report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $file
     report_checks -path_delay min -group_path_count 5 -digits 1 >> $file
     report_design_area >> $file
+}
+
+# Insertion delay and skew of the tree at each corner loaded.
+proc report_clock_tree {stage} {
+    set file $::build/reports/${stage}_clock.rpt
+    set channel [open $file w]
+    close $channel
+    foreach corner [sta::corners] {
+        set name [$corner name]
+        report_clock_latency -corner $name >> $file
+        report_clock_skew -corner $name >> $file
+    }
 }
 
 # Macros of a master pattern, by instance path, that are not placed yet.

@@ -18,8 +18,10 @@ global_placement -timing_driven -incremental -density $place_density
 # REPAIR AND LEGALIZATION
 # Functional mode holds scan_en by case analysis, and a repair may pass over a port's net that is held.
 # The hold is lifted for the repair, so that the enable always gets its buffer tree, and then set again.
+# Every port gets a buffer of its own, which later repairs keep.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+buffer_ports
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

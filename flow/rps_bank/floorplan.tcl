@@ -152,7 +152,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 set memory_masters [lsort -unique [lmap inst [placed_macros *] {[$inst getMaster] getName}]]
 define_pdn_grid -name memories -macro -cells $memory_masters -halo [lrepeat 4 $macro_halo]
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch $memory_strap_pitch -offset 0.3
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 pdngen

@@ -30,10 +30,18 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set rail_pitch 0.54
 set strap_pitch 5.4
+set memory_strap_pitch 1.08    ;# M5 over the memories, whose M4 supply bars are narrow
 
 # ROUTING
 set signal_layers M2-M6
 set clock_layers M4-M6
+set route_adjustment 0.25      ;# share of each layer's tracks held back in global routing
+set route_iterations 64
+set route_slew_margin 15       ;# percent below the limits, as extraction reads slews higher than global routes
+set memory_access_blocked {M5}
+set memory_access_strip_inside 0.1    ;# um over the memory from its pin edge
+set memory_access_strip_outside 0.3   ;# um into the channel
+set fill_cells {DECAPx* FILLER*}   ;# every Vt, as a gap takes the implant of its neighbours
 
 # SCAN
 set scan_chains 2
@@ -47,10 +55,17 @@ set place_setup_margin 40      ;# ps, kept after placement for the tree and rout
 set place_density 0.62
 
 # CLOCK TREE
-set clock_root_buffer BUFx12f_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# SLVT buffers take about a third off the insertion delay at the slow corner, for some 140 cells.
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_wire_layer M5
-set hold_margin 5              ;# ps
+set clock_max_skew 20          ;# ps
+set memory_clock_names {clk rclk wclk}
+set memory_clock_buffer BUFx12f_ASAP7_75t_SL
+set memory_buffer_offset 2.0   ;# um east of the clock pins, in the pin channel
+set memory_feed_levels 2       ;# tree levels above the nearest leaf buffer
+set repair_corners {SLOW FAST}
+set hold_margin 10             ;# ps, for the 4 to 6 ps that flat timing reads worse than the partition alone
 
 # ECO
 set eco_setup_margin 10        ;# ps

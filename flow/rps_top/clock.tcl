@@ -1,5 +1,413 @@
-# The trunk runs up the spine on M7, so the tree's wires are estimated with its values.
+# Clock wires are estimated with M5's values rather than the platform's mean, which is about two and a
+# half times the resistance. The trunk on M7 at double width is faster still.
 set_wire_rc -clock -layer $clock_wire_layer
+set block_db [ord::get_db_block]
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
+# PLACEMENT REGIONS
+# The regions held the registers of the foot, the north end and the spine stages through placement. The
+# legalizer keeps every other cell out of them, so the tree's buffers and the later repairs of the foot's
+# and the north end's logic piled up in the spine's throat above the foot, and detailed routing failed
+# there. The regions are dropped now that the cells stand.
+foreach group [$block_db getGroups] {
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+}
+foreach region [$block_db getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+# CLOCK SINKS
+# The clock port's loads are split by query into the partitions' clock pins and the top's own sinks
+# (clock gates and the registers that no gate drives).
+set clock_net [[$block_db findBTerm [get_full_name [get_ports $clock_port]]] getNet]
+set partition_pins {}
+set own_sinks {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getName] eq $partition_master} {
+        lappend partition_pins $iterm
+    } else {
+        lappend own_sinks $iterm
+    }
+}
+if {[llength $partition_pins] == 0 || [llength $partition_pins] % 2} {
+    error "clock: [llength $partition_pins] partition clock pins on [$clock_net getName], not pairs"
+}
+
+proc pin_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+}
+
+set spine_middle 0.0
+foreach iterm $partition_pins {
+    set spine_middle [expr {$spine_middle + [lindex [pin_xy $iterm] 0] / [llength $partition_pins]}]
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc input_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return $iterm
+        }
+    }
+    error "clock: [$inst getName] has no input"
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    error "clock: [$inst getName] has no output"
+}
+
+proc add_buffer {cell name pins x y} {
+    set inst [insert_buffer -buffer_cell $cell -load_pins [lmap iterm $pins {pin_name $iterm}] \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net]
+    if {[llength $inst] != 1} {
+        error "clock: no buffer $name"
+    }
+    return [[ord::get_db_block] findInst [get_full_name $inst]]
+}
+
+# TAPS
+# A pair's two clock pins face each other across the spine at the same height. Its tap stands midway
+# between them and drives both, so the two partitions see the same wire.
+set pairs [dict create]
+foreach iterm $partition_pins {
+    lassign [pin_xy $iterm] x y
+    dict lappend pairs [format %.3f $y] $iterm
+}
+set taps {}
+set sites {}
+foreach y [lsort -real [dict keys $pairs]] {
+    set pins [dict get $pairs $y]
+    if {[llength $pins] != 2} {
+        error "clock: [llength $pins] partition clock pins at y $y um"
+    }
+    set tap [add_buffer $clock_tap_buffer clock_tap[llength $taps] $pins $spine_middle $y]
+    lappend taps [list $y [input_pin $tap] [output_net $tap]]
+}
+
+# TRUNK
+# A binary tree over the taps: each node stands midway between the two nodes or taps that it drives, so
+# every tap sees the same wire length as the farthest one.
+set trunk_nets [lmap tap $taps {lindex $tap 2}]
+proc build_node {nodes level} {
+    if {[llength $nodes] == 1} {
+        return [lindex $nodes 0]
+    }
+    set half [expr {[llength $nodes] / 2}]
+    set lower [build_node [lrange $nodes 0 [expr {$half - 1}]] [expr {$level + 1}]]
+    set upper [build_node [lrange $nodes $half end] [expr {$level + 1}]]
+    set y [expr {([lindex $lower 0] + [lindex $upper 0]) / 2}]
+    set name clock_node${level}_[llength $::trunk_nets]
+    set inst [add_buffer $::clock_trunk_buffer $name [list [lindex $lower 1] [lindex $upper 1]] $::spine_middle $y]
+    lappend ::trunk_nets [output_net $inst]
+    if {[llength $nodes] == 2} {
+        lappend ::sites [list $y [input_pin $inst]]
+    }
+    return [list $y [input_pin $inst]]
+}
+lassign [build_node $taps 0] root_y root_pin
+
+# The root's wire from the clock pin is shared by every tap. It gets repeaters at equal steps.
+set clock_box [[lindex [[$block_db findBTerm [$clock_net getName]] getBPins] 0] getBBox]
+set port_y [ord::dbu_to_microns [$clock_box yMax]]
+set steps [expr {max(1, int(ceil(($root_y - $port_y) / $clock_repeater_distance)))}]
+set next $root_pin
+for {set step [expr {$steps - 1}]} {$step >= 0} {incr step -1} {
+    set y [expr {$port_y + $clock_foot_offset + $step * ($root_y - $port_y - $clock_foot_offset) / $steps}]
+    set inst [add_buffer $clock_trunk_buffer clock_root$step [list $next] $spine_middle $y]
+    lappend trunk_nets [output_net $inst]
+    if {$step == 0} {
+        lappend sites [list $y [input_pin $inst] [output_net $inst]]
+    }
+    set next [input_pin $inst]
+}
+puts [format "clock: %d taps, root at y %.1f um, %d repeaters from the clock pin" [llength $taps] $root_y $steps]
+
+# The trunk's nets are routed at double width and spacing.
+create_ndr -name clock_trunk -width [list $clock_trunk_layers *2] -spacing [list $clock_trunk_layers *2]
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# Kind of a master in the timing libraries, cached by name.
+set master_kinds [dict create]
+proc master_kind {master} {
+    set name [$master getName]
+    if {![dict exists $::master_kinds $name]} {
+        set kind other
+        if {[$master isBlock]} {
+            set kind block
+        } else {
+            set cell [lindex [get_lib_cells -quiet */$name] 0]
+            if {$cell ne ""} {
+                if {[get_property $cell is_clock_gate]} {
+                    set kind gate
+                } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+                    set kind buffer
+                } elseif {[get_property $cell is_sequential]} {
+                    set kind register
+                }
+            }
+        }
+        dict set ::master_kinds $name $kind
+    }
+    return [dict get $::master_kinds $name]
+}
+
+# OWN BRANCHES
+# The top's own sinks start higher up the trunk than the partitions, because a clock gate and a tree of
+# their own lie below them. Their branches stand beside each node that drives two taps and take the
+# node's input, or at the foot the first repeater's output. Each sink hangs on the nearest site,
+# clock gates and the registers that no gate drives on separate branches. The trees below are left to the
+# tree builder, and each branch is delayed afterwards to meet the partitions' internal flops.
+set sites [lmap site $sites {
+    lassign $site y pin net
+    list $y [expr {$net eq "" ? [$pin getNet] : $net}]
+}]
+set sites [lsort -real -index 0 $sites]
+set groups [dict create]
+foreach iterm $own_sinks {
+    lassign [pin_xy $iterm] x y
+    set nearest 0
+    for {set index 1} {$index < [llength $sites]} {incr index} {
+        if {abs([lindex $sites $index 0] - $y) < abs([lindex $sites $nearest 0] - $y)} {
+            set nearest $index
+        }
+    }
+    set kind [expr {[master_kind [[$iterm getInst] getMaster]] eq "gate" ? "gates" : "registers"}]
+    dict lappend groups [list $nearest $kind] $iterm
+}
+set branches {}
+dict for {key pins} [lsort -stride 2 -index 0 $groups] {
+    lassign $key index kind
+    lassign [lindex $sites $index] site_y site_net
+    set offset [expr {$kind eq "gates" ? -$clock_branch_offset : $clock_branch_offset}]
+    set inst [add_buffer $clock_branch_buffer clock_branch${index}_$kind $pins $spine_middle [expr {$site_y + $offset}]]
+    set input [input_pin $inst]
+    $input disconnect
+    $input connect $site_net
+    lappend branches [list $inst $index]
+    puts [format "clock: branch of %s at y %.1f um on %s, %d sinks" $kind $site_y [$site_net getName] [llength $pins]]
+}
+
+# Nets of clock gates below a net, and the register clock pins that it reaches through gates and buffers.
+proc gated_nets {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        switch [master_kind [[$iterm getInst] getMaster]] {
+            gate {
+                set below [output_net [$iterm getInst]]
+                lappend found $below {*}[gated_nets $below]
+            }
+            buffer {
+                lappend found {*}[gated_nets [output_net [$iterm getInst]]]
+            }
+        }
+    }
+    return $found
+}
+
+proc register_clock_pins {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        switch [master_kind [[$iterm getInst] getMaster]] {
+            gate - buffer {
+                lappend found {*}[register_clock_pins [output_net [$iterm getInst]]]
+            }
+            register {
+                lappend found [pin_name $iterm]
+            }
+        }
+    }
+    return $found
+}
+
+detailed_placement
+
+# TREES BELOW THE BRANCHES
+# Only the branches and the gated nets below them are given to the tree builder, which leaves the trunk
+# as it stands.
+set tree_nets {}
+foreach branch $branches {
+    set inst [lindex $branch 0]
+    set net [output_net $inst]
+    lappend tree_nets [$net getName] {*}[lmap below [gated_nets $net] {$below getName}]
+}
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers
 set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+
+# PARTITION INSERTION DELAY
+# The partitions' own tree is taken from their clock report, which covers every flop and memory clock pin
+# at the slow corner. Without one, the timing view's clock tree paths at the sharpest input edge stand in.
+proc report_insertion {file} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {rise -> rise\s+min\s+max\s+\S+\s+\S+ source latency\s+([0-9.]+)\s+network latency \S+\s+([0-9.]+)\s+network latency} \
+            $text -> low high]} {
+        error "clock: no network latency in $file"
+    }
+    return [list $low $high]
+}
+
+proc liberty_insertion {file pin} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set start [string first "pin(\"$pin\")" $text]
+    if {$start < 0} {
+        error "clock: $file has no pin $pin"
+    }
+    set range {}
+    foreach kind {min max} {
+        set at [string first "timing_type : ${kind}_clock_tree_path;" $text $start]
+        if {$at < 0 || ![regexp -start $at {values\("([0-9.]+)} $text -> value]} {
+            error "clock: $file has no ${kind}_clock_tree_path on $pin"
+        }
+        lappend range $value
+    }
+    return $range
+}
+
+if {[file exists $env(PARTITION_CLOCK_REPORT)]} {
+    set insertion [report_insertion $env(PARTITION_CLOCK_REPORT)]
+    set insertion_source "partition clock report"
+} else {
+    set insertion [liberty_insertion [lindex $env(PARTITION_SLOW_LIBS) 0] [[[lindex $partition_pins 0] getMTerm] getName]]
+    set insertion_source "partition timing view"
+}
+puts [format "clock: partition insertion %.1f to %.1f ps, from the %s" {*}$insertion $insertion_source]
+
+# BRANCH DELAYS
+# Each branch is delayed by buffers at its root until the mean arrival at its registers reaches the
+# middle of the partitions' flop arrivals. On a branch of clock gates, the root is delayed until the
+# latest gate meets that aim, and every other gate then by buffers at its own clock pin, so that the scan
+# chains, which pass from gate to gate, see little skew in shift.
+proc late_arrival {pin} {
+    get_property [get_pins $pin] arrival_max_rise
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc mean_arrival {registers} {
+    mean [lmap pin $registers {late_arrival $pin}]
+}
+
+# Buffers go in ahead of a pin until its registers' mean arrival is within half a buffer of the aim.
+proc delay_pin {input registers aim} {
+    set arrival [mean_arrival $registers]
+    set step $::clock_delay_step
+    lassign [[$input getInst] getLocation] x y
+    while {$aim - $arrival > $step / 2} {
+        set delay [add_buffer $::clock_delay_buffer clock_delay[llength $::delays] [list $input] \
+            [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        lappend ::delays [$delay getName]
+        set input [input_pin $delay]
+        estimate_parasitics -placement
+        set now [mean_arrival $registers]
+        set step [expr {$now - $arrival}]
+        set arrival $now
+    }
+    return $arrival
+}
+
+set partition_arrivals [lmap iterm $partition_pins {late_arrival [pin_name $iterm]}]
+set target [expr {[mean $partition_arrivals] + [mean $insertion]}]
+puts [format "clock: partition clock pins %.1f to %.1f ps, own registers aimed at %.1f ps" \
+    [tcl::mathfunc::min {*}$partition_arrivals] [tcl::mathfunc::max {*}$partition_arrivals] $target]
+proc clock_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [get_property [get_pins [pin_name $iterm]] is_clock]} {
+            return $iterm
+        }
+    }
+    error "clock: [$inst getName] has no clock pin"
+}
+
+set delays {}
+foreach branch $branches {
+    set inst [lindex $branch 0]
+    set registers [register_clock_pins [output_net $inst]]
+    set before [mean_arrival $registers]
+    set gates [lmap net [gated_nets [output_net $inst]] {
+        set registers_below [register_clock_pins $net]
+        list [[$net getFirstOutput] getInst] $registers_below [mean_arrival $registers_below]
+    }]
+    if {[llength $gates] == 0} {
+        delay_pin [input_pin $inst] $registers $target
+    } else {
+        set latest [lindex [lsort -real -decreasing -index 2 $gates] 0]
+        delay_pin [input_pin $inst] [lindex $latest 1] $target
+        foreach gate $gates {
+            delay_pin [clock_pin [lindex $gate 0]] [lindex $gate 1] $target
+        }
+    }
+    puts [format "clock: %s, %d registers, mean arrival %.1f ps, %.1f ps after delays" [$inst getName] \
+        [llength $registers] $before [mean_arrival $registers]]
+}
+puts "clock: [llength $delays] delay buffers"
+
+# TRUNK HELD
+# The trunk, its taps and the branch delays are kept out of every later repair.
+set trunk_insts {}
+foreach net $trunk_nets {
+    lappend trunk_insts [[[$net getFirstOutput] getInst] getName]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $partition_master} {
+            lappend trunk_insts [[$iterm getInst] getName]
+        }
+    }
+}
+set trunk_insts [lsort -unique $trunk_insts]
+set_dont_touch [get_cells [concat $trunk_insts $delays]]
+set_dont_touch [get_nets [lmap net $trunk_nets {$net getName}]]
+
+detailed_placement
+
+# REPORT
+# Late arrivals at the partitions' clock pins and at the top's own registers, and the span of the late
+# arrivals across both levels with the partitions' own insertion added.
+proc report_arrivals {file} {
+    set channel [open $file w]
+    puts $channel [format "partition insertion %.1f to %.1f ps (%s)" {*}$::insertion $::insertion_source]
+    puts $channel [format "\n%-30s %9s %10s %9s" "partition clock pin" late "flops from" "flops to"]
+    set lows {}
+    set highs {}
+    foreach iterm $::partition_pins {
+        set late [late_arrival [pin_name $iterm]]
+        lappend lows [expr {$late + [lindex $::insertion 0]}]
+        lappend highs [expr {$late + [lindex $::insertion 1]}]
+        puts $channel [format "%-30s %9.1f %10.1f %9.1f" [pin_name $iterm] $late [lindex $lows end] [lindex $highs end]]
+    }
+    puts $channel [format "\n%-30s %9s %10s %9s %9s" "own branch" registers earliest mean latest]
+    foreach branch $::branches {
+        set inst [lindex $branch 0]
+        set lates [lmap pin [register_clock_pins [output_net $inst]] {late_arrival $pin}]
+        lappend lows [tcl::mathfunc::min {*}$lates]
+        lappend highs [tcl::mathfunc::max {*}$lates]
+        puts $channel [format "%-30s %9d %10.1f %9.1f %9.1f" [$inst getName] [llength $lates] [lindex $lows end] \
+            [mean $lates] [lindex $highs end]]
+    }
+    set low [tcl::mathfunc::min {*}$lows]
+    set high [tcl::mathfunc::max {*}$highs]
+    puts $channel [format "\nboth levels, late: %.1f to %.1f ps, skew %.1f ps" $low $high [expr {$high - $low}]]
+    close $channel
+}
+report_arrivals $build/reports/cts_levels.rpt

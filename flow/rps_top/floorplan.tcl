@@ -185,7 +185,7 @@ foreach net_name {VDD VSS} stagger {0 0.5} {
 
 # PLACEMENT REGIONS
 # Registers and clock gates of the foot, the north end and each spine stage are held to their areas.
-# Their logic between registers is left free and follows its connections.
+# The logic between the spine stages' registers is left free and follows its connections.
 proc create_placement_region {name box prefixes} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
@@ -267,4 +267,56 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
                 $side $bank $members [lindex $stage 0] [lindex $stage 1]]
         }
     }
+}
+
+# LOGIC OF THE FOOT AND THE NORTH END
+# The placer keeps a region's area for its members, so logic left free between the foot's registers was
+# placed in the spine's throat above the foot and drew some 6,900 nets across the foot's edge, twice the
+# tracks there. Free logic joins the foot or the north end when it reaches that group's members and no
+# other group or partition. Nets of wide fanout (clock, reset, scan enable, broadcasts) are not followed.
+proc absorb_free_logic {group_name fanout_limit} {
+    set block [ord::get_db_block]
+    set group [$block findGroup $group_name]
+    set queue [$group getInsts]
+    set added 0
+    while {[llength $queue]} {
+        set next {}
+        foreach inst $queue {
+            foreach neighbour [logic_neighbours $inst $fanout_limit] {
+                if {[$neighbour getGroup] ne "NULL"} continue
+                set joins 1
+                foreach other [logic_neighbours $neighbour $fanout_limit] {
+                    if {[[$other getMaster] isBlock] || ([$other getGroup] ne "NULL" && [[$other getGroup] getName] ne $group_name)} {
+                        set joins 0
+                        break
+                    }
+                }
+                if {$joins} {
+                    $group addInst $neighbour
+                    lappend next $neighbour
+                    incr added
+                }
+            }
+        }
+        set queue $next
+    }
+    return $added
+}
+
+proc logic_neighbours {inst fanout_limit} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > $fanout_limit} continue
+        foreach other [$net getITerms] {
+            if {[$other getInst] ne $inst} {
+                lappend found [$other getInst]
+            }
+        }
+    }
+    return $found
+}
+
+foreach group_name {foot north} {
+    puts "floorplan: [absorb_free_logic $group_name $absorb_fanout_limit] free cells join the $group_name"
 }

@@ -38,6 +38,7 @@ set pair_migration_cells {spine_pair[P].u_load_index_stage.}
 set lookup_stage_share {1.0 1.0 0.5 0.5}     ;# pairs 0 to 3, from the foot
 set migration_stage_share {0.3 0.3 0.3 0.3}  ;# pairs 0 to 3, from the north end
 set stage_region_height 10.8
+set absorb_fanout_limit 32     ;# nets wider than this are not followed into the foot and north end
 set pair_region_height 2.16
 set foot_cells {
     lookup_port[ u_issue. u_config_decoder. u_foot_delay0. foot_error_delay[ response_port[
@@ -62,6 +63,13 @@ set layer_resistance {M8 8.4e-3 M9 8.9e-3}   ;# the extraction rules' values, mi
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
+set route_adjustment 0.25      ;# share of each layer's tracks held back in global routing
+set route_iterations 64
+set route_slew_margin 15       ;# percent below the limits, as extraction reads slews higher than global routes
+set fill_cells {DECAPx* FILLER*}
+set memory_access_blocked {}   ;# no memories at this level, so no pin access strips
+set memory_access_strip_inside 0.0
+set memory_access_strip_outside 0.0
 
 # SCAN
 set scan_chains 2
@@ -75,9 +83,20 @@ set place_setup_margin 40      ;# ps, kept after placement for the tree and rout
 set place_density 0.60
 
 # CLOCK TREE
+set clock_port clk
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_wire_layer M7
+set clock_trunk_buffer BUFx16f_ASAP7_75t_R
+set clock_tap_buffer BUFx24_ASAP7_75t_R
+set clock_branch_buffer BUFx8_ASAP7_75t_R       ;# root of the top's own sinks at a tap
+set clock_delay_buffer BUFx4_ASAP7_75t_R
+set clock_delay_step 20.0       ;# ps, first guess of one delay buffer
+set clock_trunk_layers M5:M7    ;# double width and spacing
+set clock_wire_layer M5
+set clock_repeater_distance 140.0
+set clock_foot_offset 2.0       ;# um, first repeater above the clock pin
+set clock_branch_offset 1.08    ;# um, branch buffers above and below their site
+set repair_corners {SLOW FAST}
 set hold_margin 5              ;# ps
 
 # ECO

@@ -1,0 +1,75 @@
+source flow/common.tcl
+source flow/checks.tcl
+source flow/$block/setup.tcl
+
+open_stage cts 1 $repair_corners
+
+# MEMORY PIN ACCESS
+# The register files' M4 pins lie 24 nm short of the supply bars in line with them, so a via dropped onto
+# a pin from M5 needs a patch for the minimum area that reaches the bar. M5 is blocked over a strip along
+# each memory pin edge, and the pins are entered along M4 from the channel.
+set block_db [ord::get_db_block]
+set tech [ord::get_db_tech]
+set access_blockages {}
+foreach inst [placed_macros *] {
+    set box [$inst getBBox]
+    set edge [expr {[$inst getOrient] in {MY R180} ? [$box xMax] : [$box xMin]}]
+    set inside [ord::microns_to_dbu $memory_access_strip_inside]
+    set outside [ord::microns_to_dbu $memory_access_strip_outside]
+    if {[$inst getOrient] in {MY R180}} {
+        set x1 [expr {$edge - $inside}]
+        set x2 [expr {$edge + $outside}]
+    } else {
+        set x1 [expr {$edge - $outside}]
+        set x2 [expr {$edge + $inside}]
+    }
+    foreach layer $memory_access_blocked {
+        lappend access_blockages [odb::dbObstruction_create $block_db [$tech findLayer $layer] \
+            $x1 [$box yMin] $x2 [$box yMax]]
+    }
+}
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file $build/reports/route_congestion.rpt -verbose
+
+# REPAIR ON GLOBAL ROUTES
+# As in placement, scan_en is freed for the electrical repair, so that its buffer tree is repaired too.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+# FILL
+# Placed ahead of the detailed route, so that the router sees the decaps' metal.
+filler_placement $fill_cells
+global_connect
+
+# DETAILED ROUTE
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer -droute_end_iter $route_iterations
+
+# The strips only steer the router. They overlap the memories' supply straps, so they are removed
+# before the database is saved.
+foreach blockage $access_blockages {
+    odb::dbObstruction_destroy $blockage
+}
+
+# ANTENNAS
+# The kit states no antenna rules, so this is a check that finds nothing unless the rules change.
+check_antennas -report_file $build/reports/route_antennas.rpt
+
+# REPORTS AND CHECKS
+estimate_parasitics -global_routing
+report_timing_summary route
+report_clock_tree route
+report_vt_mix $build/reports/route_vt.rpt
+run_checks route 0
+save_stage route
