@@ -5,7 +5,8 @@ Every run that was read is listed here. Timing is setup at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV, the 10% derate on the SRAMs' typical views
 and 30 ps of setup uncertainty. Before the clock tree, clocks are ideal and
 hold is not meaningful, so the hold column shows the placed estimate only.
-Overflow and DRC come from routing, which no run has reached yet.
+Overflow and DRC come from routing; S1 is the partition's whole sign-off run
+on its routed database.
 
 Layout runs
 -----------
@@ -18,6 +19,7 @@ P1     rps_top     d41e0d3    placement    -198.4    -4,817     -7.5 (est)   n/a
 P2     rps_top     f3811c3    placement    -6.2      -9.5       n/a          n/a       n/a    22,481 synthesized cells
 P3     rps_bank    b430082    placement    +106.1    0          -11.7 (est)  n/a       n/a    11,264 cells, 53.3%
 P3     rps_top     b430082    placement    +55.4     0          -8.5 (est)   n/a       n/a    38,050 cells placed
+S1     rps_bank    cf4c465    sign-off     +98.2     0          +10.0 (FF)   0         0      12,057 cells placed
 =====  ==========  =========  ===========  ========  =========  ===========  ========  =====  ============================
 
 Function runs
@@ -44,4 +46,5 @@ Records
 
 Each run that decided something has a short record beside this table:
 "First placement of both levels" (P1 to P3), "First bench runs on the whole
-design" (B1 and B2) and "First mutant run" (M1 and M2).
+design" (B1 and B2) and "First mutant run" (M1 and M2) and "First whole sign-off run of the
+partition" (S1).

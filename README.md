@@ -8,8 +8,9 @@ partition, `rps_bank`, each holding 512 groups and seven SRAMs.
 
 <img src="doc/images/rps_top_place.png" alt="rps_top placed" height="400"> <img src="doc/images/rps_bank_place.png" alt="rps_bank placed" height="200">
 
-The design is **not signed off**. Both levels are placed at full size; clock trees, routing, GDS and a
-whole sign-off run are still to come. Open items stand in `signoff/pending`.
+The design is **not signed off**. Both levels are placed at full size. The partition is routed, has a
+GDS and passes every check of its whole sign-off run but the mutant score and the record of figures; the
+top's clock tree, routing and sign-off are still to come. Open items stand in `signoff/pending`.
 
 ## Targets
 
@@ -18,9 +19,9 @@ with ideal clocks.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | partition +106.1 ps, top +55.4 ps (placed) | P3, b430082 |
-| hold at FF, 10 ps uncertainty | slack >= 0 | not run | |
-| insertion delay, clock port to every flop and SRAM | <= 600 ps | not run | |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | partition +98.2 ps (sign-off); top +55.4 ps (placed) | S1, cf4c465; P3, b430082 |
+| hold at FF, 10 ps uncertainty | slack >= 0 | partition +10.0 ps (sign-off); top not run | S1, cf4c465 |
+| insertion delay, clock port to every flop and SRAM | <= 600 ps | partition alone 117.7 ps from its own pin; across both levels not run | S1, cf4c465 |
 | skew across both levels | <= 100 ps | not run | |
 | lookup latency, every bank | <= 11 cycles, equal | 9 cycles on every bank and port | B2, cb7a1e6 |
 | lookups per cycle, groups spread | >= 3.9 | 3.95 | B2, cb7a1e6 |
@@ -30,10 +31,11 @@ with ideal clocks.
 | partition pins | all on the spine-facing edge | 171 of 171 on the east edge | F1, b430082 |
 | plain channels between partitions | <= 12 um | 11.94 um | F1, b430082 |
 | routing layers | M1-M6 partition; M1-M7 top, M8/M9 power | as required | F1, b430082 |
-| static IR drop | <= 3% per rail | not run | |
+| static IR drop | <= 3% per rail, 1% partition | partition 0.56%; top not run | S1, cf4c465 |
 | cells | 22,000 per partition, 16,000 top (estimates) | 10,547 and 22,358 synthesized | P3, b430082 |
 | mutants caught | 26 of 30, 14 of 20 control | top 27 and 17; partition 20 (open) and 18 | M2, 5b96737 |
 | placed netlist equal to RTL | proved | proved (partition) | E1, 4dceacc |
+| partition DRC and LVS | no class beyond a stock block's | 0 violations, LVS clean | S1, cf4c465 |
 
 The partition is half its planned size because its logic came out smaller than estimated with the
 largest in-flight table the record memory allows (32 entries); nothing was added to reach a size.
@@ -82,4 +84,5 @@ both levels on their placed layouts, and the floorplan and scan targets. Only `S
 - The partition's outline is 1.68 tall for 1 wide at 53.3% utilization, against about 3:2 at 53%; it
   is settled at RTL freeze.
 - The testbench catches 20 of the 30 mutants drawn in the partition's own modules, against 26.
-- Clock tree, routing, GDS, hold at the fast corner, IR drop, DRC and LVS have not been run.
+- The top's clock tree, routing, GDS and sign-off, flat timing across both levels and the scan shift
+  simulation have not been run.
