@@ -1,5 +1,5 @@
 # Clock wires are estimated with M5's values rather than the platform's mean, which is about two and a
-# half times the resistance. The trunk on M7 at double width is faster still.
+# half times the resistance.
 set_wire_rc -clock -layer $clock_wire_layer
 set block_db [ord::get_db_block]
 
@@ -86,7 +86,6 @@ foreach iterm $partition_pins {
     dict lappend pairs [format %.3f $y] $iterm
 }
 set taps {}
-set sites {}
 foreach y [lsort -real [dict keys $pairs]] {
     set pins [dict get $pairs $y]
     if {[llength $pins] != 2} {
@@ -100,6 +99,7 @@ foreach y [lsort -real [dict keys $pairs]] {
 # A binary tree over the taps: each node stands midway between the two nodes or taps that it drives, so
 # every tap sees the same wire length as the farthest one.
 set trunk_nets [lmap tap $taps {lindex $tap 2}]
+set sites {}
 proc build_node {nodes level} {
     if {[llength $nodes] == 1} {
         return [lindex $nodes 0]
@@ -134,7 +134,8 @@ for {set step [expr {$steps - 1}]} {$step >= 0} {incr step -1} {
 }
 puts [format "clock: %d taps, root at y %.1f um, %d repeaters from the clock pin" [llength $taps] $root_y $steps]
 
-# The trunk's nets are routed at double width and spacing.
+# The trunk's nets get a rule of double width and spacing. The router keeps them at the least width on
+# M5 to M7 (written as taper), because those layers' tables of widths have no double width.
 create_ndr -name clock_trunk -width [list $clock_trunk_layers *2] -spacing [list $clock_trunk_layers *2]
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
@@ -249,6 +250,9 @@ foreach branch $branches {
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers
 set_propagated_clock [all_clocks]
 
+# The delays below are set on placement estimates, which put the trunk's long wires some 60 ps slower at
+# the partitions' pins than extraction does, so the top's registers end up about that much later than
+# aimed. This offsets part of the north end's gated branch, which arrives late.
 estimate_parasitics -placement
 
 # PARTITION INSERTION DELAY
@@ -328,10 +332,6 @@ proc delay_pin {input registers aim} {
     return $arrival
 }
 
-set partition_arrivals [lmap iterm $partition_pins {late_arrival [pin_name $iterm]}]
-set target [expr {[mean $partition_arrivals] + [mean $insertion]}]
-puts [format "clock: partition clock pins %.1f to %.1f ps, own registers aimed at %.1f ps" \
-    [tcl::mathfunc::min {*}$partition_arrivals] [tcl::mathfunc::max {*}$partition_arrivals] $target]
 proc clock_pin {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [get_property [get_pins [pin_name $iterm]] is_clock]} {
@@ -340,6 +340,11 @@ proc clock_pin {inst} {
     }
     error "clock: [$inst getName] has no clock pin"
 }
+
+set partition_arrivals [lmap iterm $partition_pins {late_arrival [pin_name $iterm]}]
+set target [expr {[mean $partition_arrivals] + [mean $insertion]}]
+puts [format "clock: partition clock pins %.1f to %.1f ps, own registers aimed at %.1f ps" \
+    [tcl::mathfunc::min {*}$partition_arrivals] [tcl::mathfunc::max {*}$partition_arrivals] $target]
 
 set delays {}
 foreach branch $branches {

@@ -88,7 +88,7 @@ set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_trunk_buffer BUFx16f_ASAP7_75t_R
 set clock_tap_buffer BUFx24_ASAP7_75t_R
-set clock_branch_buffer BUFx8_ASAP7_75t_R       ;# root of the top's own sinks at a tap
+set clock_branch_buffer BUFx8_ASAP7_75t_R       ;# root of a branch of the top's own sinks
 set clock_delay_buffer BUFx4_ASAP7_75t_R
 set clock_delay_step 20.0       ;# ps, first guess of one delay buffer
 set clock_trunk_layers M5:M7    ;# double width and spacing
