@@ -196,13 +196,18 @@ test: ci
 .PHONY: ci test
 
 # DOCUMENT PICTURES
-# Small copies of the placed layouts for the README and the plan, made from each level's picture.
+# Small copies of the placed and routed layouts for the README, made from each level's pictures.
 doc_pictures:
-	$(MAKE) picture BLOCK=rps_bank
-	$(MAKE) picture BLOCK=rps_top
+	for block in rps_bank rps_top; do \
+	  for stage in place final; do \
+	    $(MAKE) picture BLOCK=$$block PICTURE_FROM=$$stage || exit 1; \
+	  done; \
+	done
 	mkdir -p doc/images
 	convert build/rps_bank/place.png -resize 240x doc/images/rps_bank_place.png
+	convert build/rps_bank/final.png -resize 240x doc/images/rps_bank_final.png
 	convert build/rps_top/place.png -resize 200x doc/images/rps_top_place.png
+	convert build/rps_top/final.png -resize 200x doc/images/rps_top_final.png
 
 .PHONY: doc_pictures
 

@@ -6,7 +6,7 @@ over a measurement window and the fabric's load, and moves a group between modes
 packets. It is built in ASAP7 at 937.5 MHz as a top level, `rps_top`, around eight copies of one hardened
 partition, `rps_bank`, each holding 512 groups and seven SRAMs.
 
-<img src="doc/images/rps_top_place.png" alt="rps_top placed" height="400"> <img src="doc/images/rps_bank_place.png" alt="rps_bank placed" height="200">
+<img src="doc/images/rps_top_final.png" alt="rps_top routed" height="400"> <img src="doc/images/rps_bank_final.png" alt="rps_bank routed" height="200">
 
 The design is **not signed off**. Both levels are placed at full size. The partition is routed, has a
 GDS and passes every check of its whole sign-off run but the mutant score and the record of figures; the
