@@ -32,9 +32,12 @@ level          instances                       contents                         
                                                sweep, migration engine
 =============  ==============================  ===================================  =====================
 
-The whole block comes to about 192,000 cells (estimate) and 56 SRAMs. The top
-has no SRAM of its own. The measured cell counts are set from the first
-synthesis.
+The plan put the whole block at about 192,000 cells (estimate) and 56 SRAMs.
+The top has no SRAM of its own. The first synthesis (run P3) gave 10,547
+cells per partition, with ``MIGRATION_ENTRIES`` at 32, the most that one record
+memory holds, and 22,358 at the top, or about 107,000 in all. The partition's
+logic is about half its estimate, and nothing is added to reach a size. After
+routing the partition holds 12,057 placed cells (run S1).
 
 SRAMs, clock gates and the reset synchronizer are used only through their
 wrappers (``rps_sram_256x64``, ``rps_sram_128x64``, ``rps_sram_32x46``,
@@ -356,9 +359,13 @@ outline at 53% (5,630 / 0.53)                          10,620
 first outline, 84 x 126 um                             10,584
 =========================================  ==========  ===========
 
-The outline is fixed at RTL freeze from the measured area. Until then the
-84 x 126 um outline stands, and the first synthesis gives the cell area that
-replaces the estimate.
+The outline is fixed at RTL freeze from the measured area. The floorplan
+script sizes it from the synthesized cells at the size of their scan twins,
+with the taps, at 53%. The measured cells and taps need about 1,900 um2, so
+the core is 71.3 um wide. The macro columns set its height, 117.6 um plus two
+rows at each end, so the die is 72.4 x 121.5 um (1.68 tall for 1 wide). A 3:2
+outline at this height would stand at about 49%. The two targets can't both
+hold with the measured area, and the choice is made at RTL freeze.
 
 Macros and pins
 ~~~~~~~~~~~~~~~
@@ -445,6 +452,9 @@ at double width and spacing and for the spine's register stages.
 
 The far pair's pins are about 520 um from the foot. With its spine stage
 midway, each hop is about 260 um, about 150 ps at the slow corner (estimate).
+The migration buses' two-entry buffers stand 0.3 of the way from the north
+end instead. Their registered ready depends on the north end's merge grant in
+the same cycle, and midway that loop missed by 400 ps at placement.
 Each side of a partition crossing is budgeted in the partition's constraints:
 
 ====================================================  ========
@@ -467,8 +477,7 @@ split the cap as follows:
 part                                                budget, ps   expected, ps
 ==================================================  ===========  ========================
 top trunk, ``clk`` pin to partition ``clk`` pins    330          250 to 300 (estimate)
-partition tree, ``clk`` pin to flops and SRAMs      200          set from the first
-                                                                 clock tree run
+partition tree, ``clk`` pin to flops and SRAMs      200          118 (run S1)
 margin                                              70
 cap                                                 600
 ==================================================  ===========  ========================
@@ -554,7 +563,8 @@ At the fast corner a scan flop's clock to output (30 to 43 ps) is below the
 macros' 50 ps hold plus the 10 ps hold uncertainty. Every flop that drives an
 SRAM input directly therefore misses hold by about 20 to 30 ps. We budget one
 delay cell per SRAM input, about 530 to 840 cells per bank (estimate), placed
-in the pin channels. The count is set from the first placement's hold repair.
+in the pin channels. The partition's hold repair used 454 buffers in all
+(run S1).
 
 Test
 ----
@@ -574,7 +584,8 @@ Synthesis uses only flops that have a scan twin. The flops are swapped to scan
 flops after the floorplan and stitched by location after a first global
 placement. The ASAP7 scan flop has only an inverting output, so each chain
 inverts its data at each flop, and the shift test expects the parity of its
-length. Chain lengths are set from the first synthesis. The scan ports are
+length. The partition's chains hold 1,358 and 1,359 flops, and the top's own
+3,398 and 3,399 (run P3). The scan ports are
 declared in the RTL, so the LEF and the RTL agree. Each clock gate has its
 test enable on ``scan_en``, and ``scan_en`` gets a buffer tree.
 
