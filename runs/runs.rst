@@ -20,6 +20,7 @@ P2     rps_top     f3811c3    placement    -6.2      -9.5       n/a          n/a
 P3     rps_bank    b430082    placement    +106.1    0          -11.7 (est)  n/a       n/a    11,264 cells, 53.3%
 P3     rps_top     b430082    placement    +55.4     0          -8.5 (est)   n/a       n/a    38,050 cells placed
 S1     rps_bank    cf4c465    sign-off     +98.2     0          +10.0 (FF)   0         0      12,057 cells placed
+S2     rps_bank    bb466b9    sign-off     +98.2     0          +10.0 (FF)   0         0      SIGNOFF OPEN, recorded
 =====  ==========  =========  ===========  ========  =========  ===========  ========  =====  ============================
 
 Function runs
@@ -48,3 +49,6 @@ Each run that decided something has a short record beside this table:
 "First placement of both levels" (P1 to P3), "First bench runs on the whole
 design" (B1 and B2) and "First mutant run" (M1 and M2) and "First whole sign-off run of the
 partition" (S1).
+
+``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
+(run S2), not by hand; the record check compares later runs with it.
