@@ -211,6 +211,40 @@ doc_pictures:
 
 .PHONY: doc_pictures
 
+# VT MIX
+# The share of SLVT cells in each level's final layout.
+check_vt_share:
+	$(PYTHON) scripts/check_vt_share.py build/rps_bank/final.def build/rps_top/final.def
+
+.PHONY: check_vt_share
+
+# FLAT TIMING
+# Both levels' final netlists and extractions linked flat, each mode at the slow and the fast corner in a
+# session of its own. Every session runs to its end, so one failure leaves the other reports in place.
+FLAT_OUT := build/flat
+FLAT_RUNS := SS_func SS_shift FF_func FF_shift
+FLAT_TOP_NETLIST ?= build/rps_top/final.v
+FLAT_TOP_SPEF ?= build/rps_top/final.spef
+FLAT_BANK_NETLIST ?= build/rps_bank/final.v
+FLAT_BANK_SPEF ?= build/rps_bank/final.spef
+
+flat_timing:
+	@mkdir -p $(FLAT_OUT)
+	@status=0; for run in $(FLAT_RUNS); do \
+	  $(MAKE) --no-print-directory flat_timing_$$run || status=1; \
+	done; cat $(FLAT_RUNS:%=$(FLAT_OUT)/%.summary) > $(FLAT_OUT)/flat_timing.rpt; exit $$status
+
+flat_timing_%:
+	@mkdir -p $(FLAT_OUT)
+	CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) FLAT_OUT=$(FLAT_OUT) \
+	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  BANK_NETLIST=$(FLAT_BANK_NETLIST) BANK_SPEF=$(FLAT_BANK_SPEF) \
+	  sta -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl > $(FLAT_OUT)/$*.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) ' $(FLAT_OUT)/$*.log | tee $(FLAT_OUT)/$*.summary; \
+	  [ $$status -eq 0 ] || { echo "FAIL $*: exit $$status, log $(FLAT_OUT)/$*.log" | tee -a $(FLAT_OUT)/$*.summary; exit 1; }
+
+.PHONY: flat_timing
+
 # PROTOCOL MODELS
 # Outside CI. The model checker comes from the distribution's packages.
 model:

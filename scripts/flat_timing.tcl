@@ -1,0 +1,131 @@
+# LIMITS
+# Insertion delay and skew caps in ps, from the specification's Targets section. They are judged at the
+# slow corner in the functional mode, where the clock tree is the same as in shift.
+set insertion_limit 600.0
+set skew_limit 100.0
+set slack_limit 0.0
+set limits_file signoff/rps_top.limits.toml
+
+set corner $env(CORNER)
+set mode $env(MODE)
+set out $env(FLAT_OUT)
+set sdc [expr {[info exists env(FLAT_SDC)] ? $env(FLAT_SDC) : "constraints/rps_top.$mode.sdc"}]
+set partitions {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7}
+set results {}
+set failures 0
+
+proc judge {name value limit pass} {
+  global results failures
+  set verdict [expr {$pass ? "PASS" : "FAIL"}]
+  if {!$pass} { incr failures }
+  set line [format "%-4s %-6s %-5s %-28s %10s   limit %s" $verdict $::corner $::mode $name $value $limit]
+  puts $line
+  lappend results $line
+}
+
+# The locked clock period of a mode, from the limits file's timing.clock tables.
+proc locked_period {path mode} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  foreach table [lrange [split [string map {"\[\[" \x01} $text] \x01] 1 end] {
+    if {[string match {timing.clock]]*} $table] && [string match "*\"$mode\"*" [regexp -inline {modes = \[[^\]]*\]} $table]]
+        && [regexp {period_ns = ([0-9.]+)} $table -> period]} {
+      return [expr {$period * 1000.0}]
+    }
+  }
+  error "no clock period for mode $mode in $path"
+}
+
+# DESIGN
+set libraries [dict get {SS SLOW_LIBS FF FAST_LIBS} $corner]
+foreach library [concat $env($libraries) $env(MACRO_LIBS)] { read_liberty $library }
+read_verilog $env(BANK_NETLIST)
+read_verilog $env(TOP_NETLIST)
+link_design rps_top
+
+# PARASITICS
+read_spef $env(TOP_SPEF)
+foreach partition $partitions {
+  read_spef -path $partition $env(BANK_SPEF)
+}
+
+# CONSTRAINTS
+# The port budgets refer to the mean register clock arrival only once the tree is marked as built.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+set period [get_property [get_clocks clk] period]
+set locked [locked_period $limits_file $mode]
+judge "clk period, ps" [format %.1f $period] [format %.1f $locked] [expr {abs($period - $locked) < 0.05}]
+
+# SLACK
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+judge "setup WNS, ps" [format %.1f $setup_wns] ">= $slack_limit" [expr {$setup_wns >= $slack_limit}]
+judge "setup TNS, ps" [format %.1f $setup_tns] ">= $slack_limit" [expr {$setup_tns >= $slack_limit}]
+judge "hold WNS, ps" [format %.1f $hold_wns] ">= $slack_limit" [expr {$hold_wns >= $slack_limit}]
+judge "hold TNS, ps" [format %.1f $hold_tns] ">= $slack_limit" [expr {$hold_tns >= $slack_limit}]
+
+# CLOCK PINS
+# Register clock pins of both levels, and the clock pins of the memories, which may not count as registers.
+set names [dict create]
+foreach pin [all_registers -clock_pins] { dict set names [get_full_name $pin] 1 }
+foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+  foreach pin [get_pins -of_objects $macro] {
+    if {[get_property $pin is_clock]} { dict set names [get_full_name $pin] 1 }
+  }
+}
+set early {}
+set late {}
+set unclocked {}
+set partition_pins 0
+foreach name [dict keys $names] {
+  set pin [get_pins $name]
+  set first [get_property $pin arrival_min_rise]
+  set last [get_property $pin arrival_max_rise]
+  if {$first eq "" || $last eq ""} {
+    lappend unclocked $name
+    continue
+  }
+  lappend early [list $first $name]
+  lappend late [list $last $name]
+  if {[string match u_bank* $name]} { incr partition_pins }
+}
+set earliest [lindex [lsort -real -index 0 $early] 0]
+set latest [lindex [lsort -real -index 0 $late] end]
+set insertion [lindex $latest 0]
+set skew [expr {$insertion - [lindex $earliest 0]}]
+
+set clock_lines [list \
+  [format "clock pins: %d (%d in partitions), %d without a clock arrival" [dict size $names] $partition_pins [llength $unclocked]] \
+  [format "latest late arrival:    %7.1f ps at %s" {*}$latest] \
+  [format "earliest early arrival: %7.1f ps at %s" {*}$earliest]]
+foreach line $clock_lines { puts "     $line" }
+judge "clock pins timed" [llength $unclocked] "0 without arrival" [expr {[llength $unclocked] == 0 && [dict size $names] > 0}]
+if {$corner eq "SS" && $mode eq "func"} {
+  judge "insertion delay, ps" [format %.1f $insertion] "<= $insertion_limit" [expr {$insertion <= $insertion_limit}]
+  judge "skew, ps" [format %.1f $skew] "<= $skew_limit" [expr {$skew <= $skew_limit}]
+}
+
+# REPORT
+set report "$out/${corner}_$mode.rpt"
+set file [open $report w]
+puts $file "Flat timing of rps_top with eight rps_bank partitions, corner $corner, mode $mode, constraints $sdc\n"
+foreach line $results { puts $file $line }
+puts $file ""
+foreach line $clock_lines { puts $file $line }
+puts $file [format "insertion delay %.1f ps, skew %.1f ps" $insertion $skew]
+foreach name [lrange $unclocked 0 19] { puts $file "no clock arrival: $name" }
+close $file
+sta::redirect_file_append_begin $report
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -digits 1
+report_checks -path_delay min -digits 1
+sta::redirect_file_end
+
+puts "flat timing $corner $mode: $failures failed, report $report"
+exit [expr {$failures ? 1 : 0}]
