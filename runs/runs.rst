@@ -21,6 +21,8 @@ P3     rps_bank    b430082    placement    +106.1    0          -11.7 (est)  n/a
 P3     rps_top     b430082    placement    +55.4     0          -8.5 (est)   n/a       n/a    38,050 cells placed
 S1     rps_bank    cf4c465    sign-off     +98.2     0          +10.0 (FF)   0         0      12,057 cells placed
 S2     rps_bank    bb466b9    sign-off     +98.2     0          +10.0 (FF)   0         0      SIGNOFF OPEN, recorded
+R1     rps_top     bb466b9    routed       -8.3      -65.3      +5.6 (FF)    0         0      43,574 cells placed
+T1     both        0dbd8f8    flat timing  -6.9      -6.9       +5.6 (FF)    n/a       n/a    skew 185.9 ps, insertion 548.4
 =====  ==========  =========  ===========  ========  =========  ===========  ========  =====  ============================
 
 Function runs

@@ -9,8 +9,9 @@ partition, `rps_bank`, each holding 512 groups and seven SRAMs.
 <img src="doc/images/rps_top_final.png" alt="rps_top routed" height="400"> <img src="doc/images/rps_bank_final.png" alt="rps_bank routed" height="200">
 
 The design is **not signed off**. Both levels are placed at full size. The partition is routed, has a
-GDS and passes every check of its whole sign-off run but the mutant score and the record of figures; the
-top's clock tree, routing and sign-off are still to come. Open items stand in `signoff/pending`.
+GDS, and its whole sign-off run reads SIGNOFF OPEN, with only the mutant score open. The top is routed
+with its clock trunk and has a GDS; flat timing across both levels misses the skew cap and setup by
+6.9 ps, and the top's whole sign-off run is still to come. Open items stand in `signoff/pending`.
 
 ## Targets
 
@@ -19,14 +20,14 @@ with ideal clocks.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | partition +98.2 ps (sign-off); top +55.4 ps (placed) | S1, cf4c465; P3, b430082 |
-| hold at FF, 10 ps uncertainty | slack >= 0 | partition +10.0 ps (sign-off); top not run | S1, cf4c465 |
-| insertion delay, clock port to every flop and SRAM | <= 600 ps | partition alone 117.7 ps from its own pin; across both levels not run | S1, cf4c465 |
-| skew across both levels | <= 100 ps | not run | |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | partition +98.2 ps (sign-off); both levels flat -6.9 ps (routed, open) | S1, cf4c465; T1, 0dbd8f8 |
+| hold at FF, 10 ps uncertainty | slack >= 0 | partition +10.0 ps (sign-off); both levels flat +5.6 ps | S1, cf4c465; T1, 0dbd8f8 |
+| insertion delay, clock port to every flop and SRAM | <= 600 ps | 548.4 ps (partition alone 117.7 ps from its pin) | T1, 0dbd8f8; S1 |
+| skew across both levels | <= 100 ps | 185.9 ps (open) | T1, 0dbd8f8 |
 | lookup latency, every bank | <= 11 cycles, equal | 9 cycles on every bank and port | B2, cb7a1e6 |
 | lookups per cycle, groups spread | >= 3.9 | 3.95 | B2, cb7a1e6 |
 | lookups per cycle, one bank | >= 0.9 | 0.992 | B2, cb7a1e6 |
-| SLVT share of cells | <= 35% | partition 7.9%, top 9.5% (placed) | P3, b430082 |
+| SLVT share of cells | <= 35% | partition 7.9%, top 8.0% (routed) | T1, 0dbd8f8 |
 | partition outline | about 3:2 at 53% | 1.68 at 53.3% (open) | F1, b430082 |
 | partition pins | all on the spine-facing edge | 171 of 171 on the east edge | F1, b430082 |
 | plain channels between partitions | <= 12 um | 11.94 um | F1, b430082 |
@@ -84,5 +85,6 @@ both levels on their placed layouts, and the floorplan and scan targets. Only `S
 - The partition's outline is 1.68 tall for 1 wide at 53.3% utilization, against about 3:2 at 53%; it
   is settled at RTL freeze.
 - The testbench catches 20 of the 30 mutants drawn in the partition's own modules, against 26.
-- The top's clock tree, routing, GDS and sign-off, flat timing across both levels and the scan shift
-  simulation have not been run.
+- Skew across both levels is 185.9 ps against 100 ps: the top's gated clock branches are deeper than
+  the partitions' trees. Flat setup misses by 6.9 ps in the load filter.
+- The top's whole sign-off run and the scan shift simulation have not been run.
