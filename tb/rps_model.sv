@@ -357,6 +357,16 @@ package rps_model_pkg;
       return 0;
     endfunction
 
+    function bit always_empty(int group, longint lo, longint hi);
+      group_track gt = track(group);
+      longint unsigned values[$];
+      gt.destinations.seen(lo, hi, values);
+      foreach (values[i])
+        if (values[i] != 0)
+          return 0;
+      return 1;
+    endfunction
+
     function void open_migration(int group, int modes, longint start_lo);
       group_track gt = track(group);
       migration_t m;
@@ -414,6 +424,9 @@ package rps_model_pkg;
             fail(time_out, $sformatf("%s: hold answer after the last acknowledgment (cycle %0d)",
                                      label, gt.migrations[index].done_time));
         end
+        // A migration that starts with no destinations is in the done phase from its start.
+        if (always_empty(group, gt.migrations[index].start_lo, hi))
+          fail(time_out, $sformatf("%s: hold answer for a migration whose destination set is empty", label));
       end
       else begin
         if (index == 0) begin

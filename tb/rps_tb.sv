@@ -912,8 +912,14 @@ module rps_tb;
 
     case (test_name)
       "workload": test_workload();
-      "single_bank": test_single_bank();
-      "latency": test_latency();
+      "single_bank": begin
+        test_single_bank();
+        test_long_window();
+      end
+      "latency": begin
+        test_latency();
+        test_hysteresis();
+      end
       "migration": test_migration();
       "config": test_config();
       "review": test_review();

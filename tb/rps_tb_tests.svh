@@ -954,3 +954,287 @@
     ack_percent = 100;
     bad_ack_percent = 0;
   endtask
+
+  // HYSTERESIS AND BYTE THRESHOLD
+  // Each group follows a script of wanted modes, one per visit, set between its visits through its
+  // fanout and its window bytes. Fabric gets exactly BYTE_THRESHOLD + 1 blocks of 256 bytes, and
+  // egress with traffic one byte less. The status read after each visit must show the count and
+  // candidate of the rules, and a migration must start at the visit at which the count reaches
+  // HYSTERESIS. Bank 0 carries most groups and a saturating load on others, so its sweep writes
+  // queue behind lookups.
+  task automatic test_hysteresis();
+    localparam int ROUNDS = 9;
+    localparam int LIMIT = 3;
+    localparam int BYTE_LIMIT = 40;
+    string  scripts [4] = '{"EEFFIFFFE", "FFFIIEEFE", "EEEEFEFFF", "IEIEEEIIF"};
+    int     members [8][$];
+    longint first [8];
+    int     current [int];
+    int     count [int];
+    int     candidate [int];
+    int     started [int];
+    longint started_at [int];
+    int     script_of [int];
+    longint event_time [$];
+    int     event_bank [$];
+    int     event_round [$];
+    int     events [$];
+    int     check_tag [$];
+    int     check_group [$];
+    int     check_count [$];
+    int     check_candidate [$];
+    int     group;
+    int     bank;
+    int     round;
+    int     wanted;
+    int     total;
+    int     tag;
+    longint visit;
+    int     empty_group [8];
+    longint empty_visit [8];
+
+    start_fast(LIMIT);
+    wait_quiet_over();
+    calibrate_sweep();
+    step("hysteresis counts and byte-threshold decisions, visit by visit");
+    void'(register_write(ADDRESS_FANOUT_THRESHOLD, 4));
+    void'(register_write(ADDRESS_PACKET_THRESHOLD, 100));
+    void'(register_write(ADDRESS_LOAD_THRESHOLD, 192));
+    void'(register_write(ADDRESS_BYTE_THRESHOLD, BYTE_LIMIT));
+
+    // Range errors, which must leave HYSTERESIS alone in every bank
+    void'(register_write(ADDRESS_HYSTERESIS, 0));
+    void'(register_write(ADDRESS_HYSTERESIS, 16));
+    wait_ports_idle();
+
+    for (bank = 0; bank < 8; bank++) begin
+      for (int k = 0; k < ((bank == 0) ? 24 : 4); k++) begin
+        group = group_of(bank, 40 + k);
+        members[bank].push_back(group);
+        current[group] = MODE_INGRESS;
+        count[group] = 0;
+        candidate[group] = MODE_INGRESS;
+        started[group] = 0;
+        script_of[group] = (k + bank) % 4;
+      end
+      first[bank] = next_visit(group_of(bank, 40), cycle + 900);
+      for (round = 0; round <= ROUNDS; round++) begin
+        event_time.push_back((round == 0) ? first[bank] - 800 : first[bank] + 4096 * round - 3500);
+        event_bank.push_back(bank);
+        event_round.push_back(round);
+        events.push_back(events.size());
+      end
+    end
+    events.sort() with (event_time[item]);
+
+    for (int p = 1; p < 4; p++) begin
+      background_bank[p] = 0;
+      background[p] = 1;
+    end
+    background_local_lo = 300;
+    background_local_hi = 480;
+
+    foreach (events[e]) begin
+      bank = event_bank[events[e]];
+      round = event_round[events[e]];
+      while (cycle < event_time[events[e]])
+        @(negedge clk);
+      foreach (members[bank][k]) begin
+        group = members[bank][k];
+
+        // Outcome of the last visit
+        if (round > 0) begin
+          if (modes_started(group) != started[group])
+            bench_fail($sformatf("group %0d: %0d migrations started by visit %0d, the hysteresis rules give %0d",
+                                 group, modes_started(group), round - 1, started[group]));
+          else if (started[group] > 0 && started_at[group] == first[bank] + 8 * k + 4096 * (round - 1) &&
+                   (marker_time_of[group] < started_at[group] - 16 || marker_time_of[group] > started_at[group] + 200))
+            bench_fail($sformatf("group %0d: marker at cycle %0d, its migration starts at the visit near %0d",
+                                 group, marker_time_of[group], started_at[group]));
+          tag = group_read(group, 2);
+          check_tag.push_back(tag);
+          check_group.push_back(group);
+          check_count.push_back(count[group]);
+          check_candidate.push_back(candidate[group]);
+        end
+        if (round == ROUNDS)
+          continue;
+
+        // Wanted mode of the next visit
+        case (scripts[script_of[group]][round])
+          "I": wanted = MODE_INGRESS;
+          "F": wanted = MODE_FABRIC;
+          default: wanted = MODE_EGRESS;
+        endcase
+        void'(group_write(group, 0, (wanted == MODE_INGRESS) ? (16'h0003 << $urandom_range(14)) : (16'h00ff << $urandom_range(8))));
+        total = 0;
+        if (wanted == MODE_FABRIC)
+          total = 256 * (BYTE_LIMIT + 1);
+        else if ($urandom_range(1))
+          total = 256 * (BYTE_LIMIT + 1) - 1;
+        for (int n = $urandom_range(3, 1); n > 0 && total > 0; n--) begin
+          int length = (n == 1) ? total : $urandom_range(total - n, 1);
+          void'(send(1 + (k + n) % 3, OP_LOOKUP, group, length));
+          total -= length;
+        end
+
+        // Hysteresis rules
+        visit = first[bank] + 8 * k + 4096 * round;
+        if (wanted == current[group])
+          count[group] = 0;
+        else if (wanted == candidate[group])
+          count[group] = (count[group] == 15) ? 15 : count[group] + 1;
+        else begin
+          candidate[group] = wanted;
+          count[group] = 1;
+        end
+        if (wanted != current[group] && count[group] >= LIMIT) begin
+          started[group]++;
+          started_at[group] = visit;
+          current[group] = wanted;
+          count[group] = 0;
+        end
+      end
+    end
+    traffic(0);
+    for (int p = 0; p < 4; p++)
+      background_bank[p] = -1;
+    wait_ports_idle();
+    foreach (check_tag[i])
+      if (answer_of[check_tag[i]][7:4] != check_count[i] || answer_of[check_tag[i]][9:8] != check_candidate[i])
+        bench_fail($sformatf("group %0d: status hysteresis count %0d candidate %0d, the rules give count %0d candidate %0d",
+                             check_group[i], answer_of[check_tag[i]][7:4], answer_of[check_tag[i]][9:8],
+                             check_count[i], check_candidate[i]));
+    wait_migrations_done(9000);
+
+    // The lookup right behind the visit must already see the new mode.
+    step("empty destination sets forced over, with lookups of the group in the slots around its visit");
+    for (bank = 0; bank < 8; bank++) begin
+      empty_group[bank] = group_of(bank, 100 + bank);
+      empty_visit[bank] = next_visit(empty_group[bank], cycle + 400);
+      void'(group_write(empty_group[bank], 2, 2 + bank % 2));
+      add_burst(empty_group[bank], empty_visit[bank] - 30, empty_visit[bank] + 30);
+    end
+    for (bank = 0; bank < 8; bank++)
+      wait_modes(empty_group[bank], 1, 9000);
+    for (bank = 0; bank < 8; bank++)
+      expect_mode(empty_group[bank], 1 + bank % 2);
+  endtask
+
+  // LONG WINDOW
+  // After a write of WINDOW_LOG2 = 16 the sweep only clears for one window and then judges at
+  // 128-cycle spacing. Two forced groups in each bank show the end of the clearing pass and the
+  // spacing. In the judged window, groups of bank 0 take lookups of the longest packet: one until
+  // its byte count saturates, one to just past 2^37 bytes, and two to one byte either side of 2^28,
+  // where bytes / 256 first exceeds the largest BYTE_THRESHOLD. The 2^37 group alternates with
+  // another group of its bank, so that each of its lookups takes its count from the one before last.
+  task automatic test_long_window();
+    localparam int LONGEST = 33554431;
+    int     next_local [8];
+    int     forced [8][2];
+    int     saturated;
+    int     wide;
+    int     other;
+    int     below;
+    int     at;
+    int     tag;
+    bit     clash;
+    longint written;
+    longint judged;
+    longint start;
+
+    traffic(0);
+    for (int p = 0; p < 4; p++)
+      background_bank[p] = -1;
+    wait_ports_idle();
+    start_fast(1);
+    wait_quiet_over();
+    calibrate_sweep();
+    step("long window: the clearing pass, the visit spacing and the byte counter's top bits");
+    void'(register_write(ADDRESS_PACKET_THRESHOLD, 20'hfffff));
+    void'(register_write(ADDRESS_BYTE_THRESHOLD, 20'hfffff));
+    void'(register_write(ADDRESS_LOAD_THRESHOLD, 255));
+    wait_ports_idle();
+
+    // Local group 511 stays out of the groups used here.
+    clash = 1;
+    while (clash) begin
+      clash = 0;
+      for (int bank = 0; bank < 8; bank++) begin
+        next_local[bank] = local_at(bank, cycle + 12);
+        if (next_local[bank] >= 511 - 12)
+          clash = 1;
+      end
+      if (clash)
+        wait_cycles(8);
+    end
+    tag = register_write(ADDRESS_WINDOW_LOG2, 16);
+    wait_answer(tag);
+    written = sent_at[tag];
+    window_cycles = 65536;
+    judged = written + 65536;
+
+    for (int bank = 0; bank < 8; bank++)
+      for (int i = 0; i < 2; i++) begin
+        forced[bank][i] = group_of(bank, next_local[bank] + 4 + i);
+        set_destinations(forced[bank][i], 32'h0000_0003);
+        void'(group_write(forced[bank][i], 2, 2));
+      end
+    saturated = group_of(0, next_local[0] + 8);
+    below = group_of(0, next_local[0] + 10);
+    at = group_of(0, next_local[0] + 11);
+    wide = group_of(0, next_local[0] + 9);
+    other = group_of(0, next_local[0] + 12);
+    set_destinations(saturated, 32'h0000_00ff);
+    set_destinations(below, 32'h0000_ff00);
+    set_destinations(at, 32'h00ff_0000);
+    set_destinations(wide, 32'hff00_0000);
+    model.set_hint(saturated, 1 << MODE_FABRIC);
+    model.set_hint(below, 1 << MODE_EGRESS);
+    model.set_hint(at, 1 << MODE_FABRIC);
+    model.set_hint(wide, 1 << MODE_FABRIC);
+
+    // Lookups after the clearing visits
+    start = written + 14 * 128 + 300;
+    for (int n = 0; n < 4096 + 65; n++) begin
+      void'(send(1, OP_LOOKUP, wide, (n < 4096) ? LONGEST : (n == 4096) ? 4096 : 100, start));
+      void'(send(2, OP_LOOKUP, other, 64, start));
+    end
+    for (int n = 0; n < 8; n++) begin
+      void'(send(0, OP_LOOKUP, below, LONGEST, start));
+      void'(send(0, OP_LOOKUP, at, LONGEST, start));
+    end
+    void'(send(0, OP_LOOKUP, below, 7, start));
+    void'(send(0, OP_LOOKUP, at, 8, start));
+    for (int n = 0; n < 32769; n++)
+      void'(send(1 + n % 3, OP_LOOKUP, saturated, LONGEST, start + 9000));
+
+    for (int bank = 0; bank < 8; bank++)
+      for (int i = 0; i < 2; i++) begin
+        wait_markers(forced[bank][i], 1, judged + 10 * 128 + 400 - cycle);
+        if (marker_time_of[forced[bank][i]] < judged || marker_time_of[forced[bank][i]] > judged + 10 * 128 + 400)
+          bench_fail($sformatf("bank %0d: forced group %0d judged at cycle %0d, %0d cycles after the window write",
+                               bank, forced[bank][i], marker_time_of[forced[bank][i]],
+                               marker_time_of[forced[bank][i]] - written));
+      end
+    for (int bank = 0; bank < 8; bank++)
+      if (marker_time_of[forced[bank][1]] - marker_time_of[forced[bank][0]] < 128 - 24 ||
+          marker_time_of[forced[bank][1]] - marker_time_of[forced[bank][0]] > 128 + 24)
+        bench_fail($sformatf("bank %0d: neighbouring groups judged %0d cycles apart, the window of 2^16 gives 128",
+                             bank, marker_time_of[forced[bank][1]] - marker_time_of[forced[bank][0]]));
+
+    wait_modes(saturated, 1, judged + 16 * 128 - cycle);
+    wait_modes(below, 1, judged + 16 * 128 - cycle);
+    wait_modes(at, 1, judged + 16 * 128 - cycle);
+    wait_modes(wide, 1, judged + 16 * 128 - cycle);
+    expect_mode(saturated, MODE_FABRIC);
+    expect_mode(below, MODE_EGRESS);
+    expect_mode(at, MODE_FABRIC);
+    expect_mode(wide, MODE_FABRIC);
+    foreach (forced[bank])
+      expect_mode(forced[bank][0], MODE_FABRIC);
+    model.set_hint(saturated, (1 << MODE_FABRIC) | (1 << MODE_EGRESS));
+    model.set_hint(below, (1 << MODE_FABRIC) | (1 << MODE_EGRESS));
+    model.set_hint(at, (1 << MODE_FABRIC) | (1 << MODE_EGRESS));
+    model.set_hint(wide, (1 << MODE_FABRIC) | (1 << MODE_EGRESS));
+  endtask
