@@ -37,3 +37,13 @@ windows of 2^16 and longer with their spacing checked, and long stretches of
 the reorder buffer's one-per-cycle release hides, an inverted clock on one
 entry's clock gate that loads the same data half a cycle later, and one entry's
 flip-retired bit that no test has reached.
+
+M3 (commit e09ef97) added exact hysteresis scripts over nine sweep visits
+for 52 groups, decisions one byte either side of the byte threshold, a
+saturated byte counter and a window of 2^16 with its visit spacing checked.
+The partition's draw then caught 28 of 30 and 18 of 20, and the top's stayed
+at 27 and 17. The bench's nine runs take 25.6 s together. One survivor, a
+bit of the mode-change wait count that only 16 waiting answers would reach,
+is believed unreachable, because a port's 16-entry reorder buffer lets at most
+15 answers of one bank wait behind an older request; that is reasoning, not a
+proof.

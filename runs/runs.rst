@@ -38,6 +38,7 @@ M1     rps_top     cb7a1e6    mutants                     23 of 30 caught over a
                                                           draw passed
 M2     rps_top     5b96737    mutants                     27 of 30 over all modules, 17 of 20 control: passes
 M2     rps_bank    5b96737    mutants                     20 of 30 over all modules (open), 18 of 20 control
+M3     rps_bank    e09ef97    mutants                     28 of 30 over all modules, 18 of 20 control: passes
 E1     rps_bank    4dceacc    equivalence with the RTL    placed netlist proved equal in 6 s; a copy with one gate
                                                           changed was found not equivalent
 F1     rps_bank    b430082    floorplan targets           all pass but the outline's aspect (listed as open)

@@ -9,7 +9,8 @@ partition, `rps_bank`, each holding 512 groups and seven SRAMs.
 <img src="doc/images/rps_top_final.png" alt="rps_top routed" height="400"> <img src="doc/images/rps_bank_final.png" alt="rps_bank routed" height="200">
 
 The design is **not signed off**. Both levels are placed at full size. The partition is routed, has a
-GDS, and its whole sign-off run reads SIGNOFF OPEN, with only the mutant score open. The top is routed
+GDS, and its whole sign-off run read SIGNOFF OPEN with only the mutant score open, which the
+testbench has since raised to 28 of 30. The top is routed
 with its clock trunk and has a GDS; flat timing across both levels misses the skew cap and setup by
 6.9 ps, and the top's whole sign-off run is still to come. Open items stand in `signoff/pending`.
 
@@ -34,7 +35,7 @@ with ideal clocks.
 | routing layers | M1-M6 partition; M1-M7 top, M8/M9 power | as required | F1, b430082 |
 | static IR drop | <= 3% per rail, 1% partition | partition 0.56%; top not run | S1, cf4c465 |
 | cells | 22,000 per partition, 16,000 top (estimates) | 10,547 and 22,358 synthesized | P3, b430082 |
-| mutants caught | 26 of 30, 14 of 20 control | top 27 and 17; partition 20 (open) and 18 | M2, 5b96737 |
+| mutants caught | 26 of 30, 14 of 20 control | top 27 and 17; partition 28 and 18 | M3, e09ef97 |
 | placed netlist equal to RTL | proved | proved (partition) | E1, 4dceacc |
 | partition DRC and LVS | no class beyond a stock block's | 0 violations, LVS clean | S1, cf4c465 |
 
@@ -84,7 +85,6 @@ both levels on their placed layouts, and the floorplan and scan targets. Only `S
 
 - The partition's outline is 1.68 tall for 1 wide at 53.3% utilization, against about 3:2 at 53%; it
   is settled at RTL freeze.
-- The testbench catches 20 of the 30 mutants drawn in the partition's own modules, against 26.
 - Skew across both levels is 185.9 ps against 100 ps: the top's gated clock branches are deeper than
   the partitions' trees. Flat setup misses by 6.9 ps in the load filter.
 - The top's whole sign-off run and the scan shift simulation have not been run.
