@@ -22,6 +22,7 @@ P3     rps_top     b430082    placement    +55.4     0          -8.5 (est)   n/a
 S1     rps_bank    cf4c465    sign-off     +98.2     0          +10.0 (FF)   0         0      12,057 cells placed
 S2     rps_bank    bb466b9    sign-off     +98.2     0          +10.0 (FF)   0         0      SIGNOFF OPEN, recorded
 R1     rps_top     bb466b9    routed       -8.3      -65.3      +5.6 (FF)    0         0      43,574 cells placed
+S3     rps_top     bb466b9    sign-off     -16.2     -273.6     +5.6 (FF)    0         0      FAIL: structure, slack, ir
 T1     both        0dbd8f8    flat timing  -6.9      -6.9       +5.6 (FF)    n/a       n/a    skew 185.9 ps, insertion 548.4
 =====  ==========  =========  ===========  ========  =========  ===========  ========  =====  ============================
 
@@ -51,7 +52,8 @@ Records
 Each run that decided something has a short record beside this table:
 "First placement of both levels" (P1 to P3), "First bench runs on the whole
 design" (B1 and B2), "First mutant run" (M1 and M2), "First whole sign-off run
-of the partition" (S1 and S2) and "First routing of the top" (R1 and T1).
+of the partition" (S1 and S2) "First routing of the top" (R1 and T1) and "First whole sign-off run of the
+top" (S3).
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
 (run S2), not by hand; the record check compares later runs with it.

@@ -70,3 +70,13 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+[[allow]]
+what = "constant_output"
+names = ["marker_data[0]", "mode_data[0]", "mode_data[1]", "mode_data[2]", "mode_data[3]", "mode_data[4]", "mode_data[5]", "mode_data[6]"]
+reason = "unused bits of the marker and mode change words, 0 as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["ack_data[0]", "ack_data[1]", "ack_data[2]", "ack_data[3]", "ack_data[4]", "ack_data[5]", "ack_data[6]", "ack_data[7]", "ack_data[8]", "ack_data[9]"]
+reason = "bits 9 to 0 of the acknowledgment word are ignored, as the interface specification states"

@@ -12,7 +12,8 @@ The design is **not signed off**. Both levels are placed at full size. The parti
 GDS, and its whole sign-off run read SIGNOFF OPEN with only the mutant score open, which the
 testbench has since raised to 28 of 30. The top is routed
 with its clock trunk and has a GDS; flat timing across both levels misses the skew cap and setup by
-6.9 ps, and the top's whole sign-off run is still to come. Open items stand in `signoff/pending`.
+6.9 ps, and the top's first whole sign-off run fails on setup (-16.2 ps) and static drop (3.7%
+against its 2% share). Open items stand in `signoff/pending`.
 
 ## Targets
 
@@ -33,7 +34,7 @@ with ideal clocks.
 | partition pins | all on the spine-facing edge | 171 of 171 on the east edge | F1, b430082 |
 | plain channels between partitions | <= 12 um | 11.94 um | F1, b430082 |
 | routing layers | M1-M6 partition; M1-M7 top, M8/M9 power | as required | F1, b430082 |
-| static IR drop | <= 3% per rail, 1% partition | partition 0.56%; top not run | S1, cf4c465 |
+| static IR drop | <= 3% per rail: 1% partition, 2% top | partition 0.56%; top 3.70% (open) | S1, cf4c465; S3, bb466b9 |
 | cells | 22,000 per partition, 16,000 top (estimates) | 10,547 and 22,358 synthesized | P3, b430082 |
 | mutants caught | 26 of 30, 14 of 20 control | top 27 and 17; partition 28 and 18 | M3, e09ef97 |
 | placed netlist equal to RTL | proved | proved (partition) | E1, 4dceacc |
@@ -87,4 +88,6 @@ both levels on their placed layouts, and the floorplan and scan targets. Only `S
   is settled at RTL freeze.
 - Skew across both levels is 185.9 ps against 100 ps: the top's gated clock branches are deeper than
   the partitions' trees. Flat setup misses by 6.9 ps in the load filter.
-- The top's whole sign-off run and the scan shift simulation have not been run.
+- The top's static drop is 3.70% against its 2% share, at 453.6 mW; the top misses setup by 16.2 ps
+  in its own sign-off run.
+- The scan shift simulation has not been run, and no run of the top is recorded yet.
