@@ -51,9 +51,9 @@ Records
 
 Each run that decided something has a short record beside this table:
 "First placement of both levels" (P1 to P3), "First bench runs on the whole
-design" (B1 and B2), "First mutant run" (M1 and M2), "First whole sign-off run
-of the partition" (S1 and S2) "First routing of the top" (R1 and T1) and "First whole sign-off run of the
-top" (S3).
+design" (B1 and B2), "First mutant run" (M1 to M3), "First whole sign-off run
+of the partition" (S1 and S2), "First routing of the top" (R1 and T1) and
+"First whole sign-off run of the top" (S3).
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
 (run S2), not by hand; the record check compares later runs with it.
