@@ -243,12 +243,35 @@ flat_timing_%:
 
 .PHONY: flat_timing
 
+# SCAN EXCEPTION
+# The proof of the top's functional-mode false path into the partitions' scan inputs, on both levels' final
+# netlists flat, at the slow and the fast corner. With SCAN_EXCEPTION_ENABLE=1 the scan enable is held at 1,
+# where the chains are true paths, and the proof must fail.
+SCAN_EXCEPTION_CORNERS := SS FF
+SCAN_EXCEPTION_ENABLE ?=
+
+scan_exception:
+	@mkdir -p $(FLAT_OUT)
+	@status=0; for corner in $(SCAN_EXCEPTION_CORNERS); do \
+	  log=$(FLAT_OUT)/scan_exception_$$corner.log; \
+	  CORNER=$$corner FLAT_OUT=$(FLAT_OUT) $(if $(SCAN_EXCEPTION_ENABLE),SCAN_EXCEPTION_ENABLE=1) \
+	    TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	    BANK_NETLIST=$(FLAT_BANK_NETLIST) BANK_SPEF=$(FLAT_BANK_SPEF) \
+	    $(call run_flat_timing,scripts/scan_exception.tcl,$$log); code=$$?; \
+	  grep -E '^(PASS|FAIL) ' $$log || echo "FAIL $$corner: no verdict, log $$log"; \
+	  if [ $$code -ne 0 ] || ! grep -q '^scan exception .*: 0 failed' $$log; then status=1; fi; \
+	done; exit $$status
+
+.PHONY: scan_exception
+
 # PORT BUDGETS
 # The partition's port budgets as its constraints give them, and the worst slack on each side of every
 # partition pin in flat timing, each corner and mode in a session of its own. The table is written only
-# when every session has run to its end.
+# when every session has run to its end, and the target fails when a side is over its budget. make signoff
+# writes the table under build/ instead of into doc/.
 BUDGET_OUT := build/budget
 BUDGET_RUN ?= BT1
+BUDGET_DOC ?= doc/budgets.rst
 BUDGET_SESSIONS := SS_func FF_func SS_shift FF_shift
 
 budget_table:
@@ -263,7 +286,7 @@ budget_table:
 	  if [ $$code -eq 0 ]; then tail -n 1 $$log; \
 	  else status=1; echo "FAIL budget timing $$session: exit $$code, log $$log"; grep -m 5 -E '^(FAIL|Error)' $$log; fi; \
 	done; exit $$status
-	tclsh scripts/budget_table.tcl $(BUDGET_RUN) doc/budgets.rst $(BUDGET_SESSIONS:%=$(BUDGET_OUT)/%.txt)
+	tclsh scripts/budget_table.tcl $(BUDGET_RUN) $(BUDGET_DOC) $(BUDGET_SESSIONS:%=$(BUDGET_OUT)/%.txt)
 
 .PHONY: budget_table
 
@@ -354,6 +377,8 @@ signoff:
 	run $(MAKE) check_floorplan BLOCK=rps_top; \
 	run $(MAKE) check_vt_share; \
 	run $(MAKE) flat_timing; \
+	run $(MAKE) scan_exception; \
+	run $(MAKE) budget_table BUDGET_DOC=$(BUDGET_OUT)/budgets.rst; \
 	run $(MAKE) scan_shift; \
 	run $(MAKE) four_state; \
 	run $(MAKE) latency_table; \

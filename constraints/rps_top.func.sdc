@@ -56,12 +56,14 @@ set_output_delay {*}$outside -max 535 [get_ports {mode_valid mode_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {mode_valid mode_data[*]}]
 
 # Scan
-# The chain inputs are timed at half the period into the partitions' pins, whose timing views keep an arc
-# from scan_in.
 set_input_delay {*}$outside -max 533 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 533 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# A partition's scan inputs reach only the SI pins of its chain heads, which take D while scan_en is held
+# at 0, so their setup paths are false in this mode (scripts/scan_exception.tcl, run T8). Hold stays timed.
+set_false_path -setup -through [get_pins {u_bank*/scan_in[*]}]
 
 # Reset
 # rst_n is asserted asynchronously and enters only the two-flop reset synchronizer. It keeps a bound of one

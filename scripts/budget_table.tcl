@@ -119,6 +119,12 @@ foreach {check figures corner} {setup {setup_inside setup_outside} SS hold {hold
                 if {![dict exists $slack $session $key $partition $figure]} { fail "no $figure of $key at $partition in $session" }
                 dict get $slack $session $key $partition $figure
             }]
+            # A side whose paths the top declares false has no slack at any partition.
+            if {[lsort -unique $values] eq "false"} {
+                lappend rows [list [label $name] $direction [lindex [split $figure _] 1] {*}[lrepeat [llength $values] false] false]
+                continue
+            }
+            if {"false" in $values} { fail "$figure of $key is false at some partitions only" }
             set worst [tcl::mathfunc::min {*}$values]
             lappend rows [list [label $name] $direction [lindex [split $figure _] 1] {*}[lmap value $values {signed $value}] [signed $worst]]
             dict set worst_figures "$name $direction $figure" $worst
@@ -173,7 +179,10 @@ puts -nonewline $channel [join [lrange $text 0 end-1] \n]
 puts $channel ""
 close $channel
 
+set over 0
 dict for {key worst} $worst_figures {
     puts [format "%-32s %10s%s" $key [signed $worst] [expr {$worst < 0 ? "   over budget" : ""}]]
+    if {$worst < 0} { incr over }
 }
-puts "budget table: $out written for run $run"
+puts "budget table: $out written for run $run, $over sides over budget"
+exit [expr {$over ? 1 : 0}]

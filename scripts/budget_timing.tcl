@@ -55,10 +55,14 @@ if {![regexp -line {^create_clock .*-period ([0-9.]+)} $text -> budget_period]
     error "$budget_sdc: no clock period or uncertainty"
 }
 set budget_lines [regexp -all -inline -line \
-    {^set_(?:input|output)_delay \S+ -(max|min) ([0-9.]+) \[get_ports (?:\{([^\}]+)\}|([^\s\]]+))\]} $text]
+    {^set_(?:input|output)_delay \S+ -(max|min) (-?[0-9.]+) \[get_ports (?:\{([^\}]+)\}|([^\s\]]+))\]} $text]
 if {![llength $budget_lines]} {
     error "$budget_sdc: no port delays"
 }
+
+# Pins whose setup paths the top's constraints of this mode declare false. They are reported as such, and
+# any other pin that is not timed both ways fails.
+set setup_exceptions [dict get {func {{scan input}} shift {}} $mode]
 
 proc port_budget {port side} {
     foreach {line bound delay listed single} $::budget_lines {
@@ -153,7 +157,8 @@ foreach partition $partitions {
     set values [lsort -real [dict get $late_arrivals $partition]]
     set late_mean [expr {[tcl::mathop::+ {*}[dict get $flop_late $partition]] / [llength [dict get $flop_late $partition]]}]
     set early_mean [expr {[tcl::mathop::+ {*}[dict get $flop_early $partition]] / [llength [dict get $flop_early $partition]]}]
-    dict set reference $partition [list $late_mean $early_mean]
+    set spread [expr {[get_property $pin arrival_max_rise] - [get_property $pin arrival_min_rise]}]
+    dict set reference $partition [list $late_mean $early_mean $spread]
     lappend results [format "clock %s pin %.1f %.1f registers %d %.1f %.1f mean %.1f %.1f" $partition \
         [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise] [llength $values] \
         [lindex $values 0] [lindex $values end] $late_mean $early_mean]
@@ -192,12 +197,14 @@ dict for {interface patterns} $interfaces {
 }
 
 # SLACK EACH SIDE OF THE PARTITION PINS
-# Each partition pin is split at its budget: an input's outside ends at the partition's mean late clock
-# arrival plus its -max delay, an output's outside starts at the next edge less the -max delay and the setup
-# uncertainty. Hold splits at the mean early arrival with the -min delay, the hold uncertainty going inside
-# as in the partition's own constraints. The two sides' slacks add up to the flat path's.
+# Each partition pin is split at its budget, timed as the partition's own constraints time it: an input is
+# launched at the mean register arrival plus its delay, late for setup and early for hold, and an output is
+# captured at the mean arrival of the other sense, as the reference pin's arrival is taken. Inside the
+# partition both ends count from one arrival at its clk pin, so the early and late arrivals there differ by
+# the spread that the top's derates give its clock, and that spread is the top's, as in its own timing of
+# the partition's view. The two sides' slacks add up to the flat path's.
 foreach partition $partitions {
-    lassign [dict get $reference $partition] late_mean early_mean
+    lassign [dict get $reference $partition] late_mean early_mean spread
     dict for {group patterns} $groups {
         set worst [dict create]
         foreach pattern $patterns {
@@ -217,25 +224,38 @@ foreach partition $partitions {
                 set required_max [expr {min([get_property $pin required_max_rise], [get_property $pin required_max_fall])}]
                 set arrival_min [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
                 set required_min [expr {max([get_property $pin required_min_rise], [get_property $pin required_min_fall])}]
-                if {![finite $arrival_max] || ![finite $required_max] || ![finite $arrival_min] || ![finite $required_min]} {
+                set excepted [expr {[lsearch -exact $setup_exceptions [list $group $direction]] >= 0}]
+                if {$excepted && [finite $required_max]} {
+                    fail "$name is excepted from setup but timed"
+                    continue
+                }
+                if {!$excepted && (![finite $arrival_max] || ![finite $required_max])
+                    || ![finite $arrival_min] || ![finite $required_min]} {
                     fail "$name is not timed on both sides"
                     continue
                 }
                 if {$direction eq "input"} {
-                    set setup_edge [expr {$late_mean + $max_delay}]
-                    set hold_edge [expr {$early_mean + $min_delay}]
+                    set setup_edge [expr {$late_mean - $spread + $max_delay}]
+                    set hold_edge [expr {$early_mean + $spread + $min_delay}]
                     set figures [list \
-                        setup_inside [expr {$required_max - $setup_edge}] setup_outside [expr {$setup_edge - $arrival_max}] \
                         hold_inside [expr {$hold_edge - $required_min}] hold_outside [expr {$arrival_min - $hold_edge}]]
+                    if {$excepted} {
+                        lappend figures setup_inside false setup_outside false
+                    } else {
+                        lappend figures \
+                            setup_inside [expr {$required_max - $setup_edge}] setup_outside [expr {$setup_edge - $arrival_max}]
+                    }
                 } else {
-                    set setup_edge [expr {$late_mean + $period - $setup_uncertainty - $max_delay}]
-                    set hold_edge [expr {$early_mean + $hold_uncertainty - $min_delay}]
+                    set setup_edge [expr {$early_mean + $spread + $period - $setup_uncertainty - $max_delay}]
+                    set hold_edge [expr {$late_mean - $spread + $hold_uncertainty - $min_delay}]
                     set figures [list \
                         setup_inside [expr {$setup_edge - $arrival_max}] setup_outside [expr {$required_max - $setup_edge}] \
                         hold_inside [expr {$arrival_min - $hold_edge}] hold_outside [expr {$hold_edge - $required_min}]]
                 }
                 foreach {figure value} $figures {
-                    if {![dict exists $worst $direction $figure] || $value < [lindex [dict get $worst $direction $figure] 0]} {
+                    if {$value eq "false"} {
+                        dict set worst $direction $figure [list false $name]
+                    } elseif {![dict exists $worst $direction $figure] || $value < [lindex [dict get $worst $direction $figure] 0]} {
                         dict set worst $direction $figure [list $value $name]
                     }
                 }
@@ -245,7 +265,11 @@ foreach partition $partitions {
         dict for {direction figures} $worst {
             dict for {figure item} $figures {
                 lassign $item value name
-                lappend results [format "slack %s %s %s %s %.1f %s" $group $direction $partition $figure $value $name]
+                if {$value eq "false"} {
+                    lappend results [format "slack %s %s %s %s false %s" $group $direction $partition $figure $name]
+                } else {
+                    lappend results [format "slack %s %s %s %s %.1f %s" $group $direction $partition $figure $value $name]
+                }
             }
         }
     }
