@@ -25,44 +25,54 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat [get_ports clk] $inp
 set_load 4 $outputs
 
 # PORT BUDGETS
-# Every port is registered on both sides of the partition edge. The spine's side of each crossing is given
-# 590 ps, which leaves 446 ps inside the partition after setup uncertainty.
+# Each crossing is registered on both sides of the partition edge. The outside's share of each group, with
+# -max for setup and -min for hold, splits the slack that flat timing left over the worst of the eight
+# partitions in run BT4 equally between the two sides (integration notes, section Partition budgets).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Request and response
-set_input_delay {*}$outside -max 590 [get_ports {req_valid req_data[*] rsp_release[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {req_valid req_data[*] rsp_release[*]}]
-set_output_delay {*}$outside -max 590 [get_ports {rsp_valid rsp_data[*] slot_req}]
-set_output_delay {*}$outside -min 0 [get_ports {rsp_valid rsp_data[*] slot_req}]
+set_input_delay {*}$outside -max 650 [get_ports {req_valid req_data[*]}]
+set_input_delay {*}$outside -min -15 [get_ports {req_valid req_data[*]}]
+set_input_delay {*}$outside -max 640 [get_ports {rsp_release[*]}]
+set_input_delay {*}$outside -min -15 [get_ports {rsp_release[*]}]
+set_output_delay {*}$outside -max 595 [get_ports {rsp_valid rsp_data[*]}]
+set_output_delay {*}$outside -min -15 [get_ports {rsp_valid rsp_data[*]}]
+set_output_delay {*}$outside -max 580 [get_ports slot_req]
+set_output_delay {*}$outside -min -15 [get_ports slot_req]
 
 # Load index and reset
-set_input_delay {*}$outside -max 590 [get_ports {load_index[*] rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {load_index[*] rst_n}]
+set_input_delay {*}$outside -max 725 [get_ports {load_index[*]}]
+set_input_delay {*}$outside -min -5 [get_ports {load_index[*]}]
+set_input_delay {*}$outside -max 615 [get_ports rst_n]
+set_input_delay {*}$outside -min -15 [get_ports rst_n]
+set_output_delay {*}$outside -max 600 [get_ports init_done]
+set_output_delay {*}$outside -min -15 [get_ports init_done]
 
 # Marker insert
 # marker_ready drives the enable of the marker output register inside the partition.
 set_input_delay {*}$outside -max 590 [get_ports marker_ready]
-set_input_delay {*}$outside -min 0 [get_ports marker_ready]
-set_output_delay {*}$outside -max 590 [get_ports {marker_valid marker_data[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {marker_valid marker_data[*]}]
+set_input_delay {*}$outside -min -20 [get_ports marker_ready]
+set_output_delay {*}$outside -max 705 [get_ports {marker_valid marker_data[*]}]
+set_output_delay {*}$outside -min -15 [get_ports {marker_valid marker_data[*]}]
 
 # Marker acknowledgment
-set_input_delay {*}$outside -max 590 [get_ports {ack_valid ack_data[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {ack_valid ack_data[*]}]
-set_output_delay {*}$outside -max 590 [get_ports ack_ready]
-set_output_delay {*}$outside -min 0 [get_ports ack_ready]
+set_input_delay {*}$outside -max 685 [get_ports {ack_valid ack_data[*]}]
+set_input_delay {*}$outside -min -15 [get_ports {ack_valid ack_data[*]}]
+set_output_delay {*}$outside -max 765 [get_ports ack_ready]
+set_output_delay {*}$outside -min 5 [get_ports ack_ready]
 
 # Mode change
 # mode_ready drives the enable of the mode output register inside the partition.
-set_input_delay {*}$outside -max 590 [get_ports mode_ready]
-set_input_delay {*}$outside -min 0 [get_ports mode_ready]
-set_output_delay {*}$outside -max 590 [get_ports {mode_valid mode_data[*] init_done}]
-set_output_delay {*}$outside -min 0 [get_ports {mode_valid mode_data[*] init_done}]
+set_input_delay {*}$outside -max 605 [get_ports mode_ready]
+set_input_delay {*}$outside -min -20 [get_ports mode_ready]
+set_output_delay {*}$outside -max 720 [get_ports {mode_valid mode_data[*]}]
+set_output_delay {*}$outside -min -15 [get_ports {mode_valid mode_data[*]}]
 
 # Scan
-# The chains' ends are timed in functional mode too, with the ordinary budget, so no endpoint is left open.
+# The top declares the setup paths into the scan inputs false in this mode, and the partition still times
+# them against the ordinary budget, so no endpoint is left open.
 set_input_delay {*}$outside -max 590 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 590 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 800 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 10 [get_ports {scan_out[*]}]

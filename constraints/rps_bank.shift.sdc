@@ -22,15 +22,17 @@ set_load 4 $outputs
 
 # PORT BUDGETS
 # scan_en is left free in this mode, so shift and capture cycles are both timed at the shift clock.
-# Every port is given half the period on the outside, as the tester reaches it through the top.
+# The tester takes half the period outside the top, and the top's route to the partition comes on top of
+# that, so the scan ports' outside share splits what is left equally (run BT4). The functional ports keep
+# half the period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Scan
-set_input_delay {*}$outside -max 5000 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 7500 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 5000 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 7500 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 10 [get_ports {scan_out[*]}]
 
 # Functional ports
 set functional_inputs [get_ports {rst_n req_valid req_data[*] rsp_release[*] load_index[*] marker_ready ack_valid ack_data[*] mode_ready}]

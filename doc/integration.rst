@@ -139,53 +139,93 @@ the cycle it is given. Bits that the interface specification leaves unread
 no register.
 
 In functional mode ``scan_en`` is held at 0, and the scan ports are timed at
-half the period so that no endpoint is left open.
+half the period so that no endpoint is left open. Every load of a partition's
+``scan_in`` pin is the SI pin of a chain head, which takes D while ``scan_en``
+is 0, so the setup paths through those pins are declared false in that mode.
+``make scan_exception`` proves it on both levels flat at SS and FF (run SX1).
+Hold through them stays timed, and in shift every scan path is timed.
 
 Partition budgets
 -----------------
 
 Every port of ``rps_bank`` is registered inside the partition and again in a
-spine stage of the top, so each crossing is one register-to-register path
-that the partition pin splits. The partition's constraints give the outside
-590 ps of the functional period for the spine's register and wire (plan,
-section Spine), counted from the mean clock arrival at the partition's
-registers, and a hold bound of 0 ps. After the 30 ps setup uncertainty,
-1,066.6 - 590 - 30 = 446.6 ps remain inside. In the shift mode each side has
-half the 10 ns period.
+spine stage or at the foot or north end of the top, so each crossing is one
+register-to-register path that the partition pin splits. The partition's
+constraints give each port group its outside share: a ``-max`` delay for
+setup and a ``-min`` delay for hold, counted from the mean clock arrival at
+the partition's registers. The inside gets the rest of the period after the
+30 ps setup uncertainty.
 
-``make budget_table`` reads these budgets from the partition's constraints,
+``make budget_table`` reads the budgets from the partition's constraints,
 times both levels flat on their extracted parasitics, and splits every
-partition pin of every instance at its budget. The inside slack is then what
-the partition's own constraints read at that pin, and the outside slack is
-what is left to the top. The two add up to the flat path's slack. Setup is
-read at SS and hold at FF. The partition's constraints add a ``BUFx4``
-driver's delay to every input, which the split counts outside, so an input's
-inside hold slack reads a few ps lower here than in the partition alone.
+partition pin of every instance at its budget. Each side is timed as its own
+level times it. An input is launched at the partition's mean register
+arrival plus its delay, late for setup and early for hold, and an output is
+captured at the mean arrival of the other sense, which is how the reference
+pin's arrival enters the partition's own timing. The top's derates make the
+early and late arrivals at a partition's ``clk`` pin differ (26.3 ps at FF in
+bank 0), and that spread is charged to the top, as the top's timing of the
+partition's view charges it. The two sides add up to the flat path's slack.
+Setup is read at SS and hold at FF, and the target fails when a side is over
+its budget. On the layouts of MS2, the split's inside hold at ``req_data[7]``
+of bank 0 read 23.2 ps, and the partition alone read 19.2 ps for the same
+pin.
+
+We derived the budgets from run BT4, which timed MS2's layouts against a
+uniform split: 590 ps outside with a hold bound of 0 ps in the functional
+mode, and 5,000 ps outside in shift. For each group the worst slack over the
+eight positions, both orientations included, was taken on each side, and the
+budget was moved until both sides kept the same margin, rounded to 5 ps:
+
+.. table:: Worst slack each side at the uniform split, and the budgets derived from it, ps (run BT4)
+
+   ==============  =========  =============  ==============  ===========  ============  =============  ===========
+   group           direction  inside, setup  outside, setup  outside max  inside, hold  outside, hold  outside min
+   ==============  =========  =============  ==============  ===========  ============  =============  ===========
+   request                in         +228.6          +107.8          650         +23.2           -7.3          -15
+   response              out         +216.5          +202.4          595         +35.9           +5.3          -15
+   release                in         +260.4          +163.0          640         +26.2           -3.6          -15
+   ``slot_req``          out         +231.5          +253.2          580         +47.5          +19.9          -15
+   ``init_done``         out         +219.8          +197.0          600         +56.9          +25.6          -15
+   ``load_index``         in         +263.5            -4.8          725         +43.3          +34.3           -5
+   ``marker_*``           in         +129.9          +128.9          590         +53.1          +13.0          -20
+   ``marker_*``          out         +175.5           -53.8          705         +38.8          +12.1          -15
+   ``ack_*``              in         +185.6            -5.1          685         +38.8          +10.4          -15
+   ``ack_*``             out         +240.3          -108.9          765         +45.1          +59.3           +5
+   ``mode_*``             in         +154.9          +121.0          605         +60.1          +18.1          -20
+   ``mode_*``            out         +212.1           -50.6          720         +45.6          +13.8          -15
+   scan                   in          false           false          590         +27.0          +26.7            0
+   scan                  out         +264.8          -158.2          800         +30.5          +53.0          +10
+   reset                  in         +269.1          +216.3          615         +27.6           -1.4          -15
+   scan, shift            in       +4,178.3          -855.8        7,500         +27.0          +26.7            0
+   scan, shift           out       +4,788.2          -215.2        7,500         +30.5          +53.0          +10
+   ==============  =========  =============  ==============  ===========  ============  =============  ===========
+
+A negative ``-min`` lets the outside deliver an input before the mean early
+arrival, or take an output before it, so the partition holds longer and the
+top pads less. The margins were smallest on the migration and scan outputs
+(53 to 81 ps of setup each side) and on the request, release and reset
+inputs (8 to 13 ps of hold).
+
+* The migration outputs need 660 to 720 ps outside. ``marker_valid`` feeds
+  the north end's count of markers on the way, which counts at the bank's
+  handshake, and ``ack_ready`` and ``mode_valid`` feed the count and ready
+  logic of their spine buffers, which stand 0.3 of the way from the north
+  end, 250 to 320 um above pair 0's pins. Both shares fit, so the top's RTL
+  and floorplan stay as they were.
+* The scan outputs connect straight to the top's scan ports, whose own
+  budget of 533 ps is outside the partition too. In shift the tester's half
+  period is outside as well, so the outside takes three quarters of the
+  period there.
+* The setup paths into the scan inputs are false in the functional mode
+  (section Port timing). The partition still times them against 590 ps.
+* Hold is repaired by each level against its own timing, so the top's share
+  of a hold budget is kept by the top's repair only as far as the
+  partition's view demands it. ``make budget_table`` is part of
+  ``make signoff`` and checks both shares on the final layouts.
 
 .. include:: budgets.rst
    :end-before: .. clock arrival
-
-In run BT3 every flat path meets (setup +22.6 ps at SS, hold +10.0 ps at FF).
-Against the budgets:
-
-* The lookup side (request, response, release, ``slot_req``, ``init_done``),
-  ``load_index`` and reset meet both sides at every bank, with at least
-  +37.4 ps outside and +186.3 ps inside.
-* The migration outputs of the near banks exceed the outside budget by up to
-  131.0 ps (``ack_ready``), 75.8 ps (``marker_*``) and 72.6 ps (``mode_*``).
-  The migration stages stand near the north end (plan, section Spine), 250 to
-  320 um above the migration pins of pair 0. These paths meet because the
-  outputs leave the partition with at least +197.6 ps inside. A new partition
-  layout must keep 131 ps of inside slack on its migration outputs, which its
-  own sign-off does not check.
-* The partitions' scan pins connect straight to the top's scan ports, with
-  no register between. Their outside holds the chip's own budget as well
-  (533 ps in the functional mode, 5,000 ps in shift), so it reads negative by
-  construction: -191.7 ps in the functional mode and -812.8 ps in shift.
-  The flat scan paths meet.
-* With a hold bound of 0 ps neither side has a margin of its own. The worst
-  sides read -7.7 ps outside (``rsp_data``) and -3.2 ps inside
-  (``req_data``), and the flat paths hold.
 
 The target fails, and leaves the tables as they were, when a session can't
 run. In run BT1, on an earlier layout, a missing partition extraction, and one cut after 1,999 of

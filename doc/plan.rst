@@ -493,16 +493,13 @@ stage midway, each hop is about 240 um, about 140 ps at the slow corner
 The migration buses' two-entry buffers stand 0.3 of the way from the north
 end instead. Their registered ready depends on the north end's merge grant in
 the same cycle, and midway that loop missed by 400 ps at placement.
-Each side of a partition crossing is budgeted in the partition's constraints:
-
-====================================================  ========
-item                                                  ps
-====================================================  ========
-period                                                1,066.6
-outside the partition, per crossing                   590
-setup uncertainty                                     30
-inside the partition                                  446
-====================================================  ========
+Each side of a partition crossing is budgeted in the partition's constraints.
+Of the 1,066.6 ps period, 30 ps go to setup uncertainty and the rest is split
+between the two sides by port group. We began with 590 ps outside for every
+group and moved each budget until both sides kept equal margins on the
+layouts of release 1.0, which gave 580 to 765 ps outside. The derivation and
+the table of budgets are in the integration notes, section Partition
+budgets.
 
 Clock
 -----

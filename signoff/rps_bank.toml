@@ -32,20 +32,117 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
-# Partition budgets: each port has 590 ps outside the partition for the spine's register and wire, and the
-# rest of the cycle inside (the plan, section Spine).
+# Partition budgets: the outside's share of each port group in the functional mode, as the partition's
+# constraints give it (integration notes, section Partition budgets). The first entry holds every port to
+# the loosest of them.
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.59]
-output_ns = [0.0, 0.59]
+output_ns = [0.010, 0.58]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+[[timing.port]]
+name = "req_*"
+modes = ["func"]
+input_ns = [-0.015, 0.65]
+
+[[timing.port]]
+name = "rsp_release*"
+modes = ["func"]
+input_ns = [-0.015, 0.64]
+
+[[timing.port]]
+name = "rsp_valid"
+modes = ["func"]
+output_ns = [-0.015, 0.595]
+
+[[timing.port]]
+name = "rsp_data*"
+modes = ["func"]
+output_ns = [-0.015, 0.595]
+
+[[timing.port]]
+name = "slot_req"
+modes = ["func"]
+output_ns = [-0.015, 0.58]
+
+[[timing.port]]
+name = "load_index*"
+modes = ["func"]
+input_ns = [-0.005, 0.725]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [-0.015, 0.615]
+
+[[timing.port]]
+name = "init_done"
+modes = ["func"]
+output_ns = [-0.015, 0.6]
+
+[[timing.port]]
+name = "marker_ready"
+modes = ["func"]
+input_ns = [-0.02, 0.59]
+
+[[timing.port]]
+name = "marker_valid"
+modes = ["func"]
+output_ns = [-0.015, 0.705]
+
+[[timing.port]]
+name = "marker_data*"
+modes = ["func"]
+output_ns = [-0.015, 0.705]
+
+[[timing.port]]
+name = "ack_valid"
+modes = ["func"]
+input_ns = [-0.015, 0.685]
+
+[[timing.port]]
+name = "ack_data*"
+modes = ["func"]
+input_ns = [-0.015, 0.685]
+
+[[timing.port]]
+name = "ack_ready"
+modes = ["func"]
+output_ns = [0.005, 0.765]
+
+[[timing.port]]
+name = "mode_ready"
+modes = ["func"]
+input_ns = [-0.02, 0.605]
+
+[[timing.port]]
+name = "mode_valid"
+modes = ["func"]
+output_ns = [-0.015, 0.72]
+
+[[timing.port]]
+name = "mode_data*"
+modes = ["func"]
+output_ns = [-0.015, 0.72]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.01, 0.8]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+output_ns = [0.010, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 7.5]
+output_ns = [0.010, 7.5]
