@@ -165,12 +165,33 @@ clean:
 	rm -rf $(BUILD)
 
 # EQUIVALENCE
-# The last layout netlist against the RTL. The proof refuses paths through a link, so the folder is resolved.
+# The last layout netlist against the RTL, in a folder of its own for each stage. The proof refuses paths
+# through a link, so the folder is resolved.
 EQUIVALENCE_FROM ?= place
-equivalence: $(BUILD)/$(EQUIVALENCE_FROM).odb
-	$(call run_equivalence,$(realpath $(BUILD))/$(EQUIVALENCE_FROM).v,$(realpath $(BUILD))/stages,$(realpath $(BUILD))/equivalence,$(abspath $(RTL_FILES)))
 
-.PHONY: equivalence
+equivalence: $(BUILD)/$(EQUIVALENCE_FROM).odb
+	@mkdir -p $(BUILD)/equivalence
+	$(call run_equivalence,$(realpath $(BUILD))/$(EQUIVALENCE_FROM).v,$(realpath $(BUILD))/stages,$(realpath $(BUILD))/equivalence/$(EQUIVALENCE_FROM),$(abspath $(RTL_FILES)))
+
+# The same proof on a copy of the netlist in which the gate nearest to EQUIVALENCE_BAD_REGISTER in its
+# next-state logic is swapped for its dual (AND for OR, NAND for NOR). It passes only when the proof finds
+# the difference. The default register holds a bit of the group's fanout, whose population count the
+# sign-off's proof against the RTL leaves to random cycles.
+EQUIVALENCE_BAD_REGISTER ?= u_lookup.last_word[42]
+EQUIVALENCE_BAD = $(realpath $(BUILD))/equivalence/bad
+
+equivalence_bad: $(BUILD)/$(EQUIVALENCE_FROM).odb
+	@mkdir -p $(EQUIVALENCE_BAD)
+	$(PYTHON) scripts/break_gate.py --netlist $(BUILD)/$(EQUIVALENCE_FROM).v --register '$(EQUIVALENCE_BAD_REGISTER)' \
+	  --lef $(CELL_LEFS) --out $(EQUIVALENCE_BAD)/$(EQUIVALENCE_FROM).v
+	@status=0; $(call run_equivalence,$(EQUIVALENCE_BAD)/$(EQUIVALENCE_FROM).v,$(realpath $(BUILD))/stages,$(EQUIVALENCE_BAD)/proof,$(abspath $(RTL_FILES))) \
+	  > $(EQUIVALENCE_BAD)/proof.log 2>&1 || status=$$?; \
+	  cat $(EQUIVALENCE_BAD)/proof.log; \
+	  if [ $$status -ne 1 ] || ! tail -n 1 $(EQUIVALENCE_BAD)/proof.log | grep -q '^EQUIVALENCE DIFFERENCE: '; then \
+	    echo "equivalence_bad: FAIL, exit $$status where the broken gate should be found"; exit 1; fi; \
+	  echo "equivalence_bad: the broken gate was found"
+
+.PHONY: equivalence equivalence_bad
 
 # CONTINUOUS INTEGRATION
 # The testbench, mutants, coverage and the function checks at both levels, the partition through global
@@ -335,9 +356,10 @@ latency_table: $(SIM_DIR)/files.f
 .PHONY: latency_table
 
 # SIGN-OFF
-# Every level from its RTL to GDS, the sign-off command on each, partition first, then the project's own
-# checks across the levels. Every step runs to its end, so one failure leaves the others' reports, and the
-# target fails when any step failed. The command exits 0 on OPEN, whose items stand in signoff/pending.
+# Every level from its RTL to GDS, the sign-off command on each, partition first with the equivalence proof
+# of its routed netlist, then the project's own checks across the levels. Every step runs to its end, so
+# one failure leaves the others' reports, and the target fails when any step failed. The command exits 0
+# on OPEN, whose items stand in signoff/pending.
 # SIGNOFF_OPTIONS=--record writes both levels' figures into runs/signoff.csv.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_OPTIONS ?=
@@ -347,6 +369,7 @@ signoff:
 	@failed=""; \
 	run() { echo "== $$*"; "$$@" || failed="$$failed\n  $$*"; }; \
 	run $(MAKE) gds abstract BLOCK=rps_bank; \
+	run $(MAKE) equivalence BLOCK=rps_bank EQUIVALENCE_FROM=final; \
 	run signoff run signoff/rps_bank.toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/rps_bank; \
 	run $(MAKE) gds BLOCK=rps_top; \
 	run signoff run signoff/rps_top.toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/rps_top; \
