@@ -111,8 +111,9 @@ def judge(status, report, netlist):
           f"{skipped} skipped or one-sided")
     print(f"registers: {counted['stores'][1]} stores, not paired one to one")
     print(f"dropped instances: {dropped[1]} in the netlist, which holds {physical} taps, fill and decap cells")
-    for assumption in report["assumes"]:
-        print(f"assumes: {assumption}")
+    if status == 0:
+        for assumption in report["assumes"]:
+            print(f"assumes: {assumption}")
 
     if status == 1:
         where = ", ".join(f"{item['golden']} in frame {item['frames']}" for item in comparison["differences"][:4])
