@@ -788,7 +788,10 @@ Beside the bench runs:
 * Gate-level simulation of the synthesized and routed netlists, with the
   project's macro models. A four-state run after reset checks that no control
   output is unknown, and a shift simulation runs through all 18 chains.
-* The synthesized and routed netlists are proven equal to the RTL.
+* The routed netlists are proven equal to the synthesized ones and to the
+  RTL. The sign-off's proof against the RTL leaves 43 fanout bits of the
+  partition to random cycles, and our own proof decides them at the ports and
+  memory pins that they reach (run EQ1).
 * Flat timing across both levels with extracted parasitics at the slow and
   fast corners gives insertion delay, skew and the paths that cross a
   partition edge.

@@ -114,6 +114,13 @@ BT2    both        8ed72e4    partition budgets           inside at least +87.7 
                                                           banks (over their 590 ps), flat paths met
 BT3    both        1f511f3    partition budgets           as BT2 inside; outside down to -131.0 ps on ``ack_ready``;
                                                           flat paths met
+EQ1    rps_bank    485c701    equivalence with the RTL    placed and routed netlists proved, 1,055 of 1,055 points,
+                                                          none open; the sign-off's proof against the RTL leaves 43
+                                                          of 9,137 points to random cycles (S1, S6)
+EQ2    rps_bank    b494f11    equivalence, judged by its  placed and routed netlists pass, 1,055 of 1,055 points,
+                              report                      about 5 s each
+EQ3    rps_bank    b494f11    equivalence on bad inputs   one gate broken in the fanout count: difference found at
+                                                          ``rsp_data[2]``; a 1 s budget: undecided, make fails
 =====  ==========  =========  ==========================  ============================================================
 
 Records
@@ -129,8 +136,9 @@ partition" (S1 and S2), "First routing of the top" (R1 and T1),
 top" (S5 to S8), "A 3:2 partition outline with three macro columns" (F2),
 "ECO on the routed database" (EC1 and EC2), "Hand-off views read back" (H1),
 "The partition at its 3:2 outline" (F3), "Third routing of the top" (R3,
-EC3 and T5), "Survivor tests and the register broadcast case" (M4, M5, B3 to B5) and "Signed off on a clean
-checkout" (S9 to S12, MS2) and "Release 1.0" (RL1 and RL2).
+EC3 and T5), "Survivor tests and the register broadcast case" (M4, M5, B3 to B5), "Signed off on a clean
+checkout" (S9 to S12, MS2), "Release 1.0" (RL1 and RL2) and "Equivalence of the
+partition with its RTL" (EQ1 to EQ3).
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
 (runs S2, S4, S6, S7, S8, S11 and S12), not by hand; the record check compares later runs with

@@ -72,6 +72,8 @@ make flat_timing                 # both levels flat, each mode at SS and FF
 make scan_shift                  # the final netlists shift through all 18 chains
 make four_state random_start     # the project's own simulations of reset
 make latency_table               # doc/latency.rst from the testbench
+make place equivalence           # the placed partition proved against its RTL; EQUIVALENCE_FROM=final for the routed one
+make equivalence_bad             # the same proof on a copy with one broken gate, which it must find
 make model                       # the Murphi protocol models (outside CI)
 ```
 
@@ -95,7 +97,7 @@ constraint checks of both levels on their placed layouts, and the floorplan and 
 | `designs/` | the design descriptions that the sign-off command reads |
 | `doc/` | the interface specification, the plan, integration notes, the review table, the protocol models and the latency table |
 | `runs/` | the run table and a record of each run that decided something |
-| `scripts/` | the project's own checks: floorplan and scan targets, SLVT share, flat timing, scan chains, latency table, drop sum |
+| `scripts/` | the project's own checks: floorplan and scan targets, SLVT share, flat timing, scan chains, latency table, drop sum, and a one-gate break for the equivalence proof |
 | `tests/` | the macro model test and the scan shift bench |
 
 ## Known misses and limits
@@ -110,3 +112,10 @@ constraint checks of both levels on their placed layouts, and the floorplan and 
 - Skew is judged under one derate. Taken from the latest late arrival to the earliest early one, which
   adds both paths' 5% derates, it reads 121.1 ps.
 - The SRAM figures rest on typical-only views and are estimates.
+- The sign-off's proof of the partition against the RTL leaves 43 of its 9,137 compare points to random
+  cycles (runs S1 and S6): bits 44:40 of a group's fanout in `u_lookup.last_word` and in the state
+  buffer's entries. The RTL adds up the 32-bit destination set bit by bit, synthesis builds a tree of full
+  adders, and the sign-off's solver does not prove the two forms equal within its conflict limit. Our own
+  equivalence proof decides the count where it reaches the response port and the state memory, but not
+  register by register, and it finds one broken gate in that logic (runs EQ1 to EQ3, record
+  "Equivalence of the partition with its RTL").
