@@ -61,6 +61,11 @@ RL1    rps_bank    dddc528    release      +110.1    0          +12.6 (FF)   0  
 RL2    rps_top     dddc528    release      +17.6     0          +12.3 (FF)   0         0      SIGNOFF PASS with --release
 H1     rps_bank    8723467    hand-off     +97.3     0          +10.0 (FF)   n/a       n/a    views read back, S6 within 0.9 ps
 H1     rps_top     8723467    hand-off     +33.4     0          +5.9 (FF)    n/a       n/a    views read back, S8 within 0.1 ps
+R4     rps_bank    6957350    ECO          +35.3     0          +10.7 (FF)   n/a       0      per-group budgets, 12,252 cells
+R4     rps_top     6957350    ECO          +23.5     0          +12.4 (FF)   n/a       0      37,246 cells
+TS4    rps_bank    6957350    timing only  +41.8     0          +10.3 (FF)   n/a       n/a    sign-off timing groups pass
+TS5    rps_top     6957350    timing only  +46.1     0          +12.2 (FF)   n/a       n/a    sign-off timing groups pass
+T8     both        6957350    flat timing  +24.1     0          +8.5 (FF)    n/a       n/a    skew 63.4 ps, insertion 471.8
 =====  ==========  =========  ===========  ========  =========  ===========  ========  =====  ============================
 
 Function runs
@@ -114,6 +119,13 @@ BT2    both        8ed72e4    partition budgets           inside at least +87.7 
                                                           banks (over their 590 ps), flat paths met
 BT3    both        1f511f3    partition budgets           as BT2 inside; outside down to -131.0 ps on ``ack_ready``;
                                                           flat paths met
+BT4    both        9b0766d    partition budgets           split as each level times it, on MS2's layouts at 590 ps:
+                                                          11 sides over budget; the derivation of the budgets
+BT5    both        6957350    partition budgets           every side within budget, least +19.8 ps setup and
+                                                          +8.1 ps hold, both outside
+SX1    both        6957350    scan exception proof        no setup or hold path through the 16 partition scan inputs
+                                                          with ``scan_en`` at 0, at SS and FF; 16 with it at 1
+SX2    both        6957350    scan exception, bad input   ``scan_en`` held at 1: fails on all 16 pins at SS and FF
 EQ1    rps_bank    485c701    equivalence with the RTL    placed and routed netlists proved, 1,055 of 1,055 points,
                                                           none open; the sign-off's proof against the RTL leaves 43
                                                           of 9,137 points to random cycles (S1, S6)
@@ -137,8 +149,9 @@ top" (S5 to S8), "A 3:2 partition outline with three macro columns" (F2),
 "ECO on the routed database" (EC1 and EC2), "Hand-off views read back" (H1),
 "The partition at its 3:2 outline" (F3), "Third routing of the top" (R3,
 EC3 and T5), "Survivor tests and the register broadcast case" (M4, M5, B3 to B5), "Signed off on a clean
-checkout" (S9 to S12, MS2), "Release 1.0" (RL1 and RL2) and "Equivalence of the
-partition with its RTL" (EQ1 to EQ3).
+checkout" (S9 to S12, MS2), "Release 1.0" (RL1 and RL2), "Equivalence of the
+partition with its RTL" (EQ1 to EQ3) and "Partition budgets that both sides
+meet" (BT4, BT5, SX1, SX2, R4, TS4, TS5 and T8).
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
 (runs S2, S4, S6, S7, S8, S11 and S12), not by hand; the record check compares later runs with
