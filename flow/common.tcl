@@ -258,6 +258,20 @@ proc read_mode {mode} {
     resolve_port_references
 }
 
+# Splits a port delay that write_sdc wrote with a reference pin into direction, delay, options, pin name
+# and objects. A line without a reference pin gives an empty list, and one that the pattern can't read
+# stops the stage, because its delay would keep the reference pin unresolved.
+proc parse_port_delay {line} {
+    if {![string match "*-reference_pin*" $line]} {
+        return {}
+    }
+    if {![regexp {^set_(input|output)_delay (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} $line \
+            -> direction delay options name objects]} {
+        error "a port delay with a reference pin that can't be read: $line"
+    }
+    return [list $direction $delay $options $name $objects]
+}
+
 # The port delays name a register clock pin near the mean clock arrival as their reference. The sign-off's
 # timer adds that pin's late arrival to a -max delay, where this session's timer takes its early arrival,
 # and read a far partition's scan input 17 ps better than the sign-off. Each -max delay is set again with
@@ -271,11 +285,9 @@ proc resolve_port_references {} {
     close $channel
     file delete $file
     foreach line [split $text \n] {
-        if {![string match "*-reference_pin*" $line]} continue
-        if {![regexp {^set_(input|output)_delay (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} $line \
-                -> direction delay options name objects]} {
-            error "read_mode: a port delay with a reference pin that can't be read: $line"
-        }
+        set port_delay [parse_port_delay $line]
+        if {[llength $port_delay] == 0} continue
+        lassign $port_delay direction delay options name objects
         if {![regexp -- {-max} $options]} continue
         set arrival [get_property [get_pins $name] arrival_max_rise]
         set delay [expr {$direction eq "input" ? $delay + $arrival : $delay - $arrival}]

@@ -35,15 +35,6 @@ file delete $sdc.written
 # its early arrival to a -min delay, where the layout tool's timer took the early arrival for the top's -max
 # output delays too, 65 ps earlier. Each delay is therefore written with the arrival as a number.
 set arrivals {}
-foreach name [lsort -unique [regexp -all -inline -- {-reference_pin \[get_pins \{[^\}]+\}\]} $text]] {
-    regexp {\{([^\}]+)\}} $name -> name
-    set pin [get_pins $name]
-    dict set arrivals $name [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
-}
-if {[dict size $arrivals] == 0} {
-    error "handoff: the constraints of $source_sdc name no reference pin, so their port delays ignore the tree"
-}
-
 set lines {}
 set rewritten 0
 foreach line [split $text \n] {
@@ -54,18 +45,26 @@ foreach line [split $text \n] {
         regsub { -library \S+} $line {} line
     }
 
-    if {[regexp {^(set_(input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} $line \
-            -> command direction delay options name objects]} {
+    set port_delay [parse_port_delay $line]
+    if {[llength $port_delay]} {
+        lassign $port_delay direction delay options name objects
+        if {![dict exists $arrivals $name]} {
+            set pin [get_pins $name]
+            dict set arrivals $name [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+        }
         lassign [dict get $arrivals $name] late early
         if {[regexp -- {-max} $options] == [regexp -- {-min} $options] || [regexp -- {-clock_fall} $options]} {
             error "handoff: no single side or a falling edge in: $line"
         }
         set arrival [expr {[regexp -- {-max} $options] ? $late : $early}]
         set delay [expr {$direction eq "input" ? $delay + $arrival : $delay - $arrival}]
-        set line [format "%s %.4f %s %s" $command $delay $options $objects]
+        set line [format "set_%s_delay %.4f %s %s" $direction $delay $options $objects]
         incr rewritten
     }
     lappend lines $line
+}
+if {[dict size $arrivals] == 0} {
+    error "handoff: the constraints of $source_sdc name no reference pin, so their port delays ignore the tree"
 }
 
 # DERIVATION
@@ -76,8 +75,8 @@ set header [list \
     "# The port budgets count from the mean clock arrival at the registers, here [format %.1f [mean_clock_arrival clk]] ps at the" \
     "# $corner corner. The register clock pin nearest it stands for it, and its arrival is added to each" \
     "# input delay and taken from each output delay, late for -max and early for -min ($rewritten delays):"]
-dict for {name times} $arrivals {
-    lassign $times late early
+foreach name [lsort [dict keys $arrivals]] {
+    lassign [dict get $arrivals $name] late early
     lappend header "#   $name" [format "#   late %.1f ps, early %.1f ps" $late $early]
 }
 
