@@ -4,8 +4,9 @@ file mkdir $build/reports
 
 # Kit views, read at one corner (slow unless named) or at several, each a timing corner of its own; the
 # memories' typical views last, as they are in ns and pF. A level with hardened partitions reads their
-# abstracts too.
-proc read_kit {{corners SLOW}} {
+# abstracts too. OpenROAD's set_dont_use fails before a design is linked, so a session there that repairs
+# nothing passes dont_use 0.
+proc read_kit {{corners SLOW} {dont_use 1}} {
     read_lef $::env(TECH_LEF)
     foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(PARTITION_LEFS)] {
         read_lef $lef
@@ -19,7 +20,9 @@ proc read_kit {{corners SLOW}} {
             read_liberty {*}$option $lib
         }
     }
-    set_dont_use $::env(DONT_USE)
+    if {$dont_use} {
+        set_dont_use $::env(DONT_USE)
+    }
 }
 
 # Wire values of the platform, with those that a block adds for layers the platform leaves out, and

@@ -7,14 +7,7 @@ set source_sdc constraints/$block.$mode.sdc
 set spef $handoff/${block}_$corner.spef
 set sdc $handoff/$block.$mode.$corner.sdc
 
-read_lef $env(TECH_LEF)
-foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS) $env(PARTITION_LEFS)] {
-    read_lef $lef
-}
-set kit_corner [string toupper $corner]
-foreach lib [concat $env(${kit_corner}_LIBS) $env(MACRO_LIBS) $env(PARTITION_${kit_corner}_LIBS)] {
-    read_liberty $lib
-}
+read_kit [string toupper $corner] 0
 read_def $build/final.def
 read_spef $spef
 
