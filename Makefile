@@ -136,7 +136,7 @@ $(ABSTRACT)/$(BLOCK)_%.lib: $(STAMPS)/abstract
 $(ABSTRACT)/$(BLOCK).lef: $(ABSTRACT)/$(BLOCK)_slow.lib
 
 # PICTURE
-# Of the placement by default; PICTURE_FROM=final draws the routed partition.
+# Of the placement by default; PICTURE_FROM=final draws the routed layout.
 PICTURE_FROM ?= place
 picture: $(BUILD)/$(PICTURE_FROM).png
 
@@ -173,9 +173,10 @@ equivalence: $(BUILD)/$(EQUIVALENCE_FROM).odb
 .PHONY: equivalence
 
 # CONTINUOUS INTEGRATION
-# The testbench, mutants, coverage and the function checks at both levels, the partition through global
-# placement with its equivalence proof, the early constraint checks of both levels, and the floorplan
-# targets. Each step fails the run; the sign-off command exits 0 only on PASS, OPEN or PARTIAL.
+# The memory models' test, then the testbench, mutants, coverage and the function checks at both levels.
+# Both levels are then placed and held to their floorplan targets and early constraint checks. The
+# partition's placed netlist is proved equal to its RTL, and its placement gives the top its abstract.
+# Each step fails the run; the sign-off command exits 0 only on PASS, OPEN or PARTIAL.
 CI_OUT := build/signoff/ci
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 
@@ -363,8 +364,8 @@ signoff:
 # HAND-OFF VIEWS
 # Each level's GDS, LEF, timing views by corner, netlist, and extraction and constraints by corner, in a
 # handoff folder under its build folder. rps_top is the block that the chip places; the partition's views
-# serve flat timing across both levels. The constraints are written from the final database with their
-# clock arrivals resolved at each corner, so they source nothing. The make ends by reading the views back.
+# serve flat timing across both levels. The constraints are written from the final DEF with their clock
+# arrivals resolved at each corner, so they source nothing. The make ends by reading the views back.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func shift
@@ -415,7 +416,6 @@ $(HANDOFF)/$(BLOCK).%.sdc: $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/final.def $(HANDOFF
 # The level's handed-off netlist, extraction and constraints, at the top with the partition's handed-off
 # timing view and LEF, in a fresh timing session for each mode and corner. Setup at the slow corner and
 # hold at the fast one must come within HANDOFF_TOLERANCE ps of the figures of the level's sign-off report.
-# The layout tool's timer reads the partition's worst path 0.9 ps slower than the sign-off's does.
 HANDOFF_TOLERANCE := 2.0
 HANDOFF_CHECK_VIEWS ?= $(HANDOFF)
 SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/$(BLOCK)/report.json

@@ -1,5 +1,5 @@
 # Checks that stop the flow. Each writes its findings into the stage's check report and
-# returns how many it found.
+# returns a fault count, in which the unconstrained endpoints count as one.
 
 # Once the tree is built, the port delays name a reference pin, and the timer then lists input ports that
 # drive nothing (ack_data[9:0] at the top) among the unconstrained endpoints. Such a port ends no path,

@@ -128,7 +128,7 @@ proc report_vt_mix {file} {
     close $channel
 }
 
-# Setup and hold summary with the worst paths, as the constraints give them at the slow corner.
+# Setup and hold summary with the worst paths over the corners loaded.
 proc report_timing_summary {stage} {
     set file $::build/reports/${stage}_timing.rpt
     set channel [open $file w]

@@ -17,8 +17,8 @@ read_constraints $env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 
 # REPAIR
-# A level whose placement estimate reads its clock branches later than extraction leaves hold to the
-# repair on global routes.
+# A level whose placement estimate reads its clock branches later than extraction leaves hold to a later
+# stage.
 estimate_parasitics -placement
 repair_timing -setup
 if {$tree_hold_repair} {

@@ -66,8 +66,8 @@ puts [format "floorplan: cells %.1f um2, taps %.1f um2, macros %.1f um2, core %.
     $cell_area $tap_area_total $macro_area $core_width $core_height]
 
 # MACROS
-# Two columns along the west edge, mirrored so that the M4 pin edges face east. The pin edges of one column
-# line up, and each is followed by a channel for its wires. Columns are centred on the core's height.
+# Three columns along the west edge, mirrored so that the M4 pin edges face east. The pin edges of one
+# column line up, and each is followed by a channel for its wires. Columns are centred on the core's height.
 set core_x [expr {$core_margin}]
 set core_y [expr {$core_margin}]
 set core_top [expr {$core_y + $core_height}]
@@ -98,8 +98,8 @@ if {[llength [unplaced_macros *]]} {
 }
 
 # KEEP-OUTS
-# Rows west of the outer pin edge go, since the pocket beside the outer column's short macro would trap
-# its cells. The taps below cut the rows under each macro and its halo.
+# Rows west of the outer pin edge go, and with them the corners above and below the outer column, which
+# lie farthest from the logic. The taps below cut the rows under each macro and its halo.
 remove_rows_in [list $core_x $core_y [lindex $pin_edges 0] $core_top]
 
 # The channel at each pin edge keeps a low density, for the hold delay cells that the memory inputs need

@@ -50,7 +50,7 @@ set fill_cells {DECAPx* FILLER*}   ;# every Vt, as a gap takes the implant of it
 
 # SCAN
 set scan_chains 2
-set scan_bands 4.32            ;# band height of the serpentine order, 16 rows
+set scan_bands 4.32            ;# um, width of the columns that order each band
 set scan_shape rows            ;# each chain west and back to its pins on the east edge
 set scan_clock_groups 0
 set scan_excluded {*first_stage*}   ;# synchronizer first stages stay out of the chains

@@ -265,8 +265,8 @@ foreach branch $branches {
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers
 set_propagated_clock [all_clocks]
 
-# The estimate still puts the partitions' pins some 50 ps later than extraction does, while the top's own
-# short branches agree with it (flat timing after run R2), so the aim is lowered by that much.
+# The estimate puts the partitions' clock pins later than extraction does, and the top's own branches at
+# the foot by less, so the aim below is lowered by the difference (clock_trunk_excess).
 estimate_parasitics -placement
 
 # PARTITION INSERTION DELAY

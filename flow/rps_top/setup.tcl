@@ -98,7 +98,7 @@ set clock_gate_master ICGx5_ASAP7_75t_R
 set clock_gate_fanout 32        ;# registers that a gate drives without a tree below it
 set clock_trunk_excess 15.0     ;# ps, the estimate's excess at the partitions' pins less that at the foot
 set clock_delay_step 20.0       ;# ps, first guess of one delay buffer
-set clock_trunk_layers M5:M7    ;# double width and spacing
+set clock_trunk_layers M5:M7    ;# double spacing
 set clock_repeater_distance 140.0
 set clock_foot_offset 2.0       ;# um, first repeater above the clock pin
 set clock_branch_offset 1.08    ;# um, branch buffers above and below their site
