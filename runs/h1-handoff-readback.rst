@@ -116,3 +116,51 @@ read-back matches:
    PASS rps_top func setup SS: +17.6 ps read back, +17.6 ps at sign-off, +0.0 ps apart (tolerance 2.0 ps)
    PASS rps_top func hold FF: +12.3 ps read back, +12.3 ps at sign-off, -0.0 ps apart (tolerance 2.0 ps)
    handoff: every read-back passed
+
+H3 with one parser of the port delays
+-------------------------------------
+
+H3 is ``make handoff`` at commit c18904a, with 3 threads, on the layouts of
+release 1.0, read back against the sign-off runs S11 and S12. The ECO and the
+hand-off constraints now read write_sdc's reference-pin port delays through
+one procedure, which stops the stage on a line that it can't read, and the
+hand-off constraints read the kit through the flow's own procedure without its
+dont_use step (commits 0baacd6 and eab48b7). Every read-back matches, in both
+modes:
+
+.. code-block:: text
+
+   PASS rps_bank func setup SS: +110.1 ps read back, +110.1 ps at sign-off, +0.0 ps apart (tolerance 2.0 ps)
+   PASS rps_bank func hold FF: +12.6 ps read back, +12.6 ps at sign-off, -0.0 ps apart (tolerance 2.0 ps)
+   PASS rps_bank shift setup SS: +4197.3 ps read back, +4197.3 ps at sign-off, -0.0 ps apart (tolerance 2.0 ps)
+   PASS rps_bank shift hold FF: +12.6 ps read back, +12.6 ps at sign-off, -0.0 ps apart (tolerance 2.0 ps)
+   PASS rps_top func setup SS: +17.6 ps read back, +17.6 ps at sign-off, +0.0 ps apart (tolerance 2.0 ps)
+   PASS rps_top func hold FF: +12.3 ps read back, +12.3 ps at sign-off, -0.0 ps apart (tolerance 2.0 ps)
+   PASS rps_top shift setup SS: +3643.7 ps read back, +3643.7 ps at sign-off, +0.0 ps apart (tolerance 2.0 ps)
+   PASS rps_top shift hold FF: +12.3 ps read back, +12.3 ps at sign-off, -0.0 ps apart (tolerance 2.0 ps)
+   handoff: every read-back passed
+
+Before H3 we ran the ECO stage and every later one again on both levels from
+the released routed databases, once after the two code commits and once at
+c18904a. Each time the ECO and final DEFs, the final netlists and the final
+extractions of both levels, and the partition's LEF and timing views, came out
+byte for byte equal to release 1.0's. The GDS was not streamed again, because
+its inputs did not change. The eight hand-off constraint files equal those
+that the hand-off script of commit 485c701 writes from the same DEFs and
+extractions, apart from write_sdc's date line.
+
+A port delay with its reference pin out of braces, appended to write_sdc's
+output, stopped the ECO's ``read_mode`` in the layout tool and the hand-off
+constraints in OpenROAD, each with exit 1 and the line in the message. Before
+0baacd6 the hand-off constraints would have passed such a line into the
+handed-off file with its reference pin.
+
+Every layout stage hashes ``flow/common.tcl`` into its stamp, so the change
+made ``make`` want to rebuild both levels from the floorplan. Each call above
+held the level's ``route.odb`` with ``-o`` (for ``make handoff`` through its
+``MAKE`` variable, as ``-o`` is not passed to a sub-make), so that no stage
+before the ECO ran. The floorplan to routing stamps of that build still carry
+the earlier hash.
+
+Not checked in H3: the typical corner and the top's own Liberty and LEF, as
+in H1.

@@ -59,6 +59,7 @@ MS2    both        1f511f3    sign-off     +17.6     0          +12.3 (FF)   0  
 H2     both        dddc528    hand-off     +17.6     0          +12.3 (FF)   n/a       n/a    views read back, S11 and S12 exactly
 RL1    rps_bank    dddc528    release      +110.1    0          +12.6 (FF)   0         0      SIGNOFF PASS with --release
 RL2    rps_top     dddc528    release      +17.6     0          +12.3 (FF)   0         0      SIGNOFF PASS with --release
+H3     both        c18904a    hand-off     +17.6     0          +12.3 (FF)   n/a       n/a    views read back, S11 and S12 exactly
 H1     rps_bank    8723467    hand-off     +97.3     0          +10.0 (FF)   n/a       n/a    views read back, S6 within 0.9 ps
 H1     rps_top     8723467    hand-off     +33.4     0          +5.9 (FF)    n/a       n/a    views read back, S8 within 0.1 ps
 =====  ==========  =========  ===========  ========  =========  ===========  ========  =====  ============================
@@ -127,7 +128,7 @@ partition" (S1 and S2), "First routing of the top" (R1 and T1),
 "First whole sign-off run of the top" (S3), "Partition signed off" (S4),
 "Second routing of the top" (R2 and T2), "Second whole sign-off run of the
 top" (S5 to S8), "A 3:2 partition outline with three macro columns" (F2),
-"ECO on the routed database" (EC1 and EC2), "Hand-off views read back" (H1),
+"ECO on the routed database" (EC1 and EC2), "Hand-off views read back" (H1 to H3),
 "The partition at its 3:2 outline" (F3), "Third routing of the top" (R3,
 EC3 and T5), "Survivor tests and the register broadcast case" (M4, M5, B3 to B5) and "Signed off on a clean
 checkout" (S9 to S12, MS2) and "Release 1.0" (RL1 and RL2).
