@@ -4,8 +4,9 @@ file mkdir $build/reports
 
 # Kit views, read at one corner (slow unless named) or at several, each a timing corner of its own; the
 # memories' typical views last, as they are in ns and pF. A level with hardened partitions reads their
-# abstracts too.
-proc read_kit {{corners SLOW}} {
+# abstracts too. OpenROAD's set_dont_use fails before a design is linked, so a session there that repairs
+# nothing passes dont_use 0.
+proc read_kit {{corners SLOW} {dont_use 1}} {
     read_lef $::env(TECH_LEF)
     foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(PARTITION_LEFS)] {
         read_lef $lef
@@ -19,7 +20,9 @@ proc read_kit {{corners SLOW}} {
             read_liberty {*}$option $lib
         }
     }
-    set_dont_use $::env(DONT_USE)
+    if {$dont_use} {
+        set_dont_use $::env(DONT_USE)
+    }
 }
 
 # Wire values of the platform, with those that a block adds for layers the platform leaves out, and
@@ -125,7 +128,7 @@ proc report_vt_mix {file} {
     close $channel
 }
 
-# Setup and hold summary with the worst paths, as the constraints give them at the slow corner.
+# Setup and hold summary with the worst paths over the corners loaded.
 proc report_timing_summary {stage} {
     set file $::build/reports/${stage}_timing.rpt
     set channel [open $file w]
@@ -258,6 +261,20 @@ proc read_mode {mode} {
     resolve_port_references
 }
 
+# Splits a port delay that write_sdc wrote with a reference pin into direction, delay, options, pin name
+# and objects. A line without a reference pin gives an empty list, and one that the pattern can't read
+# stops the stage, because its delay would keep the reference pin unresolved.
+proc parse_port_delay {line} {
+    if {![string match "*-reference_pin*" $line]} {
+        return {}
+    }
+    if {![regexp {^set_(input|output)_delay (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} $line \
+            -> direction delay options name objects]} {
+        error "a port delay with a reference pin that can't be read: $line"
+    }
+    return [list $direction $delay $options $name $objects]
+}
+
 # The port delays name a register clock pin near the mean clock arrival as their reference. The sign-off's
 # timer adds that pin's late arrival to a -max delay, where this session's timer takes its early arrival,
 # and read a far partition's scan input 17 ps better than the sign-off. Each -max delay is set again with
@@ -271,11 +288,9 @@ proc resolve_port_references {} {
     close $channel
     file delete $file
     foreach line [split $text \n] {
-        if {![string match "*-reference_pin*" $line]} continue
-        if {![regexp {^set_(input|output)_delay (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} $line \
-                -> direction delay options name objects]} {
-            error "read_mode: a port delay with a reference pin that can't be read: $line"
-        }
+        set port_delay [parse_port_delay $line]
+        if {[llength $port_delay] == 0} continue
+        lassign $port_delay direction delay options name objects
         if {![regexp -- {-max} $options]} continue
         set arrival [get_property [get_pins $name] arrival_max_rise]
         set delay [expr {$direction eq "input" ? $delay + $arrival : $delay - $arrival}]
