@@ -10,8 +10,10 @@ egress logic reached from its north edge.
 The ports and their behaviour are given in the Kahala-RPS interface
 specification. The floorplan, clocking and power grid are derived in the
 Kahala-RPS plan. These notes give what the block needs from the chip and what
-the chip gets from us. Layout figures below come from the final databases
-that run BT3 timed: the partition at its 3:2 outline and the top around it.
+the chip gets from us. The partition stands at its 3:2 outline and the top
+around it. The budget and clock arrival tables come from run BT5, on the
+layouts rebuilt with the partition budgets of this version. The other layout
+figures come from the layouts of release 1.0 (runs BT3 and MS2).
 
 Outline and pins
 ----------------
@@ -148,34 +150,51 @@ Hold through them stays timed, and in shift every scan path is timed.
 Partition budgets
 -----------------
 
-Every port of ``rps_bank`` is registered inside the partition and again in a
-spine stage or at the foot or north end of the top, so each crossing is one
-register-to-register path that the partition pin splits. The partition's
-constraints give each port group its outside share: a ``-max`` delay for
-setup and a ``-min`` delay for hold, counted from the mean clock arrival at
-the partition's registers. The inside gets the rest of the period after the
-30 ps setup uncertainty.
+Every port of ``rps_bank`` is registered inside the partition, or drives the
+enable of an output register there (``marker_ready``, ``mode_ready``), and
+again in a spine stage or at the foot or north end of the top, so each
+crossing is one register-to-register path that the partition pin splits. The
+scan ports are the exception, because they connect straight to the top's own
+scan ports. The partition's constraints give each port group its outside
+share: a ``-max`` delay for setup and a ``-min`` delay for hold, counted from
+the mean clock arrival at the partition's registers. The inside gets the rest
+of the period after the 30 ps setup uncertainty.
 
 ``make budget_table`` reads the budgets from the partition's constraints,
 times both levels flat on their extracted parasitics, and splits every
 partition pin of every instance at its budget. Each side is timed as its own
-level times it. An input is launched at the partition's mean register
-arrival plus its delay, late for setup and early for hold, and an output is
-captured at the mean arrival of the other sense, which is how the reference
-pin's arrival enters the partition's own timing. The top's derates make the
-early and late arrivals at a partition's ``clk`` pin differ (26.3 ps at FF in
-bank 0), and that spread is charged to the top, as the top's timing of the
-partition's view charges it. The two sides add up to the flat path's slack.
-Setup is read at SS and hold at FF, and the target fails when a side is over
-its budget. On the layouts of MS2, the split's inside hold at ``req_data[7]``
-of bank 0 read 23.2 ps, and the partition alone read 19.2 ps for the same
-pin.
+level times it, within the limits listed below. An input is launched at the
+partition's mean register arrival plus its delay, late for setup and early for
+hold, as every timer takes a reference pin. The top's derates make the early
+and late arrivals at a partition's ``clk`` pin differ (26.3 ps at FF in bank 0
+on the layouts of MS2), and that spread is charged to the top, as the top's
+timing of the partition's view charges it. The two sides add up to the flat
+path's slack. Setup is read at SS and hold at FF, and the target fails when a
+side is over its budget. On the layouts of MS2, the split's inside hold at
+``req_data[7]`` of bank 0 read 23.2 ps, and the partition alone read 19.2 ps
+for the same pin.
+
+The split has three known limits (design review, rows R26, R27 and R29):
+
+* An output is captured at the mean arrival of the other sense, as the
+  layout tool's timer takes the reference pin. The sign-off's timer adds the
+  late arrival to a ``-max`` output delay and the early one to a ``-min``
+  delay, and on the layouts of run BT5 it reads every output's inside
+  20.9 ps looser in setup at SS and 12.7 ps looser in hold at FF.
+* Hold at SS is not read. One ``-min`` serves both corners, and at SS the
+  outside misses its share on five output groups in run BT5, by up to
+  28.0 ps on the response of ``u_bank0``.
+* An input's inside is timed with the transition that the top delivers, not
+  with the ``BUFx4`` driver of the partition's constraints. The far inputs'
+  inside hold then reads up to 28.7 ps above the partition's own timing.
 
 We derived the budgets from run BT4, which timed MS2's layouts against a
 uniform split: 590 ps outside with a hold bound of 0 ps in the functional
 mode, and 5,000 ps outside in shift. For each group the worst slack over the
 eight positions, both orientations included, was taken on each side, and the
-budget was moved until both sides kept the same margin, rounded to 5 ps:
+budget was moved until both sides kept the same margin, rounded to 5 ps.
+In shift both scan directions were given 7,500 ps, against an equal point of
+7,517 ps for the inputs:
 
 .. table:: Worst slack each side at the uniform split, and the budgets derived from it, ps (run BT4)
 
@@ -202,17 +221,18 @@ budget was moved until both sides kept the same margin, rounded to 5 ps:
    ==============  =========  =============  ==============  ===========  ============  =============  ===========
 
 A negative ``-min`` lets the outside deliver an input before the mean early
-arrival, or take an output before it, so the partition holds longer and the
-top pads less. The margins were smallest on the migration and scan outputs
-(53 to 81 ps of setup each side) and on the request, release and reset
-inputs (8 to 13 ps of hold).
+arrival, or capture an output up to that long after it, so the partition
+holds longer and the top pads less. A positive one (``ack_ready``, the scan
+outputs) asks the top to pad instead. The margins were smallest on the
+migration and scan outputs (53 to 81 ps of setup each side) and on the
+request, release and reset inputs (8 to 13 ps of hold).
 
-* The migration outputs need 660 to 720 ps outside. ``marker_valid`` feeds
-  the north end's count of markers on the way, which counts at the bank's
-  handshake, and ``ack_ready`` and ``mode_valid`` feed the count and ready
-  logic of their spine buffers, which stand 0.3 of the way from the north
-  end, 250 to 320 um above pair 0's pins. Both shares fit, so the top's RTL
-  and floorplan stay as they were.
+* At the uniform split the migration outputs needed 641 to 699 ps outside.
+  ``marker_valid`` feeds the north end's count of markers on the way, which
+  counts at the bank's handshake, and ``ack_ready`` and ``mode_valid`` feed
+  the count and ready logic of their spine buffers, which stand 0.3 of the
+  way from the north end, 250 to 320 um above pair 0's pins. Both shares
+  fit, so the top's RTL and floorplan stay as they were.
 * The scan outputs connect straight to the top's scan ports, whose own
   budget of 533 ps is outside the partition too. In shift the tester's half
   period is outside as well, so the outside takes three quarters of the
@@ -383,8 +403,9 @@ Sign-off
 
 ``make signoff`` rebuilds both levels from a clean checkout to GDS and runs the
 sign-off command on ``rps_bank`` and on ``rps_top``, then the project's own
-scripts (scan shift, four-state reset check, flat timing and the targets that
-the command doesn't measure). Each level's report lands in
+scripts (the partition's equivalence proof, scan shift, four-state reset
+check, flat timing, the scan exception proof, the partition budgets and the
+targets that the command doesn't measure). Each level's report lands in
 ``build/signoff/rps_bank/`` and ``build/signoff/rps_top/``. The block is signed
 off when both levels give SIGNOFF PASS and the scripts pass. Until then each
 miss is listed in ``signoff/pending`` with its figure.
@@ -393,6 +414,7 @@ The run is outside CI. Tool versions and the tool that runs each step are
 listed in ``tools/``.
 
 Runs S6 and S8 gave SIGNOFF PASS at both levels on the earlier two-column
-layout. On the current layouts ``make signoff`` on a clean checkout (run MS2)
-gave SIGNOFF PASS at both levels (runs S11 and S12), and every project check
-passed.
+layout. On the layouts of release 1.0 ``make signoff`` on a clean checkout
+(run MS2) gave SIGNOFF PASS at both levels (runs S11 and S12), and every
+project check passed. The partition budgets of this version rebuilt both
+levels (run BT5), and no whole sign-off run has been made on those layouts.

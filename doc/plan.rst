@@ -478,7 +478,7 @@ item                                                       count
 lookup side, per bank (request, response, release,         87
 ``slot_req``, ``init_done``, reset, scan)
 migration side, per bank (marker, acknowledgment, mode)    75
-busiest cross-section, 8 x 87                             696
+busiest cross-section, 8 x 87                              696
 M5 tracks across 48.6 um at 0.048 um                       1,012
 M7 tracks across 48.6 um at 0.064 um                       759
 =========================================================  ==========
@@ -497,9 +497,9 @@ Each side of a partition crossing is budgeted in the partition's constraints.
 Of the 1,066.6 ps period, 30 ps go to setup uncertainty and the rest is split
 between the two sides by port group. We began with 590 ps outside for every
 group and moved each budget until both sides kept equal margins on the
-layouts of release 1.0, which gave 580 to 765 ps outside. The derivation and
-the table of budgets are in the integration notes, section Partition
-budgets.
+layouts of release 1.0, which gave 580 to 765 ps outside for the functional
+ports and 800 ps for the scan outputs. The derivation and the table of
+budgets are in the integration notes, section Partition budgets.
 
 Clock
 -----

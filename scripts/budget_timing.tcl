@@ -197,9 +197,10 @@ dict for {interface patterns} $interfaces {
 }
 
 # SLACK EACH SIDE OF THE PARTITION PINS
-# Each partition pin is split at its budget, timed as the partition's own constraints time it: an input is
-# launched at the mean register arrival plus its delay, late for setup and early for hold, and an output is
-# captured at the mean arrival of the other sense, as the reference pin's arrival is taken. Inside the
+# Each partition pin is split at its budget: an input is launched at the mean register arrival plus its
+# delay, late for setup and early for hold, and an output is captured at the mean arrival of the other
+# sense, as the layout tool takes the reference pin. The sign-off's timer takes an output's reference pin in
+# the same sense as an input's, so it reads an output's inside looser than this split does. Inside the
 # partition both ends count from one arrival at its clk pin, so the early and late arrivals there differ by
 # the spread that the top's derates give its clock, and that spread is the top's, as in its own timing of
 # the partition's view. The two sides' slacks add up to the flat path's.

@@ -16,12 +16,16 @@ repairs hold in an ECO on its extracted routing.
 `make signoff` on a clean checkout (run MS2, commit 1f511f3, 39 minutes at 8 threads) rebuilt both levels
 to GDS, ECOs included, read SIGNOFF PASS on the partition and on the top with its eight partitions, and
 passed every one of the project's own checks: flat timing, the scan shift, the four-state run, the
-latency table, the SLVT share, the floorplan targets and the drop sum across both levels. The design is
-signed off, and `signoff/pending` is empty.
+latency table, the SLVT share, the floorplan targets and the drop sum across both levels. That signed
+off the design as it stood, and `signoff/pending` is empty.
 
-Release 1.0 is commit dddc528, tagged `v1.0`. On the build of MS2, whose layouts the commits after
-1f511f3 leave unchanged, `signoff run signoff/NAME.toml --release` gave SIGNOFF PASS on both levels (runs RL1 and
+Release 1.0 is commit dddc528, tagged `v1.0`. On the build of MS2, whose layouts the commits from
+1f511f3 to dddc528 leave unchanged, `signoff run signoff/NAME.toml --release` gave SIGNOFF PASS on both levels (runs RL1 and
 RL2), and `make handoff` read every handed-off view back within 0.1 ps of the sign-off (run H2).
+
+Commit 6957350 gave each partition port group its own budget, and both levels were rebuilt with them
+(run BT5). No whole sign-off run has been made on these layouts, so the current commit is not signed off.
+The figures below are those of release 1.0.
 
 ## Targets
 
@@ -97,14 +101,16 @@ constraint checks of both levels on their placed layouts, and the floorplan and 
 | `designs/` | the design descriptions that the sign-off command reads |
 | `doc/` | the interface specification, the plan, integration notes, the review table, the protocol models and the latency table |
 | `runs/` | the run table and a record of each run that decided something |
-| `scripts/` | the project's own checks: floorplan and scan targets, SLVT share, flat timing, scan chains, latency table, drop sum, and a one-gate break for the equivalence proof |
+| `scripts/` | the project's own checks: floorplan and scan targets, SLVT share, flat timing, partition budgets, the proof of the functional-mode scan false path, scan chains, latency table, drop sum, and a one-gate break for the equivalence proof |
 | `tests/` | the macro model test and the scan shift bench |
 
 ## Known misses and limits
 
-- The near banks' migration outputs use up to 131 ps more than their 590 ps outside the partition
-  (run BT3). Every flat path meets, but only because the partition leaves those outputs at least
-  +197.6 ps inside, which its own sign-off does not require (`doc/integration.rst`, Port timing).
+- The partition budgets split each output in the opposite sense to the sign-off's timer, which reads
+  every output's inside 20.9 ps looser in setup at SS and 12.7 ps looser in hold at FF, and they are
+  checked for hold at FF only. At SS the outside misses its hold share on five output groups, by up to
+  28.0 ps on the response of `u_bank0` (run BT5). Flat timing meets. See the design review, rows R26
+  to R29.
 - The north end's inputs carry more hold cells than their 10 ps margin needs: 22.5 to 82.0 ps of hold
   slack at FF after the ECO on run R3's layout. Why the repair overshoots was not found.
 - Mutant survivors: top 18 (equivalent, argued from the RTL) and partition 7 (not reachable from the
