@@ -7,7 +7,10 @@ that held was fixed in the plan and in the specification. Rows R1 to R13 come
 from the first pass over the plan, and rows R14 to R17 from a second pass over
 the revised plan. Rows R18 to R25 come from a third pass over the floorplan,
 clock and scan sections after the partition moved to three macro columns and a
-3:2 outline. Later changes to the architecture get the same check.
+3:2 outline. Rows R26 to R32 come from a fourth pass over the partition
+budgets given per port group after release 1.0, the functional-mode false path
+into the partitions' scan inputs, and the way the budget split times each
+side. Later changes to the architecture get the same check.
 
 The bench runs are named by their ``+test`` argument. A row whose run has not
 been made says so under status.
@@ -210,11 +213,6 @@ been made says so under status.
      - passes in run M5 (84b3160); both faults tried in run B3 fail the
        directed checks on all eight banks, while the stress passed them
 
-A marker drain count that fell in every cycle instead of on each release
-survived run M4, because the old answers in the review run's R14 case waited
-only about 4 cycles in the reorder buffer. They now wait about 12 cycles,
-and run M5 catches it.
-
    * - R18
      - The top's M5 and M6 straps stop at the partitions' pin edges, and the
        pair pitch of 126.336 um is 2.136 um over a whole number of 5.4 um strap
@@ -281,6 +279,138 @@ and run M5 catches it.
        unchanged.
      - flat timing run T5 (insertion 486.5 ps against 600 ps)
      - plan corrected
+   * - R26
+     - The budget split captures an output at the partition's early mean
+       arrival for setup and its late mean for hold. The sign-off's timer
+       adds the reference pin's late arrival to a ``-max`` output delay and
+       its early arrival to a ``-min`` delay, so it reads every output's
+       inside looser (``marker_valid`` of the partition alone +140.9 ps
+       against +121.6 ps in the split at ``u_bank0``, one extraction). With
+       the split's output edges put in the sign-off's sense on the layouts of
+       run BT5, every output's inside gains 20.9 ps of setup at SS and
+       12.7 ps of hold at FF, the marker outputs miss their outside setup
+       share by 1.1 ps at ``u_bank4``, and the marker, mode and scan outputs
+       keep +1.3 to +1.5 ps of outside hold. A partition that its sign-off
+       passes right at its budget can leave a flat output path 20.9 ps short
+       while the split reads the top's share as met.
+     - serious
+     - Split an output as the sign-off times it: setup at the late mean
+       arrival plus the period, less the setup uncertainty and the ``-max``
+       delay, and hold at the early mean plus the hold uncertainty, less the
+       ``-min`` delay, with no ``clk`` pin spread, because launch and
+       reference then leave the pin on one arrival. Derive the output budgets
+       again (about 21 ps more ``-max`` and 13 ps less ``-min``) and rebuild
+       both levels. Not made, because every output budget and both layouts
+       change. The script's comment and the integration notes now state the
+       sense that the split takes.
+     - ``make budget_table`` after the change (not run). The figures come
+       from the split run in the sign-off's sense and from the partition
+       timed alone in the sign-off's timer, both on the layouts of run BT5.
+     - open
+   * - R27
+     - Hold is split at FF only, while one ``-min`` per port serves every
+       corner and the sign-off checks hold at SS too. In run BT5's SS session
+       the outside misses its hold share on five output groups: the response
+       by 28.0 ps (``rsp_data[28]`` of ``u_bank0``), ``slot_req`` by 9.7 ps,
+       ``init_done`` by 9.5 ps, the marker outputs by 9.1 ps and the mode
+       outputs by 6.1 ps. For the response no single ``-min`` serves both
+       corners, because the inside keeps only +16.9 ps at FF, 11.1 ps less
+       than the SS miss. The generated table shows every side met.
+     - serious
+     - ``make budget_table`` reads setup and hold at both corners and fails
+       on either. Each ``-min`` is derived at the worse corner, and where none
+       serves both (the response), the hold budget is given per corner, which
+       the sign-off names to the constraints, or the top pads the near banks'
+       response paths at SS. Not made, because the check would then fail on
+       the current layouts and the budgets change with the fix.
+     - ``make budget_table`` with both corners (not run). Flat hold at SS
+       meets on the layouts of run BT5.
+     - open
+   * - R28
+     - The shift constraints keep a hold bound of 0 ps on every functional
+       port, while the functional mode gives the same register-to-register
+       paths -20 to +5 ps. ``scan_en`` does not change those paths, so the
+       partition is held to two hold budgets for each, and the split times no
+       functional port in shift. Run BT5's FF hold figures, moved to a bound
+       of 0 ps, leave the outside of the request inputs 6.9 ps short, the
+       release inputs 1.6 ps, the marker outputs 1.0 ps and the mode outputs
+       0.8 ps.
+     - minor
+     - Give the functional ports in the shift constraints the functional
+       mode's ``-min`` figures, and add them to the split's shift sessions.
+       Not made, because the partition's views and layout read those
+       constraints.
+     - ``make budget_table`` (not run)
+     - open
+   * - R29
+     - An input's inside is timed in flat timing with the transition that the
+       top's wire delivers (10 to 28 ps at FF at ``u_bank0``), while the
+       partition's constraints and its own sign-off drive it with a
+       ``BUFx4`` (about 6.5 ps). The split's inside hold then reads above the
+       partition timed alone, by 4.6 ps at ``req_data[5]`` and up to 28.7 ps
+       at ``marker_ready``, the gap growing with the transition. The input
+       hold budgets of run BT4 were set on that inside, so they leave more
+       of the hold to the partition than equal margins would.
+     - minor
+     - Take the inside from the partition timed alone with its own
+       constraints, and the outside as the flat slack less that. Not made.
+       The integration notes state the limit.
+     - partition timed alone on the layouts of run BT5 (this pass)
+     - open
+   * - R30
+     - The integration notes said that a negative ``-min`` lets the outside
+       "take an output before" the mean early arrival. A ``-min`` of -15 ps
+       on an output makes the partition hold it until 15 ps after that
+       arrival, because the outside may still capture it then. Read as
+       written, a chip team would give the top less hold than the budget
+       asks of it.
+     - minor
+     - The notes now say that the outside may capture an output up to that
+       long after the arrival, and that a positive ``-min`` asks the top to
+       pad.
+     - none needed
+     - notes corrected
+   * - R31
+     - The documents disagreed with the constraints and the tables: the notes
+       gave the migration outputs a need of 660 to 720 ps outside, run BT3's
+       reading under the old split, beside a BT4 table that gives 641 to
+       699 ps. The plan gave the budgets as 580 to 765 ps outside, but the
+       scan outputs have 800 ps. The notes said every budget was rounded to
+       5 ps, but the shift scan inputs' equal point is 7,517 ps and they have
+       7,500 ps. The notes called every partition port registered on both
+       sides, but ``marker_ready`` and ``mode_ready`` drive an enable inside
+       and the scan ports have no register at the top. The notes took every
+       layout figure from run BT3's databases, while the included tables are
+       run BT5's.
+     - minor
+     - Each statement is corrected in the integration notes and the plan.
+     - none needed
+     - notes and plan corrected
+   * - R32
+     - The per-group budgets rebuilt both levels (run BT5), yet the README
+       said the design is signed off and that the commits after 1f511f3 leave
+       MS2's layouts unchanged, the integration notes called MS2's layouts
+       the current ones, and the README listed the migration outputs' overrun
+       of "their 590 ps" as a known miss, although the partition is now held
+       to 705 to 765 ps there. Runs BT4, BT5 and SX1, which the constraints
+       and notes cite, are neither in the run table nor recorded, and the
+       top's constraints cite the scan exception proof as run T8, which does
+       not exist.
+     - serious
+     - The README and the integration notes now say that MS2 and release 1.0
+       signed off the earlier layouts and that the rebuilt ones have had no
+       whole sign-off run, and the stale known miss is replaced. Still to do:
+       rows and records of runs BT4, BT5 and SX1, ``make signoff`` on the
+       rebuilt layouts, and the run name in the top's constraints. That
+       comment was left, because the constraints are an input of every stage
+       of the top and a changed comment rebuilds it.
+     - ``make signoff`` on the rebuilt layouts (not run)
+     - documents corrected, runs open
+
+A marker drain count that fell in every cycle instead of on each release
+survived run M4, because the old answers in the review run's R14 case waited
+only about 4 cycles in the reorder buffer. They now wait about 12 cycles,
+and run M5 catches it.
 
 The first pass also checked the following and found them sound: the request
 and response layouts, the record width, both macro columns, the pin counts,
@@ -295,3 +425,21 @@ orientations and every row (each pair 2.7 um from both pin edges), the trunk's
 equal branches (476.95 um to every tap), the skew window for the top's
 registers in every row, the estimate correction (7 to 20 ps, 15 ps chosen) and
 the channels (11.856 um), and found them sound.
+
+The fourth pass also checked these and found them sound: every port of the
+partition's RTL against the lines of its constraints and the entries of its
+sign-off configuration in both modes (no port missed or given two budgets,
+picoseconds against nanoseconds, every ``-min`` at most and every ``-max`` at
+least the configured figure, every named entry tighter than the first), each
+budget of the BT4 table recomputed from its slacks, and the generated budget
+table against the constraints. The scan exception proof was repeated at SS
+and FF on the layouts of run BT5 and passed. The sixteen partition scan
+inputs are driven only by the top's ``scan_in[2]`` to ``scan_in[17]`` and
+reach only the SI pins of chain heads, the top's own chains start at
+``scan_in[0]`` and ``scan_in[1]`` and pass no partition, ``scan_en`` reaches
+only SE pins and clock gates' test enables, and the shift constraints carry
+no exception. The interface specification states no partition budget, and
+the partition's response latency and ready-to-enable paths are unchanged.
+The pass ran no whole sign-off and nothing at the typical corner, and BT4's
+own session files were not kept, so its table was checked for arithmetic
+only.
