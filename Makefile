@@ -27,7 +27,7 @@ export PARTITION_LEFS PARTITION_SLOW_LIBS PARTITION_FAST_LIBS PARTITION_TYPICAL_
 export SYNTH_RTL = $(RTL_FILES)
 export SYNTH_SDC = $(SDC_FUNC)
 
-FLOW_COMMON := flow/common.tcl flow/scan.tcl flow/checks.tcl flow/$(BLOCK)/setup.tcl $(PARTITION_VIEWS)
+FLOW_COMMON := flow/common.tcl flow/port_delays.tcl flow/scan.tcl flow/checks.tcl flow/$(BLOCK)/setup.tcl $(PARTITION_VIEWS)
 KIT_SETTINGS := PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS DONT_USE
 
 .PHONY: synth floorplan place cts route final gds eco abstract picture check_floorplan clean_layout clean FORCE
@@ -456,7 +456,7 @@ $(HANDOFF)/$(BLOCK)_%.spef: $(BUILD)/final.odb flow/handoff_spef.tcl $(PARTITION
 
 # The constraints of each mode at each corner, with the clock arrivals that their port budgets refer to.
 $(HANDOFF)/$(BLOCK).%.sdc: $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/final.def $(HANDOFF_CORNERS:%=$(HANDOFF)/$(BLOCK)_%.spef) \
-  flow/handoff_sdc.tcl flow/common.tcl $(PARTITION_VIEWS)
+  flow/handoff_sdc.tcl flow/common.tcl flow/port_delays.tcl $(PARTITION_VIEWS)
 	MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) HANDOFF=$(HANDOFF) \
 	  $(call run_handoff_constraints,flow/handoff_sdc.tcl,$(BUILD)/logs/handoff_sdc_$*.log) || (tail -20 $(BUILD)/logs/handoff_sdc_$*.log; exit 1)
 

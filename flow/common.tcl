@@ -1,6 +1,7 @@
 set block $env(BLOCK)
 set build $env(BUILD)
 file mkdir $build/reports
+source flow/port_delays.tcl
 
 # Kit views, read at one corner (slow unless named) or at several, each a timing corner of its own; the
 # memories' typical views last, as they are in ns and pF. A level with hardened partitions reads their
@@ -258,45 +259,7 @@ proc read_mode {mode} {
         read_constraints $::env(SDC_FUNC)
     }
     set_propagated_clock [all_clocks]
-    resolve_port_references
-}
-
-# Splits a port delay that write_sdc wrote with a reference pin into direction, delay, options, pin name
-# and objects. A line without a reference pin gives an empty list, and one that the pattern can't read
-# stops the stage, because its delay would keep the reference pin unresolved.
-proc parse_port_delay {line} {
-    if {![string match "*-reference_pin*" $line]} {
-        return {}
-    }
-    if {![regexp {^set_(input|output)_delay (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} $line \
-            -> direction delay options name objects]} {
-        error "a port delay with a reference pin that can't be read: $line"
-    }
-    return [list $direction $delay $options $name $objects]
-}
-
-# The port delays name a register clock pin near the mean clock arrival as their reference. The sign-off's
-# timer adds that pin's late arrival to a -max delay, where this session's timer takes its early arrival,
-# and read a far partition's scan input 17 ps better than the sign-off. Each -max delay is set again with
-# the latest arrival over the corners loaded added as a number. The -min delays keep their reference pin,
-# as one number can't serve the slow and the fast corner's hold.
-proc resolve_port_references {} {
-    set file [file join $::build port_delays.sdc]
-    write_sdc $file
-    set channel [open $file]
-    set text [read $channel]
-    close $channel
-    file delete $file
-    foreach line [split $text \n] {
-        set port_delay [parse_port_delay $line]
-        if {[llength $port_delay] == 0} continue
-        lassign $port_delay direction delay options name objects
-        if {![regexp -- {-max} $options]} continue
-        set arrival [get_property [get_pins $name] arrival_max_rise]
-        set delay [expr {$direction eq "input" ? $delay + $arrival : $delay - $arrival}]
-        unset_${direction}_delay -clock [get_clocks clk] -max {*}[eval list $objects]
-        eval set_${direction}_delay $delay $options $objects
-    }
+    resolve_port_references [file join $::build port_delays.sdc] max
 }
 
 # Setup, hold and electrical repair on the parasitics loaded, each with its margin, and hold in the shift

@@ -14,7 +14,9 @@ read_spef $spef
 # CONSTRAINTS
 # The port delays of the project's constraints count from the mean clock arrival at the registers. Once
 # the tree is built they name as reference pin the register clock pin nearest that mean at this corner.
+# The hold budgets of a corner are chosen by the name that the sign-off gives it.
 set ::clock_tree_built 1
+set ::env(SIGNOFF_ROLE) $corner
 read_constraints $source_sdc
 set_propagated_clock [all_clocks]
 write_sdc $sdc.written

@@ -10,6 +10,7 @@ proc fail {message} {
 }
 
 # Port groups of the partition, by mode. scan_en is held at 0 in the functional mode and has no path there.
+# Shift times every group as well, since its hold paths are those of the functional mode.
 set groups [dict get {
     func {
         request    {req_valid req_data[*]}
@@ -25,7 +26,17 @@ set groups [dict get {
         reset      {rst_n}
     }
     shift {
+        request    {req_valid req_data[*]}
+        response   {rsp_valid rsp_data[*]}
+        release    {rsp_release[*]}
+        slot_req   {slot_req}
+        init_done  {init_done}
+        load_index {load_index[*]}
+        marker_*   {marker_valid marker_data[*] marker_ready}
+        ack_*      {ack_valid ack_data[*] ack_ready}
+        mode_*     {mode_valid mode_data[*] mode_ready}
         scan       {scan_en scan_in[*] scan_out[*]}
+        reset      {rst_n}
     }
 } $mode]
 
@@ -54,8 +65,9 @@ if {![regexp -line {^create_clock .*-period ([0-9.]+)} $text -> budget_period]
     || ![regexp -line {^set_clock_uncertainty -hold ([0-9.]+)} $text -> hold_uncertainty]} {
     error "$budget_sdc: no clock period or uncertainty"
 }
+# A hold budget may be given for the fast and the slow corner, as [hold_budget FAST SLOW].
 set budget_lines [regexp -all -inline -line \
-    {^set_(?:input|output)_delay \S+ -(max|min) (-?[0-9.]+) \[get_ports (?:\{([^\}]+)\}|([^\s\]]+))\]} $text]
+    {^set_(?:input|output)_delay \S+ -(max|min) (?:(-?[0-9.]+)|\[hold_budget (-?[0-9.]+) (-?[0-9.]+)\]) \[get_ports (?:\{([^\}]+)\}|([^\s\]]+))\]} $text]
 if {![llength $budget_lines]} {
     error "$budget_sdc: no port delays"
 }
@@ -65,8 +77,9 @@ if {![llength $budget_lines]} {
 set setup_exceptions [dict get {func {{scan input}} shift {}} $mode]
 
 proc port_budget {port side} {
-    foreach {line bound delay listed single} $::budget_lines {
+    foreach {line bound plain fast slow listed single} $::budget_lines {
         if {$bound ne $side} continue
+        set delay [expr {$plain ne "" ? $plain : ($::corner eq "SS" ? $slow : $fast)}]
         foreach pattern [concat $listed $single] {
             if {[string match [string map {[ \\[ ] \\]} $pattern] $port]} { return $delay }
         }
@@ -197,13 +210,12 @@ dict for {interface patterns} $interfaces {
 }
 
 # SLACK EACH SIDE OF THE PARTITION PINS
-# Each partition pin is split at its budget: an input is launched at the mean register arrival plus its
-# delay, late for setup and early for hold, and an output is captured at the mean arrival of the other
-# sense, as the layout tool takes the reference pin. The sign-off's timer takes an output's reference pin in
-# the same sense as an input's, so it reads an output's inside looser than this split does. Inside the
-# partition both ends count from one arrival at its clk pin, so the early and late arrivals there differ by
-# the spread that the top's derates give its clock, and that spread is the top's, as in its own timing of
-# the partition's view. The two sides' slacks add up to the flat path's.
+# Each partition pin is split at its budget as the sign-off's timer reads the partition's own constraints:
+# the reference arrival is the mean late one for a -max delay and the mean early one for a -min delay, for
+# inputs and outputs alike. Inside the partition both ends count from one arrival at its clk pin, so an
+# input's launch moves by the spread between the early and late arrivals there, which the top's derates
+# give its clock. That spread is the top's, as in its own timing of the partition's view. The two sides'
+# slacks add up to the flat path's.
 foreach partition $partitions {
     lassign [dict get $reference $partition] late_mean early_mean spread
     dict for {group patterns} $groups {
@@ -247,8 +259,8 @@ foreach partition $partitions {
                             setup_inside [expr {$required_max - $setup_edge}] setup_outside [expr {$setup_edge - $arrival_max}]
                     }
                 } else {
-                    set setup_edge [expr {$early_mean + $spread + $period - $setup_uncertainty - $max_delay}]
-                    set hold_edge [expr {$late_mean - $spread + $hold_uncertainty - $min_delay}]
+                    set setup_edge [expr {$late_mean + $period - $setup_uncertainty - $max_delay}]
+                    set hold_edge [expr {$early_mean + $hold_uncertainty - $min_delay}]
                     set figures [list \
                         setup_inside [expr {$setup_edge - $arrival_max}] setup_outside [expr {$required_max - $setup_edge}] \
                         hold_inside [expr {$arrival_min - $hold_edge}] hold_outside [expr {$hold_edge - $required_min}]]

@@ -63,9 +63,13 @@ judge "nets without parasitics" $unannotated 0 [expr {$unannotated == 0}]
 
 # CONSTRAINTS
 # The port budgets refer to the mean register clock arrival only once the tree is marked as built.
+# The top's port delays are set again with their reference arrival as a number, in the sense that the
+# sign-off's timer takes it (flow/port_delays.tcl).
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+source flow/port_delays.tcl
+resolve_port_references $out/port_delays_${corner}_$mode.sdc {max min}
 set period [get_property [get_clocks clk] period]
 set locked [locked_period $limits_file $mode]
 judge "clk period, ps" [format %.1f $period] [format %.1f $locked] [expr {abs($period - $locked) < 0.05}]
