@@ -23,21 +23,46 @@ set_load 4 $outputs
 # PORT BUDGETS
 # scan_en is left free in this mode, so shift and capture cycles are both timed at the shift clock.
 # The tester takes half the period outside the top, and the top's route to the partition comes on top of
-# that, so the scan ports' outside share splits what is left equally (run BT4). The functional ports keep
-# half the period.
+# that, so the scan ports' outside setup share splits what is left equally (run BT4). The functional ports
+# keep half the period. Hold paths are those of the functional mode, and so are the hold budgets.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+proc hold_budget {fast slow} {
+    set role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "fast"}]
+    expr {$role eq "slow" ? $slow : $fast}
+}
+
 # Scan
 set_input_delay {*}$outside -max 7500 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min [hold_budget 15 15] [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 7500 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 10 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min [hold_budget -15 -40] [get_ports {scan_out[*]}]
 
 # Functional ports
-set functional_inputs [get_ports {rst_n req_valid req_data[*] rsp_release[*] load_index[*] marker_ready ack_valid ack_data[*] mode_ready}]
-set functional_outputs [get_ports {rsp_valid rsp_data[*] slot_req marker_valid marker_data[*] ack_ready mode_valid mode_data[*] init_done}]
-set_input_delay {*}$outside -max 5000 $functional_inputs
-set_input_delay {*}$outside -min 0 $functional_inputs
-set_output_delay {*}$outside -max 5000 $functional_outputs
-set_output_delay {*}$outside -min 0 $functional_outputs
+set_input_delay {*}$outside -max 5000 [get_ports {req_valid req_data[*]}]
+set_input_delay {*}$outside -min [hold_budget -35 -35] [get_ports {req_valid req_data[*]}]
+set_input_delay {*}$outside -max 5000 [get_ports {rsp_release[*]}]
+set_input_delay {*}$outside -min [hold_budget -30 -30] [get_ports {rsp_release[*]}]
+set_output_delay {*}$outside -max 5000 [get_ports {rsp_valid rsp_data[*]}]
+set_output_delay {*}$outside -min [hold_budget -25 -85] [get_ports {rsp_valid rsp_data[*]}]
+set_output_delay {*}$outside -max 5000 [get_ports slot_req]
+set_output_delay {*}$outside -min [hold_budget -20 -80] [get_ports slot_req]
+set_input_delay {*}$outside -max 5000 [get_ports {load_index[*]}]
+set_input_delay {*}$outside -min [hold_budget 5 5] [get_ports {load_index[*]}]
+set_input_delay {*}$outside -max 5000 [get_ports rst_n]
+set_input_delay {*}$outside -min [hold_budget -30 -30] [get_ports rst_n]
+set_output_delay {*}$outside -max 5000 [get_ports init_done]
+set_output_delay {*}$outside -min [hold_budget -25 -100] [get_ports init_done]
+set_input_delay {*}$outside -max 5000 [get_ports marker_ready]
+set_input_delay {*}$outside -min [hold_budget -15 -15] [get_ports marker_ready]
+set_output_delay {*}$outside -max 5000 [get_ports {marker_valid marker_data[*]}]
+set_output_delay {*}$outside -min [hold_budget -30 -75] [get_ports {marker_valid marker_data[*]}]
+set_input_delay {*}$outside -max 5000 [get_ports {ack_valid ack_data[*]}]
+set_input_delay {*}$outside -min [hold_budget -20 -20] [get_ports {ack_valid ack_data[*]}]
+set_output_delay {*}$outside -max 5000 [get_ports ack_ready]
+set_output_delay {*}$outside -min [hold_budget 0 -20] [get_ports ack_ready]
+set_input_delay {*}$outside -max 5000 [get_ports mode_ready]
+set_input_delay {*}$outside -min [hold_budget -15 -15] [get_ports mode_ready]
+set_output_delay {*}$outside -max 5000 [get_ports {mode_valid mode_data[*]}]
+set_output_delay {*}$outside -min [hold_budget -30 -75] [get_ports {mode_valid mode_data[*]}]

@@ -62,7 +62,7 @@ set_output_delay {*}$outside -max 533 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # A partition's scan inputs reach only the SI pins of its chain heads, which take D while scan_en is held
-# at 0, so their setup paths are false in this mode (scripts/scan_exception.tcl, run T8). Hold stays timed.
+# at 0, so their setup paths are false in this mode (scripts/scan_exception.tcl, run SX1). Hold stays timed.
 set_false_path -setup -through [get_pins {u_bank*/scan_in[*]}]
 
 # Reset

@@ -300,13 +300,11 @@ been made says so under status.
        ``-min`` delay, with no ``clk`` pin spread, because launch and
        reference then leave the pin on one arrival. Derive the output budgets
        again (about 21 ps more ``-max`` and 13 ps less ``-min``) and rebuild
-       both levels. Not made, because every output budget and both layouts
-       change. The script's comment and the integration notes now state the
-       sense that the split takes.
-     - ``make budget_table`` after the change (not run). The figures come
-       from the split run in the sign-off's sense and from the partition
-       timed alone in the sign-off's timer, both on the layouts of run BT5.
-     - open
+       both levels. Made: the split takes outputs so, and run BT6 derived
+       every budget again (integration notes, section Partition budgets).
+     - ``make budget_table`` on the rebuilt layouts (run BT8, every side
+       within budget)
+     - fixed
    * - R27
      - Hold is split at FF only, while one ``-min`` per port serves every
        corner and the sign-off checks hold at SS too. In run BT5's SS session
@@ -321,11 +319,12 @@ been made says so under status.
        on either. Each ``-min`` is derived at the worse corner, and where none
        serves both (the response), the hold budget is given per corner, which
        the sign-off names to the constraints, or the top pads the near banks'
-       response paths at SS. Not made, because the check would then fail on
-       the current layouts and the budgets change with the fix.
-     - ``make budget_table`` with both corners (not run). Flat hold at SS
-       meets on the layouts of run BT5.
-     - open
+       response paths at SS. Made: the split reads setup and hold at SS and
+       FF, and the outputs whose fast-corner ``-min`` left the top short at SS
+       have a slow-corner ``-min`` of their own (-40 to -100 ps), chosen by
+       the corner's name that the sign-off gives the constraints.
+     - ``make budget_table`` on the rebuilt layouts (run BT8)
+     - fixed
    * - R28
      - The shift constraints keep a hold bound of 0 ps on every functional
        port, while the functional mode gives the same register-to-register
@@ -338,10 +337,9 @@ been made says so under status.
      - minor
      - Give the functional ports in the shift constraints the functional
        mode's ``-min`` figures, and add them to the split's shift sessions.
-       Not made, because the partition's views and layout read those
-       constraints.
-     - ``make budget_table`` (not run)
-     - open
+       Made.
+     - ``make budget_table`` (run BT8, every group split in both modes)
+     - fixed
    * - R29
      - An input's inside is timed in flat timing with the transition that the
        top's wire delivers (10 to 28 ps at FF at ``u_bank0``), while the

@@ -158,6 +158,166 @@ scan ports are the exception, because they connect straight to the top's own
 scan ports. The partition's constraints give each port group its outside
 share: a ``-max`` delay for setup and a ``-min`` delay for hold, counted from
 the mean clock arrival at the partition's registers. The inside gets the rest
+of the period after the 30 ps setup uncertainty. Hold budgets are given for
+the fast and the slow corner, and the sign-off names the corner to the
+constraints (``SIGNOFF_ROLE``). The typical corner and the layout stages,
+which load both corners at once, take the fast corner's budgets.
+
+``make budget_table`` reads the budgets from the partition's constraints,
+times both levels flat on their extracted parasitics at SS and FF in both
+modes, and splits every partition pin of every instance at its budget. Each
+side is timed as the sign-off's timer times its own level. A ``-max`` delay
+counts from the partition's mean late register arrival and a ``-min`` delay
+from its mean early one, for inputs and outputs alike. The top's derates make
+the early and late arrivals at a partition's ``clk`` pin differ (26.3 ps at
+FF in bank 0 on the layouts of MS2). An input's launch is moved by that
+spread, which is charged to the top, as the top's timing of the partition's
+view charges it. The two sides add up to the flat path's slack at the pin.
+Setup is tabled at SS, hold at FF and SS, and setup at FF is judged as well.
+The target fails when a side is over its budget.
+
+The split has these limits:
+
+* An input's inside is timed with the transition that the top delivers, not
+  with the ``BUFx4`` driver of the partition's constraints, so it can read
+  above the partition's own timing (design review, row R29).
+* The split credits neither side with the clock reconvergence pessimism that
+  a flat path recovers, so the outside reads a few ps low.
+* The typical corner is not split.
+
+We derived the budgets in two steps. Run BT4 timed MS2's layouts against a
+uniform split (590 ps outside, a hold bound of 0 ps, and 5,000 ps in shift)
+and moved each group's budget until both sides kept the same margin. Run BT6
+repeated this on the layouts built with those budgets (run R4), with the
+outputs taken in the sign-off's sense and hold read at both corners. Each
+``-max`` and each fast-corner ``-min`` was again set for equal margins,
+rounded to 5 ps. Where the fast-corner ``-min`` left an output's outside short
+at SS, the slow corner got its own ``-min``, set for equal margins there. The
+table gives BT6's slacks at the first step's budgets, and the budgets of the
+second step:
+
+.. table:: Worst slack each side at the first step's budgets, and the budgets of the second step, ps (run BT6)
+
+   ==============  ===  ========  =========  ==========  ==========  ===========  ==========  ==========  ===========  ===========
+   group           dir  setup in  setup out         max  hold in FF  hold out FF      min FF  hold in SS  hold out SS       min SS
+   ==============  ===  ========  =========  ==========  ==========  ===========  ==========  ==========  ===========  ===========
+   request          in    +184.7     +132.4  650 to 675       +17.7         +8.1  -15 to -35       +77.5        +70.1   -15 to -35
+   response        out    +209.1     +170.1  595 to 615       +29.6         +6.9  -15 to -25       +89.3        -48.9   -15 to -85
+   release          in    +211.4     +174.3  640 to 660       +18.1        +13.4  -15 to -30       +78.8        +68.3   -15 to -30
+   ``slot_req``    out    +300.9     +207.0  580 to 625       +32.0        +24.2  -15 to -20       +94.5        -30.6   -15 to -80
+   ``init_done``   out    +227.0     +184.1  600 to 620       +55.8        +31.2  -15 to -25      +140.2        -30.4  -15 to -100
+   ``load_index``   in    +155.1      +73.8  725 to 765       +33.8        +51.7    -5 to +5       +90.9       +140.1     -5 to +5
+   ``marker_*``     in    +155.7      +81.7  590 to 625       +36.0        +42.3  -20 to -15      +110.8       +108.8   -20 to -15
+   ``marker_*``    out    +136.0       -1.1  705 to 775       +30.3         +1.3  -15 to -30       +91.2        -30.0   -15 to -75
+   ``ack_*``        in     +80.8      +69.7  685 to 690       +32.0        +21.0  -15 to -20       +98.3        +62.1   -15 to -20
+   ``ack_*``       out    +105.2     +102.1  765 to 765       +53.5        +38.8     +5 to 0      +118.4        +66.1    +5 to -20
+   ``mode_*``       in    +161.2      +85.7  605 to 645       +42.0        +53.9  -20 to -15      +120.0       +135.3   -20 to -15
+   ``mode_*``      out    +105.2      +60.6  720 to 740       +32.5         +1.5  -15 to -30       +94.8        -27.0   -15 to -75
+   scan             in     false      false  590 to 590       +14.9        +43.0    0 to +15       +55.0       +115.9     0 to +15
+   scan            out     +93.5      +28.6  800 to 830       +49.8         +1.4  +10 to -15      +104.4         +4.5   +10 to -40
+   reset            in    +224.4     +185.1  615 to 635       +21.8        +16.6  -15 to -30       +91.3        +73.5   -15 to -30
+   ==============  ===  ========  =========  ==========  ==========  ===========  ==========  ==========  ===========  ===========
+
+Run BT7 split the layouts rebuilt with these budgets (run R5). Every side met
+but the outside hold of the request, release and reset inputs at FF (-0.5,
+-0.2 and +3.1 ps). The partition's repair had left those inputs some 25 ps
+of inside hold, and the top's repair stops once the partition's view is met,
+so the top's side can't gain what the partition gives away. Those three
+budgets were lowered by 15, 15 and 10 ps to the figures above, which asks the
+partition to hold them instead. Run BT8 split the layouts built with the
+final budgets (run R6), and every side meets. The least margins are +4.3 ps
+of outside hold on the request inputs at FF, +18.7 ps of inside hold on the
+scan inputs, and +18.8 and +20.7 ps of setup inside and outside on the scan
+outputs. The top was laid out afresh around the new partition views, and its
+own paths to the request inputs changed with it, so lowering their budget by
+15 ps raised the outside by 4.8 ps, not 15.
+
+* The migration outputs need 660 to 710 ps outside. ``marker_valid``
+  feeds the north end's count of markers on the way, which counts at the
+  bank's handshake, and ``ack_ready`` and ``mode_valid`` feed the count and
+  ready logic of their spine buffers, which stand 0.3 of the way from the
+  north end, 250 to 320 um above pair 0's pins. Both shares fit, so the top's
+  RTL and floorplan stay as they were.
+* At the slow corner the top's registers behind the outputs are clocked up
+  to 65 ps later than the partition's registers, with the derates of a
+  slower tree, so the outputs hold 40 to 100 ps past the mean early arrival
+  there, against 0 to 30 ps at the fast corner.
+* The scan outputs connect straight to the top's scan ports, whose own
+  budget of 533 ps is outside the partition too. In shift the tester's half
+  period is outside as well, so the scan ports' outside takes three quarters
+  of the shift period. The functional ports keep half of it in shift, and
+  their hold budgets are those of the functional mode, whose paths they are.
+* The setup paths into the scan inputs are false in the functional mode
+  (section Port timing). The partition still times them against 590 ps.
+* Each level repairs hold against its own timing, so the top's share of a
+  hold budget is kept by the top's repair only as far as the partition's
+  view asks for it. ``make budget_table`` is part of ``make signoff`` and
+  checks both shares on the final layouts.
+
+.. include:: budgets.rst
+   :start-after: .. clock arrival
+
+Reset
+-----
+
+``rst_n`` is active low and may be asserted at any time, with no timing to
+``clk``. It enters only the block's two-flop synchronizer, so its release is
+also free. It must be held low, with ``clk`` running, for at least the minimum
+length that the specification gives under Reset. The plan derives that length.
+
+During reset and until all banks have cleared their memories, the block takes
+no request and no acknowledgment. Everything in flight is lost at reset.
+Migrations then stay off for the quiet period that the specification
+describes.
+
+Port timing
+-----------
+
+The functional budgets below are the specification's, and the scan and reset
+rows are our own. Each budget is the delay outside the block, counted from
+the mean clock arrival at the block's port registers, with a minimum of
+0 ps. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs drive 4 fF.
+
+======================  =========================================  ===========  ==========
+interface               pins                                       mode         budget
+======================  =========================================  ===========  ==========
+lookup ports            ``lkP_req_*``, ``lkP_rsp_*``               ``func``     425 ps
+marker insert           ``marker_*``                               ``func``     535 ps
+marker acknowledgment   ``ack_*``                                  ``func``     535 ps
+mode change             ``mode_*``                                 ``func``     535 ps
+fabric load             ``fabric_load``                            ``func``     585 ps
+scan                    ``scan_en``, ``scan_in``, ``scan_out``     ``shift``    5,000 ps
+reset                   ``rst_n``                                  both         one period to the
+                                                                                synchronizer, no hold
+======================  =========================================  ===========  ==========
+
+Every port is registered right behind its pin, with one exception.
+``marker_ready`` and ``mode_ready`` drive the enable of their output register
+directly, because a registered ready would send a message twice. The chip's
+ready can therefore arrive as late as its budget allows, but never after it.
+The lookup responses have no ready, and the chip must take each response in
+the cycle it is given. Bits that the interface specification leaves unread
+(``ack_data[9:0]``) or constant (``marker_data[0]``, ``mode_data[6:0]``) have
+no register.
+
+In functional mode ``scan_en`` is held at 0, and the scan ports are timed at
+half the period so that no endpoint is left open. Every load of a partition's
+``scan_in`` pin is the SI pin of a chain head, which takes D while ``scan_en``
+is 0, so the setup paths through those pins are declared false in that mode.
+``make scan_exception`` proves it on both levels flat at SS and FF (run SX1).
+Hold through them stays timed, and in shift every scan path is timed.
+
+Partition budgets
+-----------------
+
+Every port of ``rps_bank`` is registered inside the partition, or drives the
+enable of an output register there (``marker_ready``, ``mode_ready``), and
+again in a spine stage or at the foot or north end of the top, so each
+crossing is one register-to-register path that the partition pin splits. The
+scan ports are the exception, because they connect straight to the top's own
+scan ports. The partition's constraints give each port group its outside
+share: a ``-max`` delay for setup and a ``-min`` delay for hold, counted from
+the mean clock arrival at the partition's registers. The inside gets the rest
 of the period after the 30 ps setup uncertainty.
 
 ``make budget_table`` reads the budgets from the partition's constraints,

@@ -33,116 +33,121 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
 # Partition budgets: the outside's share of each port group in the functional mode, as the partition's
-# constraints give it (integration notes, section Partition budgets). The first entry holds every port to
-# the loosest of them.
+# constraints give it (integration notes, section Partition budgets). Hold is bounded by the fast corner's
+# figure, which is the higher one. The first entry holds every port to the loosest of them.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.59]
-output_ns = [0.010, 0.58]
+input_ns = [0.015, 0.59]
+output_ns = [0.0, 0.615]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "req_*"
 modes = ["func"]
-input_ns = [-0.015, 0.65]
+input_ns = [-0.035, 0.675]
 
 [[timing.port]]
 name = "rsp_release*"
 modes = ["func"]
-input_ns = [-0.015, 0.64]
+input_ns = [-0.030, 0.66]
 
 [[timing.port]]
 name = "rsp_valid"
 modes = ["func"]
-output_ns = [-0.015, 0.595]
+output_ns = [-0.025, 0.615]
 
 [[timing.port]]
 name = "rsp_data*"
 modes = ["func"]
-output_ns = [-0.015, 0.595]
+output_ns = [-0.025, 0.615]
 
 [[timing.port]]
 name = "slot_req"
 modes = ["func"]
-output_ns = [-0.015, 0.58]
+output_ns = [-0.020, 0.625]
 
 [[timing.port]]
 name = "load_index*"
 modes = ["func"]
-input_ns = [-0.005, 0.725]
+input_ns = [0.005, 0.765]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [-0.015, 0.615]
+input_ns = [-0.030, 0.635]
 
 [[timing.port]]
 name = "init_done"
 modes = ["func"]
-output_ns = [-0.015, 0.6]
+output_ns = [-0.025, 0.62]
 
 [[timing.port]]
 name = "marker_ready"
 modes = ["func"]
-input_ns = [-0.02, 0.59]
+input_ns = [-0.015, 0.625]
 
 [[timing.port]]
 name = "marker_valid"
 modes = ["func"]
-output_ns = [-0.015, 0.705]
+output_ns = [-0.030, 0.775]
 
 [[timing.port]]
 name = "marker_data*"
 modes = ["func"]
-output_ns = [-0.015, 0.705]
+output_ns = [-0.030, 0.775]
 
 [[timing.port]]
 name = "ack_valid"
 modes = ["func"]
-input_ns = [-0.015, 0.685]
+input_ns = [-0.020, 0.69]
 
 [[timing.port]]
 name = "ack_data*"
 modes = ["func"]
-input_ns = [-0.015, 0.685]
+input_ns = [-0.020, 0.69]
 
 [[timing.port]]
 name = "ack_ready"
 modes = ["func"]
-output_ns = [0.005, 0.765]
+output_ns = [0.000, 0.765]
 
 [[timing.port]]
 name = "mode_ready"
 modes = ["func"]
-input_ns = [-0.02, 0.605]
+input_ns = [-0.015, 0.645]
 
 [[timing.port]]
 name = "mode_valid"
 modes = ["func"]
-output_ns = [-0.015, 0.72]
+output_ns = [-0.030, 0.74]
 
 [[timing.port]]
 name = "mode_data*"
 modes = ["func"]
-output_ns = [-0.015, 0.72]
+output_ns = [-0.030, 0.74]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.015, 0.59]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.01, 0.8]
+output_ns = [-0.015, 0.83]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 5.0]
-output_ns = [0.010, 5.0]
+input_ns = [0.015, 5.0]
+output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.0, 7.5]
-output_ns = [0.010, 7.5]
+input_ns = [0.015, 7.5]
+output_ns = [-0.015, 7.5]
