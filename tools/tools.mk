@@ -8,8 +8,12 @@ EQUIVALENCE_TOOL := eqcheck
 # Synthesis of $(BLOCK) into $(SYNTH_DIR)/synth.v
 run_synthesis = $(SYNTHESIS_TOOL) tools/synth.tcl > $(1) 2>&1
 
-# One layout stage: $(1) is the stage script, $(2) the log
-run_layout = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
+# One layout stage: $(1) is the stage script, $(2) the log. The flow's hold repairs add LAYOUT_HOLD_OPTIONS.
+# laypnr's repair_timing -hold keeps slack in hand by default: in later passes it pads again the ends that
+# already meet the margin, which left the top's inputs 20 to 60 ps over it. -hold_missed_only pads only
+# the ends under the margin.
+LAYOUT_HOLD_OPTIONS := -hold_missed_only
+run_layout = LAYOUT_HOLD_OPTIONS="$(LAYOUT_HOLD_OPTIONS)" $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
 
 # Flat timing of both levels: $(1) is the script, $(2) the log. The layout tool links and times the two
 # levels' netlists and extractions in seconds, where OpenSTA takes two minutes a corner.
