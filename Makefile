@@ -90,7 +90,7 @@ $(BUILD)/route.odb: $(STAMPS)/route
 # The ECO repairs the routed database on its extraction and routes again only the nets that it touched.
 # With nothing to repair it saves the routed database as it was read.
 $(STAMPS)/eco: $(BUILD)/route.odb FORCE
-	$(call stamp_inputs,$(BUILD)/route.odb $(SDC_FUNC) flow/eco.tcl flow/$(BLOCK)/eco.tcl $(FLOW_COMMON),$(KIT_SETTINGS))
+	$(call stamp_inputs,$(BUILD)/route.odb $(SDC_FUNC) flow/eco.tcl flow/$(BLOCK)/eco.tcl $(FLOW_COMMON),$(KIT_SETTINGS) LAYOUT_HOLD_OPTIONS)
 
 $(BUILD)/eco.odb: $(STAMPS)/eco
 	$(call run_layout,flow/eco.tcl,$(BUILD)/logs/eco.log) || (tail -20 $(BUILD)/logs/eco.log; exit 1)

@@ -264,15 +264,18 @@ proc read_mode {mode} {
 
 # Setup, hold and electrical repair on the parasitics loaded, each with its margin, and hold in the shift
 # mode as in the clock tree stage. scan_en is freed for the electrical repair, as in routing.
+# The hold repairs take the layout tool's options from the tools' make include. Without them the router
+# went on padding ends that already met the margin, and the top's inputs kept 20 to 60 ps above it.
 proc repair_round {setup_margin hold_margin slew_margin} {
+    set hold_options [expr {[info exists ::env(LAYOUT_HOLD_OPTIONS)] ? $::env(LAYOUT_HOLD_OPTIONS) : {}}]
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin $setup_margin
     free_delay_cells
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_options
     read_mode shift
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_options
     read_mode func
 
     # The hold cells can take setup slack from the paths they pad. Setup is repaired once more, which keeps
