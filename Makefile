@@ -87,10 +87,14 @@ $(STAMPS)/route: $(BUILD)/cts.odb FORCE
 $(BUILD)/route.odb: $(STAMPS)/route
 	$(call run_layout,flow/route.tcl,$(BUILD)/logs/route.log) || (tail -20 $(BUILD)/logs/route.log; exit 1)
 
-# The ECO repairs the routed database on its extraction and routes again only the nets that it touched.
-# With nothing to repair it saves the routed database as it was read.
-$(STAMPS)/eco: $(BUILD)/route.odb FORCE
-	$(call stamp_inputs,$(BUILD)/route.odb $(SDC_FUNC) flow/eco.tcl flow/$(BLOCK)/eco.tcl $(FLOW_COMMON),$(KIT_SETTINGS) LAYOUT_HOLD_OPTIONS)
+# The ECO repairs the routed database on the sign-off's extraction of the routed DEF, and routes again only
+# the nets that it touched. With nothing to repair it saves the routed database as it was read.
+$(BUILD)/route.spef: $(BUILD)/route.odb flow/extract.tcl $(PARTITION_LEFS)
+	DEF=$(BUILD)/route.def CORNER=routed SPEF=$@ $(call run_extraction,flow/extract.tcl,$(BUILD)/logs/route_spef.log) \
+	  || (tail -20 $(BUILD)/logs/route_spef.log; exit 1)
+
+$(STAMPS)/eco: $(BUILD)/route.odb $(BUILD)/route.spef FORCE
+	$(call stamp_inputs,$(BUILD)/route.odb $(BUILD)/route.spef $(SDC_FUNC) flow/eco.tcl flow/$(BLOCK)/eco.tcl $(FLOW_COMMON),$(KIT_SETTINGS) LAYOUT_HOLD_OPTIONS)
 
 $(BUILD)/eco.odb: $(STAMPS)/eco
 	$(call run_layout,flow/eco.tcl,$(BUILD)/logs/eco.log) || (tail -20 $(BUILD)/logs/eco.log; exit 1)
@@ -449,9 +453,9 @@ $(HANDOFF)/$(BLOCK)_%.lib: $(ABSTRACT)/$(BLOCK)_%.lib
 	cp $< $@
 
 # The sign-off extracts the routed DEF afresh, and the hand-off takes the same extraction at each corner.
-$(HANDOFF)/$(BLOCK)_%.spef: $(BUILD)/final.odb flow/handoff_spef.tcl $(PARTITION_LEFS)
+$(HANDOFF)/$(BLOCK)_%.spef: $(BUILD)/final.odb flow/extract.tcl $(PARTITION_LEFS)
 	@mkdir -p $(@D)
-	CORNER=$* SPEF=$@ $(call run_extraction,flow/handoff_spef.tcl,$(BUILD)/logs/handoff_spef_$*.log) \
+	DEF=$(BUILD)/final.def CORNER=$* SPEF=$@ $(call run_extraction,flow/extract.tcl,$(BUILD)/logs/handoff_spef_$*.log) \
 	  || (tail -20 $(BUILD)/logs/handoff_spef_$*.log; exit 1)
 
 # The constraints of each mode at each corner, with the clock arrivals that their port budgets refer to.

@@ -9,16 +9,23 @@ open_stage route 1 $repair_corners
 # One extraction serves every corner loaded, and each corner reads it on its own, as sign-off does. The
 # port delays count from the register nearest the mean clock arrival, which the constraints pick when
 # they are read, so they are read again on the extracted arrivals.
-proc read_extraction {spef} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $spef
+proc read_parasitics {spef} {
     foreach corner [sta::corners] {
         read_spef -corner [$corner name] $spef
     }
     read_mode func
 }
 
-read_extraction $build/eco_start.spef
+proc read_extraction {spef} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    read_parasitics $spef
+}
+
+# The repair works on the sign-off's extraction of the routed DEF (route.spef). The router's own extraction
+# read the clock trunk at FF 10 ps faster at the partitions' pins and 15 ps faster at the north end, so
+# hold repaired on it fell short of the margin there in the sign-off.
+read_parasitics $build/route.spef
 report_timing_summary eco_start
 set before [eco_figures]
 
@@ -113,6 +120,9 @@ set drc [regexp -all -line {^violation type} [read $channel]]
 close $channel
 
 set summary [open $build/reports/eco_summary.rpt a]
+if {[llength $misses]} {
+    puts $summary "\nroute: the sign-off's extraction of the routed DEF; eco: the router's own extraction after the repair"
+}
 puts $summary [format "\n%-40s %12s %12s" figure route eco]
 dict for {figure value} $before {
     puts $summary [format "%-40s %12s %12s" $figure $value [dict get $after $figure]]

@@ -2,7 +2,7 @@ read_lef $env(TECH_LEF)
 foreach lef [concat $env(CELL_LEFS) $env(MACRO_LEFS) $env(PARTITION_LEFS)] {
     read_lef $lef
 }
-read_def $env(BUILD)/final.def
+read_def $env(DEF)
 
 # VIA RESISTANCE
 # The technology LEF gives the cut layers no resistance. They take the platform's values per cut, which
@@ -17,7 +17,7 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 if {$cuts == 0} {
-    error "handoff: no via resistance in $env(PLATFORM_DIR)/setRC.tcl"
+    error "extract: no via resistance in $env(PLATFORM_DIR)/setRC.tcl"
 }
 
 # EXTRACTION
