@@ -22,9 +22,10 @@ run_flat_timing = $(call run_layout,$(1),$(2))
 # Slack each side of the partition pins in flat timing: $(1) is the script, $(2) the log
 run_budget_timing = $(call run_layout,$(1),$(2))
 
-# Extraction of a level's routed DEF for the hand-off: $(1) is the script, $(2) the log. The sign-off extracts
-# with OpenROAD's extractor, and laypnr's own reads about 15% more capacitance (on it the partition's setup
-# read back at +87.3 ps against +98.2 at sign-off, run H1), so the hand-off is extracted by OpenROAD as well.
+# Extraction of a level's routed DEF for the ECO and the hand-off: $(1) is the script, $(2) the log. The
+# sign-off extracts with OpenROAD's extractor, and laypnr's own reads about 15% more capacitance (on it the
+# partition's setup read back at +87.3 ps against +98.2 at sign-off, run H1) and the top's clock trunk
+# 10 to 15 ps faster at FF (run N1), so both are extracted by OpenROAD as well.
 run_extraction = openroad -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
 
 # Hand-off constraints of one mode and corner: $(1) is the script, $(2) the log. They take the clock arrival
