@@ -16,9 +16,15 @@ run_checks final 0
 save_stage final
 
 # EXTRACTION
+# Each corner reads the extraction on its own, and the constraints are read again on the extracted clock
+# arrivals, as in the ECO. Read once, before the port delays' reference pin was picked on extracted
+# arrivals, the report took the lookup inputs' hold 18 ps worse than the sign-off.
 extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/final.spef
-read_spef $build/final.spef
+foreach corner [sta::corners] {
+    read_spef -corner [$corner name] $build/final.spef
+}
+read_mode func
 
 # REPORTS
 report_timing_summary final
