@@ -60,6 +60,10 @@ H2     both        dddc528    hand-off     +17.6     0          +12.3 (FF)   n/a
 RL1    rps_bank    dddc528    release      +110.1    0          +12.6 (FF)   0         0      SIGNOFF PASS with --release
 RL2    rps_top     dddc528    release      +17.6     0          +12.3 (FF)   0         0      SIGNOFF PASS with --release
 H3     both        c18904a    hand-off     +17.6     0          +12.3 (FF)   n/a       n/a    views read back, S11 and S12 exactly
+N1     rps_top     614e593    ECO          +26.5     0          +10.0 (FF)   n/a       0      from -47.9 ps hold, 659 hold cells
+N1     rps_top     614e593    timing       +12.9     0          -0.5 (FF)    n/a       n/a    slack only: FAIL, u_bank1/req_data[38]
+N2     rps_top     728606f    ECO          +12.6     0          +5.5 (FF)    n/a       0      from -59.7 ps hold, 676 hold cells
+N2     rps_top     728606f    timing       +25.9     0          +10.0 (FF)   n/a       n/a    timing group: 8 checks pass
 H1     rps_bank    8723467    hand-off     +97.3     0          +10.0 (FF)   n/a       n/a    views read back, S6 within 0.9 ps
 H1     rps_top     8723467    hand-off     +33.4     0          +5.9 (FF)    n/a       n/a    views read back, S8 within 0.1 ps
 R4     rps_bank    6957350    ECO          +35.3     0          +10.7 (FF)   n/a       0      per-group budgets, 12,252 cells
@@ -151,8 +155,9 @@ top" (S5 to S8), "A 3:2 partition outline with three macro columns" (F2),
 "The partition at its 3:2 outline" (F3), "Third routing of the top" (R3,
 EC3 and T5), "Survivor tests and the register broadcast case" (M4, M5, B3 to B5), "Signed off on a clean
 checkout" (S9 to S12, MS2), "Release 1.0" (RL1 and RL2), "Equivalence of the
-partition with its RTL" (EQ1 to EQ3) and "Partition budgets that both sides
-meet" (BT4, BT5, SX1, SX2, R4, TS4, TS5 and T8).
+partition with its RTL" (EQ1 to EQ3), "Partition budgets that both sides
+meet" (BT4, BT5, SX1, SX2, R4, TS4, TS5 and T8) and "Hold repair at the north
+end" (N1 and N2).
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
 (runs S2, S4, S6, S7, S8, S11 and S12), not by hand; the record check compares later runs with
