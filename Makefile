@@ -106,6 +106,15 @@ $(STAMPS)/final: $(BUILD)/eco.odb FORCE
 $(BUILD)/final.odb: $(STAMPS)/final
 	$(call run_layout,flow/final.tcl,$(BUILD)/logs/final.log) || (tail -20 $(BUILD)/logs/final.log; exit 1)
 
+# The final DEF as the sign-off extracts it, for the project's own timing across both levels.
+extraction: $(BUILD)/final_signoff.spef
+
+$(BUILD)/final_signoff.spef: $(BUILD)/final.odb flow/extract.tcl $(PARTITION_LEFS)
+	DEF=$(BUILD)/final.def CORNER=final SPEF=$@ $(call run_extraction,flow/extract.tcl,$(BUILD)/logs/final_spef.log) \
+	  || (tail -20 $(BUILD)/logs/final_spef.log; exit 1)
+
+.PHONY: extraction
+
 # STREAM
 # The routed DEF with the kit's cell layouts merged in. The memories have no layout and stay empty cells.
 # A partition comes from its own stream once it has one, and stays an empty abstract until then.
@@ -243,16 +252,21 @@ check_vt_share:
 .PHONY: check_vt_share
 
 # FLAT TIMING
-# Both levels' final netlists and extractions linked flat, each mode at the slow and the fast corner in a
-# session of its own. Every session runs to its end, so one failure leaves the other reports in place.
+# Both levels' final netlists and the sign-off's extractions of them linked flat, each mode at the slow and
+# the fast corner in a session of its own. Every session runs to its end, so one failure leaves the other
+# reports in place.
 FLAT_OUT := build/flat
 FLAT_RUNS := SS_func SS_shift FF_func FF_shift
 FLAT_TOP_NETLIST ?= build/rps_top/final.v
-FLAT_TOP_SPEF ?= build/rps_top/final.spef
+FLAT_TOP_SPEF ?= build/rps_top/final_signoff.spef
 FLAT_BANK_NETLIST ?= build/rps_bank/final.v
-FLAT_BANK_SPEF ?= build/rps_bank/final.spef
+FLAT_BANK_SPEF ?= build/rps_bank/final_signoff.spef
 
-flat_timing:
+flat_extraction:
+	$(MAKE) --no-print-directory extraction BLOCK=rps_bank
+	$(MAKE) --no-print-directory extraction BLOCK=rps_top
+
+flat_timing: flat_extraction
 	@mkdir -p $(FLAT_OUT)
 	@status=0; for run in $(FLAT_RUNS); do \
 	  $(MAKE) --no-print-directory flat_timing_$$run || status=1; \
@@ -267,7 +281,7 @@ flat_timing_%:
 	  status=$$?; grep -E '^(PASS|FAIL) ' $(FLAT_OUT)/$*.log | tee $(FLAT_OUT)/$*.summary; \
 	  [ $$status -eq 0 ] || { echo "FAIL $*: exit $$status, log $(FLAT_OUT)/$*.log" | tee -a $(FLAT_OUT)/$*.summary; exit 1; }
 
-.PHONY: flat_timing
+.PHONY: flat_timing flat_extraction
 
 # SCAN EXCEPTION
 # The proof of the top's functional-mode false path into the partitions' scan inputs, on both levels' final
@@ -276,7 +290,7 @@ flat_timing_%:
 SCAN_EXCEPTION_CORNERS := SS FF
 SCAN_EXCEPTION_ENABLE ?=
 
-scan_exception:
+scan_exception: flat_extraction
 	@mkdir -p $(FLAT_OUT)
 	@status=0; for corner in $(SCAN_EXCEPTION_CORNERS); do \
 	  log=$(FLAT_OUT)/scan_exception_$$corner.log; \
@@ -300,7 +314,7 @@ BUDGET_RUN ?= BT1
 BUDGET_DOC ?= doc/budgets.rst
 BUDGET_SESSIONS := SS_func FF_func SS_shift FF_shift
 
-budget_table:
+budget_table: flat_extraction
 	@mkdir -p $(BUDGET_OUT)
 	@rm -f $(BUDGET_SESSIONS:%=$(BUDGET_OUT)/%.txt)
 	@status=0; for session in $(BUDGET_SESSIONS); do \
