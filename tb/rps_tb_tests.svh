@@ -300,11 +300,85 @@
     end
     traffic(0);
     wait_ports_idle();
+    writes_at_visits();
     void'(register_write(ADDRESS_HYSTERESIS, 1));
     background_local_lo = 256;
     background_local_hi = 511;
     for (int p = 0; p < 4; p++)
       background_bank[p] = -1;
+  endtask
+
+  // A group write in the slot right before its group's visit must reach the visit's decision and its
+  // write-back. In every bank 32 groups two visits apart, each with eight destinations in its upper
+  // half so that its visit writes a hysteresis count back, get one write of a new lower half each, from
+  // 28 cycles before the expected visit to 3 after it. The expected visits come from the markers, which
+  // leave an unstated number of cycles after their visits, so the range is wide. The written half must
+  // survive the visit's write-back.
+  task automatic writes_at_visits();
+    localparam int GROUPS = 32;
+    localparam int EARLIEST = -28;
+    int     group [8][GROUPS];
+    int     value [8][GROUPS];
+    int     tag [8][GROUPS];
+    longint visit [8][GROUPS];
+    int     first;
+    int     next;
+    bit     clash;
+    longint start;
+    int     order [$];
+    string  line;
+    step("a group write in each of the slots before its group's visit, every bank");
+    start = cycle + 1200;
+    for (int bank = 0; bank < 8; bank++) begin
+      first = local_at(bank, start);
+      clash = 1;
+      while (clash) begin
+        clash = 0;
+        for (int j = 0; j < GROUPS && !clash; j++) begin
+          next = group_of(bank, (first + 2 * j) % 512);
+          if (next / 8 == 511 || model.group_open(next) > 0 || model.current_mode(next) != MODE_INGRESS ||
+              model.track(next).forced.latest() != 0) begin
+            clash = 1;
+            first = (next / 8 + 1) % 512;
+          end
+        end
+      end
+      for (int j = 0; j < GROUPS; j++) begin
+        group[bank][j] = group_of(bank, (first + 2 * j) % 512);
+        value[bank][j] = 1 << $urandom_range(15);
+        if (value[bank][j] == model.destinations_of(group[bank][j]) % 65536)
+          value[bank][j] = (value[bank][j] == 1) ? 2 : 1;
+        void'(group_write(group[bank][j], 1, 16'h00ff));
+        visit[bank][j] = next_visit(group[bank][j], start);
+        order.push_back(GROUPS * bank + j);
+      end
+    end
+    wait_port_idle(0);
+    if (cycle > start - 100)
+      bench_fail($sformatf("destination writes took until cycle %0d, the first visit can come at %0d", cycle, start));
+
+    // A write leaves port 0 two edges after its planned transfer when the port is free.
+    order.sort() with (visit[item / GROUPS][item % GROUPS] + item % GROUPS);
+    foreach (order[k]) begin
+      int bank = order[k] / GROUPS;
+      int j = order[k] % GROUPS;
+      tag[bank][j] = group_write(group[bank][j], 0, value[bank][j], visit[bank][j] + EARLIEST + j - 2);
+    end
+    wait_port_idle(0);
+    for (int bank = 0; bank < 8; bank++) begin
+      line = $sformatf("bank %0d: write slots from the expected visits:", bank);
+      for (int j = 0; j < GROUPS; j++)
+        line = {line, $sformatf(" %0d", slot_of(tag[bank][j]) - visit[bank][j])};
+      $display("%s", line);
+    end
+
+    // Back below FANOUT_THRESHOLD, so that no migration follows
+    for (int bank = 0; bank < 8; bank++)
+      for (int j = 0; j < GROUPS; j++) begin
+        void'(group_read(group[bank][j], 0));
+        void'(group_write(group[bank][j], 1, 0));
+      end
+    wait_port_idle(0);
   endtask
 
   // CONFIGURATION
