@@ -642,6 +642,7 @@
     longint start_count;
     real rate;
     int window_groups [$];
+    int count_groups [$];
     longint window_write;
     int broadcast_groups [$];
     int threshold;
@@ -726,6 +727,8 @@
 
     foreach (flip_groups[i]) begin
       wait_markers(flip_groups[i], 1, 9000);
+      if (i < 8)
+        note_visit(flip_groups[i]);
       last_ack = marker_time_of[flip_groups[i]] + 4096 - 24 + 2 * i;
       queue_ack(held_acks[flip_groups[i]][0], marker_time_of[flip_groups[i]] + 100);
       queue_ack(held_acks[flip_groups[i]][1], last_ack);
@@ -805,17 +808,26 @@
       model.set_hint(group, 1 << MODE_EGRESS);
       window_groups.push_back(group);
     end
+    void'(register_write(ADDRESS_PACKET_THRESHOLD, 4096));
     wait_ports_idle();
     wait_cycles(1000 + $urandom_range(2000));
     void'(register_write(ADDRESS_WINDOW_LOG2, 13));
     void'(register_write(ADDRESS_HYSTERESIS, 1));
     window_write = cycle;
+    long_counts(window_write, count_groups);
     foreach (window_groups[i])
       wait_modes(window_groups[i], 1, 20000);
+    foreach (count_groups[i])
+      wait_modes(count_groups[i], 1, 20000);
     foreach (window_groups[i])
       if (marker_time_of[window_groups[i]] < window_write + 8192)
         bench_fail($sformatf("group %0d migrated %0d cycles after the window write, inside the clearing pass",
                              window_groups[i], marker_time_of[window_groups[i]] - window_write));
+    foreach (count_groups[i]) begin
+      expect_mode(count_groups[i], MODE_FABRIC);
+      model.set_hint(count_groups[i], (1 << MODE_FABRIC) | (1 << MODE_EGRESS));
+    end
+    void'(register_write(ADDRESS_PACKET_THRESHOLD, REGISTER_RESET[ADDRESS_PACKET_THRESHOLD]));
     void'(register_write(ADDRESS_WINDOW_LOG2, 12));
     wait_ports_idle();
     wait_cycles(4200);
@@ -1037,6 +1049,45 @@
         expect_mode(probe[bank], MODE_EGRESS);
       end
   endtask
+
+  // Window packet counts past 2^12. With WINDOW_LOG2 at 13 and PACKET_THRESHOLD at 4096, one fresh
+  // group in each bank gets 4097 lookups of one byte between its clearing visit and its first judged
+  // visit, and must move to fabric. Banks 0 to 3 are counted in the first half of the clearing pass
+  // and banks 4 to 7 from its middle, so that four banks share the ports at a time. The pass starts
+  // at the window write and visits a group every 16 cycles, from the sweep's place at the write.
+  function automatic void long_count_lookups(int groups [4], longint from);
+    for (int n = 0; n < 4097; n++)
+      for (int k = 0; k < 4; k++)
+        void'(send((n + k) % 4, OP_LOOKUP, groups[k], 1, from));
+  endfunction
+
+  function automatic int long_counts_group(int bank, int ahead, longint written, ref longint cleared);
+    int local_index = (local_at(bank, written) + ahead) % 512;
+    while (local_index == 511 || !model.plain(group_of(bank, local_index)))
+      local_index = (local_index + 1) % 512;
+    cleared = written + 16 * ((local_index - local_at(bank, written) + 512) % 512 + 1);
+    return group_of(bank, local_index);
+  endfunction
+
+  function automatic void long_counts(longint written, ref int groups [$]);
+    int     cohort [2][4];
+    longint cleared;
+    longint latest [2];
+    step("window packet counts past 2^12 in every bank");
+    for (int half = 0; half < 2; half++) begin
+      latest[half] = written;
+      for (int k = 0; k < 4; k++) begin
+        cohort[half][k] = long_counts_group(4 * half + k, 8 + 256 * half, written, cleared);
+        if (cleared > latest[half])
+          latest[half] = cleared;
+        set_destinations(cohort[half][k], 32'h00ff_0000);
+        model.set_hint(cohort[half][k], 1 << MODE_FABRIC);
+        groups.push_back(cohort[half][k]);
+      end
+    end
+    for (int half = 0; half < 2; half++)
+      long_count_lookups(cohort[half], latest[half] + 100);
+  endfunction
 
   // In the cycles around each group's visit, one port alternates lookups of the group with
   // lookups of a neighbouring bank that the other ports saturate, so old-mode answers of the group
