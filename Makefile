@@ -334,6 +334,26 @@ latency_table: $(SIM_DIR)/files.f
 
 .PHONY: latency_table
 
+# PARTITION PINS
+# A directed bench at the partition's own pins, for faults that the top's ports can't show: an out-of-range
+# HYSTERESIS write, a mode change behind 20 answers held back at one port, and a mode change offered while
+# mode_ready is low. BANK_PINS_RTL_DIR runs it on another copy of the RTL, BANK_PINS_OPTIONS adds plusargs.
+BANK_PINS_DIR := build/bank_pins
+BANK_PINS_RTL_DIR ?= rtl
+BANK_PINS_OPTIONS ?=
+BANK_PINS_MODULES := rps_sram_256x64 rps_sram_128x64 rps_sram_32x46 rps_clock_gate rps_sync rps_bank \
+  rps_bank_ack_buffer rps_bank_config rps_bank_drain rps_bank_lookup rps_bank_migration rps_bank_slot \
+  rps_bank_state_buffer rps_bank_sweep
+
+bank_pins:
+	@mkdir -p $(BANK_PINS_DIR)
+	@printf '%s\n' '-v $(SIM_CELL_MODELS)' $(wildcard models/*.sv) $(BANK_PINS_MODULES:%=$(BANK_PINS_RTL_DIR)/%.sv) \
+	  tests/cases/bank_pins_tb.sv > $(BANK_PINS_DIR)/files.f
+	@$(call run_simulation,$(BANK_PINS_DIR)/files.f,bank_pins_tb,1) $(BANK_PINS_OPTIONS) > $(BANK_PINS_DIR)/run.log 2>&1; \
+	  code=$$?; $(call judge_bench,$$code,$(BANK_PINS_DIR)/run.log)
+
+.PHONY: bank_pins
+
 # SIGN-OFF
 # Every level from its RTL to GDS, the sign-off command on each, partition first, then the project's own
 # checks across the levels. Every step runs to its end, so one failure leaves the others' reports, and the
