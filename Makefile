@@ -173,14 +173,16 @@ equivalence: $(BUILD)/$(EQUIVALENCE_FROM).odb
 .PHONY: equivalence
 
 # CONTINUOUS INTEGRATION
-# The testbench, mutants, coverage and the function checks at both levels, the partition through global
-# placement with its equivalence proof, the early constraint checks of both levels, and the floorplan
-# targets. Each step fails the run; the sign-off command exits 0 only on PASS, OPEN or PARTIAL.
+# The macro model test and the partition pin bench, the testbench, mutants, coverage and the function checks
+# at both levels, the partition through global placement with its equivalence proof, the early constraint
+# checks of both levels, and the floorplan targets. Each step fails the run; the sign-off command exits 0
+# only on PASS, OPEN or PARTIAL.
 CI_OUT := build/signoff/ci
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci:
 	sh tests/macro_models.sh
+	$(MAKE) bank_pins
 	signoff run signoff/rps_top.toml --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out $(CI_OUT)/rps_top
 	signoff run signoff/rps_bank.toml --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out $(CI_OUT)/rps_bank
 	$(MAKE) place equivalence check_floorplan BLOCK=rps_bank

@@ -785,6 +785,11 @@ Beside the bench runs:
   RTL freeze on. A surviving mutant gets a better test.
 * The macro models are checked by their own test, which writes and overwrites
   each macro type.
+* A directed bench drives ``rps_bank`` at its own pins (``make bank_pins``)
+  for what the top's ports can't show: an out-of-range ``HYSTERESIS`` write,
+  which the top's port never passes to the banks, a mode change behind 20
+  answers that a port holds back, and a mode change offered while
+  ``mode_ready`` is low.
 * Gate-level simulation of the synthesized and routed netlists, with the
   project's macro models. A four-state run after reset checks that no control
   output is unknown, and a shift simulation runs through all 18 chains.
@@ -796,7 +801,7 @@ Beside the bench runs:
   scan chains, routing layers, the SLVT share and the spread of bank
   latencies, since the sign-off command sees one level at a time.
 
-CI runs the macro model test, the sign-off command's lock, design, bench,
+CI runs the macro model test, the partition pin bench, the sign-off command's lock, design, bench,
 mutant and coverage checks at both levels, the flow through global placement
 of ``rps_bank`` with an equivalence proof of its netlist, the partition's
 abstract from that placement, the top's placement, the early check on each

@@ -72,10 +72,11 @@ make flat_timing                 # both levels flat, each mode at SS and FF
 make scan_shift                  # the final netlists shift through all 18 chains
 make four_state random_start     # the project's own simulations of reset
 make latency_table               # doc/latency.rst from the testbench
+make bank_pins                   # the directed bench at the partition's own pins
 make model                       # the Murphi protocol models (outside CI)
 ```
 
-`make ci` runs the macro model test, the sign-off command's lock, design, bench, mutant and coverage
+`make ci` runs the macro model test, the partition pin bench, the sign-off command's lock, design, bench, mutant and coverage
 checks at both levels, the partition through placement with its equivalence proof, the early
 constraint checks of both levels on their placed layouts, and the floorplan and scan targets. Only
 `SIGNOFF PASS` from `signoff run signoff/NAME.toml` is a sign-off.
@@ -96,7 +97,7 @@ constraint checks of both levels on their placed layouts, and the floorplan and 
 | `doc/` | the interface specification, the plan, integration notes, the review table, the protocol models and the latency table |
 | `runs/` | the run table and a record of each run that decided something |
 | `scripts/` | the project's own checks: floorplan and scan targets, SLVT share, flat timing, scan chains, latency table, drop sum |
-| `tests/` | the macro model test and the scan shift bench |
+| `tests/` | the macro model test, the partition pin bench and the scan shift bench |
 
 ## Known misses and limits
 
