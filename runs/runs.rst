@@ -114,6 +114,12 @@ BT2    both        8ed72e4    partition budgets           inside at least +87.7 
                                                           banks (over their 590 ps), flat paths met
 BT3    both        1f511f3    partition budgets           as BT2 inside; outside down to -131.0 ps on ``ack_ready``;
                                                           flat paths met
+M6     rps_top     b38c47d    bench, mutants, coverage    29 of 30 over all modules, 19 of 20 control (survivors 18 and
+                                                          107); lines 100%, branches 98.5%
+M6     rps_bank    b38c47d    bench, mutants, coverage    28 of 30 over all modules, 18 of 20 control (survivors 7, 17,
+                                                          101 and 102); lines 100%, branches 97.7%
+B6     rps_bank    b38c47d    partition pin bench         passes on the RTL; fails on copies with survivors 7, 17 and
+                                                          107
 =====  ==========  =========  ==========================  ============================================================
 
 Records
@@ -129,8 +135,9 @@ partition" (S1 and S2), "First routing of the top" (R1 and T1),
 top" (S5 to S8), "A 3:2 partition outline with three macro columns" (F2),
 "ECO on the routed database" (EC1 and EC2), "Hand-off views read back" (H1),
 "The partition at its 3:2 outline" (F3), "Third routing of the top" (R3,
-EC3 and T5), "Survivor tests and the register broadcast case" (M4, M5, B3 to B5) and "Signed off on a clean
-checkout" (S9 to S12, MS2) and "Release 1.0" (RL1 and RL2).
+EC3 and T5), "Survivor tests and the register broadcast case" (M4, M5, B3 to
+B5), "Signed off on a clean checkout" (S9 to S12, MS2), "Release 1.0" (RL1 and
+RL2) and "Survivor tests at both levels" (M6 and B6).
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
 (runs S2, S4, S6, S7, S8, S11 and S12), not by hand; the record check compares later runs with

@@ -46,7 +46,7 @@ of MS2, and T7 and BT3 the flat timing of the same layouts.
 | DRC, router and LVS | no class beyond a stock block's | 0 router violations, DRC and LVS clean at both levels | S11; S12 |
 | scan | full scan, 18 chains | 18 chains shift their length and polarity | MS2, 1f511f3 |
 | no control output unknown after reset | four-state run | passes | MS2, 1f511f3 |
-| mutants caught | 26 of 30, 14 of 20 control | top 29 and 17, partition 28 and 18 | S12; S11 |
+| mutants caught | 26 of 30, 14 of 20 control | top 29 and 19, partition 28 and 18 | M6, b38c47d |
 | coverage, lines and branches | 90% | top 100% and 98.5%, partition 100% and 97.7% | S12; S11 |
 | cells | 22,000 per partition, 16,000 top (estimates) | 10,540 and 22,447 synthesized; 12,635 and 37,253 placed | S11; S12 |
 | power on the workload, TT | (estimate 310 mW) | partition 55.1 mW, block 452.3 mW | S11; S12 |
@@ -106,8 +106,12 @@ constraint checks of both levels on their placed layouts, and the floorplan and 
   +197.6 ps inside, which its own sign-off does not require (`doc/integration.rst`, Port timing).
 - The north end's inputs carry more hold cells than their 10 ps margin needs: 22.5 to 82.0 ps of hold
   slack at FF after the ECO on run R3's layout. Why the repair overshoots was not found.
-- Mutant survivors: top 18 (equivalent, argued from the RTL) and partition 7 (not reachable from the
-  top's ports; reachable at the partition's own pins, which no bench drives). See `runs/m4-survivor-tests.rst`.
+- Mutant survivors (run M6): top 18 (equivalent, argued from the RTL) and 107 (a `HYSTERESIS` write of 0,
+  which the top's port never passes to a bank); partition 7 (a mode count of 16, which the top's ports
+  can't produce), 17 (seen at the top's ports only in timing and in how many mode changes wait, which
+  the interface specification leaves free), and 101 and 102 (equivalent, argued from the RTL). The
+  partition pin bench (`make bank_pins`) fails on 7, 17 and 107, but no sign-off configuration runs it,
+  so they still count as survivors. See `runs/m6-survivor-tests.rst`.
 - Skew is judged under one derate. Taken from the latest late arrival to the earliest early one, which
   adds both paths' 5% derates, it reads 121.1 ps.
 - The SRAM figures rest on typical-only views and are estimates.
