@@ -1052,9 +1052,10 @@
 
   // Window packet counts past 2^12. With WINDOW_LOG2 at 13 and PACKET_THRESHOLD at 4096, one fresh
   // group in each bank gets 4097 lookups of one byte between its clearing visit and its first judged
-  // visit, and must move to fabric. Banks 0 to 3 are counted in the first half of the clearing pass
-  // and banks 4 to 7 from its middle, so that four banks share the ports at a time. The pass starts
-  // at the window write and visits a group every 16 cycles, from the sweep's place at the write.
+  // visit, and must move to fabric. The groups of banks 0 to 3 are cleared near the start of the
+  // clearing pass and those of banks 4 to 7 near its middle, so that four banks share the ports at a
+  // time. The pass starts at the window write and visits a group every 16 cycles, from the sweep's
+  // place at the write.
   function automatic void long_count_lookups(int groups [4], longint from);
     for (int n = 0; n < 4097; n++)
       for (int k = 0; k < 4; k++)
