@@ -207,15 +207,16 @@ equivalence_bad: $(BUILD)/$(EQUIVALENCE_FROM).odb
 .PHONY: equivalence equivalence_bad
 
 # CONTINUOUS INTEGRATION
-# The memory models' test, then the testbench, mutants, coverage and the function checks at both levels.
-# Both levels are then placed and held to their floorplan targets and early constraint checks. The
-# partition's placed netlist is proved equal to its RTL, and its placement gives the top its abstract.
-# Each step fails the run; the sign-off command exits 0 only on PASS, OPEN or PARTIAL.
+# The memory models' test and the partition pin bench, then the testbench, mutants, coverage and the
+# function checks at both levels. Both levels are then placed and held to their floorplan targets and early
+# constraint checks. The partition's placed netlist is proved equal to its RTL, and its placement gives the
+# top its abstract. Each step fails the run; the sign-off command exits 0 only on PASS, OPEN or PARTIAL.
 CI_OUT := build/signoff/ci
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci:
 	sh tests/macro_models.sh
+	$(MAKE) bank_pins
 	signoff run signoff/rps_top.toml --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out $(CI_OUT)/rps_top
 	signoff run signoff/rps_bank.toml --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out $(CI_OUT)/rps_bank
 	$(MAKE) place equivalence check_floorplan BLOCK=rps_bank
@@ -396,6 +397,26 @@ latency_table: $(SIM_DIR)/files.f
 	$(PYTHON) scripts/latency_table.py $(SIM_DIR)/latency.log --limit $(LATENCY_LIMIT) --run $(LATENCY_RUN) --out doc/latency.rst
 
 .PHONY: latency_table
+
+# PARTITION PINS
+# A directed bench at the partition's own pins, for faults that the top's ports can't show: an out-of-range
+# HYSTERESIS write, a mode change behind 20 answers held back at one port, and a mode change offered while
+# mode_ready is low. BANK_PINS_RTL_DIR runs it on another copy of the RTL, BANK_PINS_OPTIONS adds plusargs.
+BANK_PINS_DIR := build/bank_pins
+BANK_PINS_RTL_DIR ?= rtl
+BANK_PINS_OPTIONS ?=
+BANK_PINS_MODULES := rps_sram_256x64 rps_sram_128x64 rps_sram_32x46 rps_clock_gate rps_sync rps_bank \
+  rps_bank_ack_buffer rps_bank_config rps_bank_drain rps_bank_lookup rps_bank_migration rps_bank_slot \
+  rps_bank_state_buffer rps_bank_sweep
+
+bank_pins:
+	@mkdir -p $(BANK_PINS_DIR)
+	@printf '%s\n' '-v $(SIM_CELL_MODELS)' $(wildcard models/*.sv) $(BANK_PINS_MODULES:%=$(BANK_PINS_RTL_DIR)/%.sv) \
+	  tests/cases/bank_pins_tb.sv > $(BANK_PINS_DIR)/files.f
+	@$(call run_simulation,$(BANK_PINS_DIR)/files.f,bank_pins_tb,1) $(BANK_PINS_OPTIONS) > $(BANK_PINS_DIR)/run.log 2>&1; \
+	  code=$$?; $(call judge_bench,$$code,$(BANK_PINS_DIR)/run.log)
+
+.PHONY: bank_pins
 
 # SIGN-OFF
 # Every level from its RTL to GDS, the sign-off command on each, partition first with the equivalence proof

@@ -138,6 +138,12 @@ EQ2    rps_bank    b494f11    equivalence, judged by its  placed and routed netl
                               report                      about 5 s each
 EQ3    rps_bank    b494f11    equivalence on bad inputs   one gate broken in the fanout count: difference found at
                                                           ``rsp_data[2]``; a 1 s budget: undecided, make fails
+M6     rps_top     b38c47d    bench, mutants, coverage    29 of 30 over all modules, 19 of 20 control (survivors 18 and
+                                                          107); lines 100%, branches 98.5%
+M6     rps_bank    b38c47d    bench, mutants, coverage    28 of 30 over all modules, 18 of 20 control (survivors 7, 17,
+                                                          101 and 102); lines 100%, branches 97.7%
+B6     rps_bank    b38c47d    partition pin bench         passes on the RTL; fails on copies with survivors 7, 17 and
+                                                          107
 =====  ==========  =========  ==========================  ============================================================
 
 Records
@@ -156,8 +162,8 @@ top" (S5 to S8), "A 3:2 partition outline with three macro columns" (F2),
 EC3 and T5), "Survivor tests and the register broadcast case" (M4, M5, B3 to B5), "Signed off on a clean
 checkout" (S9 to S12, MS2), "Release 1.0" (RL1 and RL2), "Equivalence of the
 partition with its RTL" (EQ1 to EQ3), "Partition budgets that both sides
-meet" (BT4, BT5, SX1, SX2, R4, TS4, TS5 and T8) and "Hold repair at the north
-end" (N1 and N2).
+meet" (BT4, BT5, SX1, SX2, R4, TS4, TS5 and T8) "Hold repair at the north
+end" (N1 and N2) and "Survivor tests at both levels" (M6 and B6).
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
 (runs S2, S4, S6, S7, S8, S11 and S12), not by hand; the record check compares later runs with

@@ -300,11 +300,85 @@
     end
     traffic(0);
     wait_ports_idle();
+    writes_at_visits();
     void'(register_write(ADDRESS_HYSTERESIS, 1));
     background_local_lo = 256;
     background_local_hi = 511;
     for (int p = 0; p < 4; p++)
       background_bank[p] = -1;
+  endtask
+
+  // A group write in the slot right before its group's visit must reach the visit's decision and its
+  // write-back. In every bank 32 groups two visits apart, each with eight destinations in its upper
+  // half so that its visit writes a hysteresis count back, get one write of a new lower half each, from
+  // 28 cycles before the expected visit to 3 after it. The expected visits come from the markers, which
+  // leave an unstated number of cycles after their visits, so the range is wide. The written half must
+  // survive the visit's write-back.
+  task automatic writes_at_visits();
+    localparam int GROUPS = 32;
+    localparam int EARLIEST = -28;
+    int     group [8][GROUPS];
+    int     value [8][GROUPS];
+    int     tag [8][GROUPS];
+    longint visit [8][GROUPS];
+    int     first;
+    int     next;
+    bit     clash;
+    longint start;
+    int     order [$];
+    string  line;
+    step("a group write in each of the slots before its group's visit, every bank");
+    start = cycle + 1200;
+    for (int bank = 0; bank < 8; bank++) begin
+      first = local_at(bank, start);
+      clash = 1;
+      while (clash) begin
+        clash = 0;
+        for (int j = 0; j < GROUPS && !clash; j++) begin
+          next = group_of(bank, (first + 2 * j) % 512);
+          if (next / 8 == 511 || model.group_open(next) > 0 || model.current_mode(next) != MODE_INGRESS ||
+              model.track(next).forced.latest() != 0) begin
+            clash = 1;
+            first = (next / 8 + 1) % 512;
+          end
+        end
+      end
+      for (int j = 0; j < GROUPS; j++) begin
+        group[bank][j] = group_of(bank, (first + 2 * j) % 512);
+        value[bank][j] = 1 << $urandom_range(15);
+        if (value[bank][j] == model.destinations_of(group[bank][j]) % 65536)
+          value[bank][j] = (value[bank][j] == 1) ? 2 : 1;
+        void'(group_write(group[bank][j], 1, 16'h00ff));
+        visit[bank][j] = next_visit(group[bank][j], start);
+        order.push_back(GROUPS * bank + j);
+      end
+    end
+    wait_port_idle(0);
+    if (cycle > start - 100)
+      bench_fail($sformatf("destination writes took until cycle %0d, the first visit can come at %0d", cycle, start));
+
+    // A write leaves port 0 two edges after its planned transfer when the port is free.
+    order.sort() with (visit[item / GROUPS][item % GROUPS] + item % GROUPS);
+    foreach (order[k]) begin
+      int bank = order[k] / GROUPS;
+      int j = order[k] % GROUPS;
+      tag[bank][j] = group_write(group[bank][j], 0, value[bank][j], visit[bank][j] + EARLIEST + j - 2);
+    end
+    wait_port_idle(0);
+    for (int bank = 0; bank < 8; bank++) begin
+      line = $sformatf("bank %0d: write slots from the expected visits:", bank);
+      for (int j = 0; j < GROUPS; j++)
+        line = {line, $sformatf(" %0d", slot_of(tag[bank][j]) - visit[bank][j])};
+      $display("%s", line);
+    end
+
+    // Back below FANOUT_THRESHOLD, so that no migration follows
+    for (int bank = 0; bank < 8; bank++)
+      for (int j = 0; j < GROUPS; j++) begin
+        void'(group_read(group[bank][j], 0));
+        void'(group_write(group[bank][j], 1, 0));
+      end
+    wait_port_idle(0);
   endtask
 
   // CONFIGURATION
@@ -568,6 +642,7 @@
     longint start_count;
     real rate;
     int window_groups [$];
+    int count_groups [$];
     longint window_write;
     int broadcast_groups [$];
     int threshold;
@@ -652,6 +727,8 @@
 
     foreach (flip_groups[i]) begin
       wait_markers(flip_groups[i], 1, 9000);
+      if (i < 8)
+        note_visit(flip_groups[i]);
       last_ack = marker_time_of[flip_groups[i]] + 4096 - 24 + 2 * i;
       queue_ack(held_acks[flip_groups[i]][0], marker_time_of[flip_groups[i]] + 100);
       queue_ack(held_acks[flip_groups[i]][1], last_ack);
@@ -731,17 +808,26 @@
       model.set_hint(group, 1 << MODE_EGRESS);
       window_groups.push_back(group);
     end
+    void'(register_write(ADDRESS_PACKET_THRESHOLD, 4096));
     wait_ports_idle();
     wait_cycles(1000 + $urandom_range(2000));
     void'(register_write(ADDRESS_WINDOW_LOG2, 13));
     void'(register_write(ADDRESS_HYSTERESIS, 1));
     window_write = cycle;
+    long_counts(window_write, count_groups);
     foreach (window_groups[i])
       wait_modes(window_groups[i], 1, 20000);
+    foreach (count_groups[i])
+      wait_modes(count_groups[i], 1, 20000);
     foreach (window_groups[i])
       if (marker_time_of[window_groups[i]] < window_write + 8192)
         bench_fail($sformatf("group %0d migrated %0d cycles after the window write, inside the clearing pass",
                              window_groups[i], marker_time_of[window_groups[i]] - window_write));
+    foreach (count_groups[i]) begin
+      expect_mode(count_groups[i], MODE_FABRIC);
+      model.set_hint(count_groups[i], (1 << MODE_FABRIC) | (1 << MODE_EGRESS));
+    end
+    void'(register_write(ADDRESS_PACKET_THRESHOLD, REGISTER_RESET[ADDRESS_PACKET_THRESHOLD]));
     void'(register_write(ADDRESS_WINDOW_LOG2, 12));
     wait_ports_idle();
     wait_cycles(4200);
@@ -963,6 +1049,46 @@
         expect_mode(probe[bank], MODE_EGRESS);
       end
   endtask
+
+  // Window packet counts past 2^12. With WINDOW_LOG2 at 13 and PACKET_THRESHOLD at 4096, one fresh
+  // group in each bank gets 4097 lookups of one byte between its clearing visit and its first judged
+  // visit, and must move to fabric. The groups of banks 0 to 3 are cleared near the start of the
+  // clearing pass and those of banks 4 to 7 near its middle, so that four banks share the ports at a
+  // time. The pass starts at the window write and visits a group every 16 cycles, from the sweep's
+  // place at the write.
+  function automatic void long_count_lookups(int groups [4], longint from);
+    for (int n = 0; n < 4097; n++)
+      for (int k = 0; k < 4; k++)
+        void'(send((n + k) % 4, OP_LOOKUP, groups[k], 1, from));
+  endfunction
+
+  function automatic int long_counts_group(int bank, int ahead, longint written, ref longint cleared);
+    int local_index = (local_at(bank, written) + ahead) % 512;
+    while (local_index == 511 || !model.plain(group_of(bank, local_index)))
+      local_index = (local_index + 1) % 512;
+    cleared = written + 16 * ((local_index - local_at(bank, written) + 512) % 512 + 1);
+    return group_of(bank, local_index);
+  endfunction
+
+  function automatic void long_counts(longint written, ref int groups [$]);
+    int     cohort [2][4];
+    longint cleared;
+    longint latest [2];
+    step("window packet counts past 2^12 in every bank");
+    for (int half = 0; half < 2; half++) begin
+      latest[half] = written;
+      for (int k = 0; k < 4; k++) begin
+        cohort[half][k] = long_counts_group(4 * half + k, 8 + 256 * half, written, cleared);
+        if (cleared > latest[half])
+          latest[half] = cleared;
+        set_destinations(cohort[half][k], 32'h00ff_0000);
+        model.set_hint(cohort[half][k], 1 << MODE_FABRIC);
+        groups.push_back(cohort[half][k]);
+      end
+    end
+    for (int half = 0; half < 2; half++)
+      long_count_lookups(cohort[half], latest[half] + 100);
+  endfunction
 
   // In the cycles around each group's visit, one port alternates lookups of the group with
   // lookups of a neighbouring bank that the other ports saturate, so old-mode answers of the group
