@@ -95,7 +95,8 @@ read_verilog $env(TOP_NETLIST)
 link_design rps_top
 
 # PARASITICS
-# Only drivers without a load may stay unannotated (unused memory outputs and carries).
+# Only drivers without a load (unused memory outputs and carries) and input ports that reach no cell may stay
+# unannotated.
 foreach spef [list $env(TOP_SPEF) $env(BANK_SPEF)] {
     if {![file readable $spef]} { error "no extraction $spef" }
 }
@@ -109,11 +110,15 @@ foreach line [split $text \n] {
     set name [string trim $line]
     if {$name eq "" || [string match Found* $name]} continue
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
+    set port [get_ports -quiet $name]
+    if {$pin ne ""} {
+        if {[llength [get_pins -of_objects [get_nets -of_objects $pin]]] > 1} { incr unannotated }
+    } elseif {$port ne ""} {
+        # An input port that reaches no cell has no net to annotate.
+        if {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] > 0} { incr unannotated }
+    } else {
         fail "unparsed line of the annotation report: $line"
-        continue
     }
-    if {[llength [get_pins -of_objects [get_nets -of_objects $pin]]] > 1} { incr unannotated }
 }
 if {$unannotated} { fail "$unannotated driven nets without parasitics" }
 

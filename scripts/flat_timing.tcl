@@ -50,14 +50,19 @@ foreach partition $partitions {
   read_spef -path $partition $env(BANK_SPEF)
 }
 # A net without parasitics would be timed on its pin loads alone. Drivers without a load (unused memory
-# outputs and carries) may stay unannotated.
+# outputs and carries) and input ports that reach no cell may stay unannotated.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set unannotated 0
 foreach line [split $annotation \n] {
   set name [string trim $line]
   if {$name eq "" || [string match Found* $name]} continue
   set pin [get_pins -quiet $name]
-  if {$pin eq "" || [llength [get_pins -of_objects [get_nets -of_objects $pin]]] > 1} { incr unannotated }
+  set port [get_ports -quiet $name]
+  if {$pin ne ""} {
+    if {[llength [get_pins -of_objects [get_nets -of_objects $pin]]] > 1} { incr unannotated }
+  } elseif {$port eq "" || [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] > 0} {
+    incr unannotated
+  }
 }
 judge "nets without parasitics" $unannotated 0 [expr {$unannotated == 0}]
 
