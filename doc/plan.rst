@@ -496,10 +496,11 @@ the same cycle, and midway that loop missed by 400 ps at placement.
 Each side of a partition crossing is budgeted in the partition's constraints.
 Of the 1,066.6 ps period, 30 ps go to setup uncertainty and the rest is split
 between the two sides by port group. We began with 590 ps outside for every
-group and moved each budget until both sides kept equal margins on the
-layouts of release 1.0, which gave 580 to 765 ps outside for the functional
-ports and 800 ps for the scan outputs. The derivation and the table of
-budgets are in the integration notes, section Partition budgets.
+group and moved each budget, in two steps on two layouts, until both sides
+kept equal margins. That gave 615 to 775 ps outside for the functional ports
+and 830 ps for the scan outputs, and hold budgets of -35 to +15 ps, with
+lower ones for some outputs at the slow corner. The derivation and the table
+of budgets are in the integration notes, section Partition budgets.
 
 Clock
 -----

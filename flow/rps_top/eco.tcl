@@ -1,3 +1,10 @@
 # ECO ROUND
-# A repair round with this level's margins on the extracted routing.
+# A partition's view asks at its inputs only the hold that its own layout needs, which is less than its
+# budget leaves the top, so a repair to the view would leave the top short of its share. The round holds
+# the partitions' inputs to a larger uncertainty at their clk pins, which pads the top's side of the
+# budget, and the constraints are read again as they are once it is done.
+set partition_hold_uncertainty $eco_partition_hold_uncertainty
+read_mode func
 repair_round $eco_setup_margin $eco_hold_margin $eco_slew_margin
+unset partition_hold_uncertainty
+read_mode func

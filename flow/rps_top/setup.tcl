@@ -111,4 +111,6 @@ set hold_delay_cells {HB*xp67_ASAP7_75t_R}   ;# hold repair only
 # ECO
 set eco_setup_margin 20        ;# ps, the sign-off read a far partition's scan input 13 ps worse than the ECO
 set eco_hold_margin 10         ;# ps, for the 8 ps that flat timing reads worse at the lookup outputs
+set eco_partition_hold_uncertainty 35    ;# ps at the partitions' clk pins, against 10 in the constraints
+set partition_clock_pins {u_bank*/clk}
 set eco_slew_margin 15         ;# percent, as in routing
