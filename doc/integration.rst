@@ -224,13 +224,16 @@ but the outside hold of the request, release and reset inputs at FF (-0.5,
 of inside hold, and the top's repair stops once the partition's view is met,
 so the top's side can't gain what the partition gives away. Those three
 budgets were lowered by 15, 15 and 10 ps to the figures above, which asks the
-partition to hold them instead. Run BT8 split the layouts built with the
-final budgets (run R6), and every side meets. The least margins are +4.3 ps
-of outside hold on the request inputs at FF, +18.7 ps of inside hold on the
-scan inputs, and +18.8 and +20.7 ps of setup inside and outside on the scan
-outputs. The top was laid out afresh around the new partition views, and its
-own paths to the request inputs changed with it, so lowering their budget by
-15 ps raised the outside by 4.8 ps, not 15.
+partition to hold them instead (run BT8, every side met). Once the top's hold
+repair stopped padding ends that already met its margin (runs N1 and N2), the
+request and release inputs fell to -2.1 and -9.4 ps outside again (run BT9),
+which showed that a budget alone does not hold the top to its share. The
+top's ECO round therefore repairs hold with 35 ps of uncertainty at the
+partitions' ``clk`` pins, against 10 ps in the constraints, which pads the
+top's side of every partition input up to about 25 ps past the partition's
+view. Run BT10 split the layouts built so (run R8), and every side meets. The
+least margins are +1.1 ps of outside hold on the request inputs at FF, +7.1
+ps on the release inputs, and +19.5 ps of inside hold on the scan inputs.
 
 * The migration outputs need 660 to 710 ps outside. ``marker_valid``
   feeds the north end's count of markers on the way, which counts at the
@@ -249,9 +252,10 @@ own paths to the request inputs changed with it, so lowering their budget by
   their hold budgets are those of the functional mode, whose paths they are.
 * The setup paths into the scan inputs are false in the functional mode
   (section Port timing). The partition still times them against 590 ps.
-* Each level repairs hold against its own timing, so the top's share of a
-  hold budget is kept by the top's repair only as far as the partition's
-  view asks for it. ``make budget_table`` is part of ``make signoff`` and
+* Each level repairs hold against its own timing. The top's extra
+  uncertainty at the partitions' ``clk`` pins makes its repair keep its share
+  of the input hold budgets, but it is a fixed figure, not the budgets
+  themselves, and ``make budget_table``, which is part of ``make signoff``,
   checks both shares on the final layouts.
 
 .. include:: budgets.rst

@@ -96,3 +96,56 @@ in S11). Its slack changed with the placement, not with a budget. TS4 and
 TS5 ran only the sign-off's timing groups (corners, parasitics, slack,
 clocks, electrical, sdc, constrained, exceptions). The exception matched
 paths in the top's functional mode, and nothing was left unconstrained.
+
+The second step
+---------------
+
+A review of these runs (design review, rows R26 to R29) found that the
+split took outputs in the layout tool's sense, where the sign-off's timer
+adds the reference pin's late arrival to every ``-max`` delay and its early
+one to every ``-min`` delay, and that hold was read at FF only. Run BT6
+split R4's layouts again with outputs in the sign-off's sense, hold read at
+SS and FF, and every port group split in shift as well (commit 165374b). At
+SS five output groups were then short of their outside hold, by up to
+48.9 ps on the response of bank 0: the top's registers behind them are
+clocked up to 65 ps later, late against early, than the partition's. Every
+``-max`` and fast-corner ``-min`` was set again for equal margins, and those
+outputs got a slow-corner ``-min`` of their own.
+
+Each level repairs hold against its own timing, and the next runs showed
+what that does to a hold budget:
+
+=====  ======  =======================================================  =============================
+run    layout  change before it                                         least outside hold, FF
+=====  ======  =======================================================  =============================
+BT7    R5      BT6's budgets (working tree, not committed)              -0.5 ps, request inputs
+BT8    R6      request, release and reset hold budgets 10 to 15 ps      +4.3 ps, request inputs
+               lower (c659c82)
+BT9    R7      the top's hold repair pads only ends under its margin    -9.4 ps, release inputs
+               (N1, N2); the sign-off's extraction for the split
+BT10   R8      the top's ECO repairs with 35 ps of hold uncertainty at  +1.1 ps, request inputs
+               the partitions' ``clk`` pins (771691a)
+=====  ======  =======================================================  =============================
+
+The partition's repair leaves its inputs some 25 ps of hold in the split,
+and a top that repairs only to the partition's view keeps no more than its
+margin over that, so lowering a budget moved the partition's padding and the
+top gave back as much. The extra uncertainty at the partitions' pins makes
+the top pad its own side. In BT10 every side of every group meets its
+budget at both corners and in both modes.
+
+=====  ==========  ==================================  ==========
+run    level       figure                              value
+=====  ==========  ==================================  ==========
+R8     rps_top     ECO, on the router's extraction     setup +16.3, hold +6.0 ps; 35,464 cells
+T9     both        flat setup SS, hold FF              +12.3, +10.1 ps
+T9     both        insertion, skew                     495.1, 83.1 ps
+=====  ==========  ==================================  ==========
+
+From T9 on, flat timing reads the sign-off's extraction of each level's final
+DEF and times the top's ports in the sign-off's sense. On R6's layouts the
+lookup outputs' flat hold at FF read -1.2 ps in the layout tool's sense and
++12.4 ps in the sign-off's. Skew reads 83.1 ps on the sign-off's extraction,
+where the router's own read 70.0 ps on R6. The ECO's hold of +6.0 ps is on the
+router's extraction, which reads the top's clock trunk 10 to 15 ps faster at
+FF than the sign-off's (run N1).

@@ -71,6 +71,10 @@ R4     rps_top     6957350    ECO          +23.5     0          +12.4 (FF)   n/a
 TS4    rps_bank    6957350    timing only  +41.8     0          +10.3 (FF)   n/a       n/a    sign-off timing groups pass
 TS5    rps_top     6957350    timing only  +46.1     0          +12.2 (FF)   n/a       n/a    sign-off timing groups pass
 T8     both        6957350    flat timing  +24.1     0          +8.5 (FF)    n/a       n/a    skew 63.4 ps, insertion 471.8
+R6     rps_bank    c659c82    ECO          +22.7     0          +12.6 (FF)   n/a       0      final budgets, 12,786 cells
+R6     rps_top     c659c82    ECO          +16.2     0          n/a          n/a       0      36,240 cells
+R8     rps_top     771691a    ECO          +16.3     0          +6.0 (FF)    n/a       0      35,464 cells, router's extraction
+T9     both        771691a    flat timing  +12.3     0          +10.1 (FF)   n/a       n/a    skew 83.1 ps, insertion 495.1
 =====  ==========  =========  ===========  ========  =========  ===========  ========  =====  ============================
 
 Function runs
@@ -131,6 +135,15 @@ BT5    both        6957350    partition budgets           every side within budg
 SX1    both        6957350    scan exception proof        no setup or hold path through the 16 partition scan inputs
                                                           with ``scan_en`` at 0, at SS and FF; 16 with it at 1
 SX2    both        6957350    scan exception, bad input   ``scan_en`` held at 1: fails on all 16 pins at SS and FF
+BT6    both        165374b    partition budgets           outputs in the sign-off's sense, both corners, both modes,
+                                                          on R4: 11 sides over; the second derivation
+BT7    both        (tree)     partition budgets           on R5: request, release and reset outside hold at FF -0.5
+                                                          to +3.1 ps
+BT8    both        c659c82    partition budgets           on R6: every side within budget, least +4.3 ps
+BT9    both        d960cb4    partition budgets           on R7, the sign-off's extraction: release inputs -9.4 ps
+                                                          outside hold at FF
+BT10   both        771691a    partition budgets           on R8: every side within budget, least +1.1 ps outside
+                                                          hold on the request inputs
 EQ1    rps_bank    485c701    equivalence with the RTL    placed and routed netlists proved, 1,055 of 1,055 points,
                                                           none open; the sign-off's proof against the RTL leaves 43
                                                           of 9,137 points to random cycles (S1, S6)
@@ -162,7 +175,7 @@ top" (S5 to S8), "A 3:2 partition outline with three macro columns" (F2),
 EC3 and T5), "Survivor tests and the register broadcast case" (M4, M5, B3 to B5), "Signed off on a clean
 checkout" (S9 to S12, MS2), "Release 1.0" (RL1 and RL2), "Equivalence of the
 partition with its RTL" (EQ1 to EQ3), "Partition budgets that both sides
-meet" (BT4, BT5, SX1, SX2, R4, TS4, TS5 and T8) "Hold repair at the north
+meet" (BT4 to BT10, SX1, SX2, R4, R6, R8, TS4, TS5, T8 and T9), "Hold repair at the north
 end" (N1 and N2) and "Survivor tests at both levels" (M6 and B6).
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
