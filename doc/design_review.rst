@@ -397,13 +397,12 @@ been made says so under status.
      - serious
      - The README and the integration notes now say that MS2 and release 1.0
        signed off the earlier layouts and that the rebuilt ones have had no
-       whole sign-off run, and the stale known miss is replaced. Still to do:
-       rows and records of runs BT4, BT5 and SX1, ``make signoff`` on the
-       rebuilt layouts, and the run name in the top's constraints. That
-       comment was left, because the constraints are an input of every stage
-       of the top and a changed comment rebuilds it.
-     - ``make signoff`` on the rebuilt layouts (not run)
-     - documents corrected, runs open
+       whole sign-off run, and the stale known miss is replaced. Runs BT4 to
+       BT10, SX1 and SX2 are in the run table with a record, the top's
+       constraints name run SX1, and ``make signoff`` was run on the final
+       layouts (run MS3).
+     - ``make signoff`` on a clean checkout (run MS3)
+     - fixed
 
 A marker drain count that fell in every cycle instead of on each release
 survived run M4, because the old answers in the review run's R14 case waited

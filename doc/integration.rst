@@ -11,9 +11,10 @@ The ports and their behaviour are given in the Kahala-RPS interface
 specification. The floorplan, clocking and power grid are derived in the
 Kahala-RPS plan. These notes give what the block needs from the chip and what
 the chip gets from us. The partition stands at its 3:2 outline and the top
-around it. The budget and clock arrival tables come from run BT5, on the
-layouts rebuilt with the partition budgets of this version. The other layout
-figures come from the layouts of release 1.0 (runs BT3 and MS2).
+around it. The layout figures come from the layouts of release 1.1, which
+``make signoff`` built on a clean checkout (run MS3): the budget and clock
+arrival tables from its budget split (run BT11), the clock figures from its
+flat timing (run T10) and the rest from its sign-off runs (S13 and S14).
 
 Outline and pins
 ----------------
@@ -77,18 +78,20 @@ that they arrive in the same window as the partitions' flops.
 
 From the ``clk`` pin to every flop and SRAM clock pin inside, the insertion
 delay must be at most 600 ps at the slow corner, and the skew at most 100 ps
-across both levels. Flat timing of the routed levels in run BT3 reads:
+across both levels. Flat timing of the routed levels on the sign-off's
+extraction in run T10 reads:
 
 ======  ===============  ========  ==========================================
 corner  insertion delay  skew      latest late less earliest early arrival
 ======  ===============  ========  ==========================================
-SS      485.2 ps         61.1 ps   121.1 ps
-FF      305.5 ps         78.3 ps   107.7 ps
+SS      495.1 ps         83.1 ps   142.0 ps
+FF      316.7 ps         100.8 ps  129.9 ps
 ======  ===============  ========  ==========================================
 
 Skew is the spread of arrivals under one derate. The last column adds the 5%
-derates of both paths. At FF the widest spread lies between the top's own
-registers and the partitions' flops (305.5 ps latest).
+derates of both paths. The limits are judged at SS. At FF the widest spread
+lies between the top's own registers (from 215.9 ps) and the partitions'
+flops (up to 316.7 ps), and it reads 0.8 ps over 100 ps.
 The tables below give the arrival at each partition's ``clk`` pin and over
 its registers, and at the registers behind the top's ports. The chip balances
 its ingress pipes against the registers behind the lookup ports, and its
@@ -259,160 +262,10 @@ ps on the release inputs, and +19.5 ps of inside hold on the scan inputs.
   checks both shares on the final layouts.
 
 .. include:: budgets.rst
-   :start-after: .. clock arrival
-
-Reset
------
-
-``rst_n`` is active low and may be asserted at any time, with no timing to
-``clk``. It enters only the block's two-flop synchronizer, so its release is
-also free. It must be held low, with ``clk`` running, for at least the minimum
-length that the specification gives under Reset. The plan derives that length.
-
-During reset and until all banks have cleared their memories, the block takes
-no request and no acknowledgment. Everything in flight is lost at reset.
-Migrations then stay off for the quiet period that the specification
-describes.
-
-Port timing
------------
-
-The functional budgets below are the specification's, and the scan and reset
-rows are our own. Each budget is the delay outside the block, counted from
-the mean clock arrival at the block's port registers, with a minimum of
-0 ps. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs drive 4 fF.
-
-======================  =========================================  ===========  ==========
-interface               pins                                       mode         budget
-======================  =========================================  ===========  ==========
-lookup ports            ``lkP_req_*``, ``lkP_rsp_*``               ``func``     425 ps
-marker insert           ``marker_*``                               ``func``     535 ps
-marker acknowledgment   ``ack_*``                                  ``func``     535 ps
-mode change             ``mode_*``                                 ``func``     535 ps
-fabric load             ``fabric_load``                            ``func``     585 ps
-scan                    ``scan_en``, ``scan_in``, ``scan_out``     ``shift``    5,000 ps
-reset                   ``rst_n``                                  both         one period to the
-                                                                                synchronizer, no hold
-======================  =========================================  ===========  ==========
-
-Every port is registered right behind its pin, with one exception.
-``marker_ready`` and ``mode_ready`` drive the enable of their output register
-directly, because a registered ready would send a message twice. The chip's
-ready can therefore arrive as late as its budget allows, but never after it.
-The lookup responses have no ready, and the chip must take each response in
-the cycle it is given. Bits that the interface specification leaves unread
-(``ack_data[9:0]``) or constant (``marker_data[0]``, ``mode_data[6:0]``) have
-no register.
-
-In functional mode ``scan_en`` is held at 0, and the scan ports are timed at
-half the period so that no endpoint is left open. Every load of a partition's
-``scan_in`` pin is the SI pin of a chain head, which takes D while ``scan_en``
-is 0, so the setup paths through those pins are declared false in that mode.
-``make scan_exception`` proves it on both levels flat at SS and FF (run SX1).
-Hold through them stays timed, and in shift every scan path is timed.
-
-Partition budgets
------------------
-
-Every port of ``rps_bank`` is registered inside the partition, or drives the
-enable of an output register there (``marker_ready``, ``mode_ready``), and
-again in a spine stage or at the foot or north end of the top, so each
-crossing is one register-to-register path that the partition pin splits. The
-scan ports are the exception, because they connect straight to the top's own
-scan ports. The partition's constraints give each port group its outside
-share: a ``-max`` delay for setup and a ``-min`` delay for hold, counted from
-the mean clock arrival at the partition's registers. The inside gets the rest
-of the period after the 30 ps setup uncertainty.
-
-``make budget_table`` reads the budgets from the partition's constraints,
-times both levels flat on their extracted parasitics, and splits every
-partition pin of every instance at its budget. Each side is timed as its own
-level times it, within the limits listed below. An input is launched at the
-partition's mean register arrival plus its delay, late for setup and early for
-hold, as every timer takes a reference pin. The top's derates make the early
-and late arrivals at a partition's ``clk`` pin differ (26.3 ps at FF in bank 0
-on the layouts of MS2), and that spread is charged to the top, as the top's
-timing of the partition's view charges it. The two sides add up to the flat
-path's slack. Setup is read at SS and hold at FF, and the target fails when a
-side is over its budget. On the layouts of MS2, the split's inside hold at
-``req_data[7]`` of bank 0 read 23.2 ps, and the partition alone read 19.2 ps
-for the same pin.
-
-The split has three known limits (design review, rows R26, R27 and R29):
-
-* An output is captured at the mean arrival of the other sense, as the
-  layout tool's timer takes the reference pin. The sign-off's timer adds the
-  late arrival to a ``-max`` output delay and the early one to a ``-min``
-  delay, and on the layouts of run BT5 it reads every output's inside
-  20.9 ps looser in setup at SS and 12.7 ps looser in hold at FF.
-* Hold at SS is not read. One ``-min`` serves both corners, and at SS the
-  outside misses its share on five output groups in run BT5, by up to
-  28.0 ps on the response of ``u_bank0``.
-* An input's inside is timed with the transition that the top delivers, not
-  with the ``BUFx4`` driver of the partition's constraints. The far inputs'
-  inside hold then reads up to 28.7 ps above the partition's own timing.
-
-We derived the budgets from run BT4, which timed MS2's layouts against a
-uniform split: 590 ps outside with a hold bound of 0 ps in the functional
-mode, and 5,000 ps outside in shift. For each group the worst slack over the
-eight positions, both orientations included, was taken on each side, and the
-budget was moved until both sides kept the same margin, rounded to 5 ps.
-In shift both scan directions were given 7,500 ps, against an equal point of
-7,517 ps for the inputs:
-
-.. table:: Worst slack each side at the uniform split, and the budgets derived from it, ps (run BT4)
-
-   ==============  =========  =============  ==============  ===========  ============  =============  ===========
-   group           direction  inside, setup  outside, setup  outside max  inside, hold  outside, hold  outside min
-   ==============  =========  =============  ==============  ===========  ============  =============  ===========
-   request                in         +228.6          +107.8          650         +23.2           -7.3          -15
-   response              out         +216.5          +202.4          595         +35.9           +5.3          -15
-   release                in         +260.4          +163.0          640         +26.2           -3.6          -15
-   ``slot_req``          out         +231.5          +253.2          580         +47.5          +19.9          -15
-   ``init_done``         out         +219.8          +197.0          600         +56.9          +25.6          -15
-   ``load_index``         in         +263.5            -4.8          725         +43.3          +34.3           -5
-   ``marker_*``           in         +129.9          +128.9          590         +53.1          +13.0          -20
-   ``marker_*``          out         +175.5           -53.8          705         +38.8          +12.1          -15
-   ``ack_*``              in         +185.6            -5.1          685         +38.8          +10.4          -15
-   ``ack_*``             out         +240.3          -108.9          765         +45.1          +59.3           +5
-   ``mode_*``             in         +154.9          +121.0          605         +60.1          +18.1          -20
-   ``mode_*``            out         +212.1           -50.6          720         +45.6          +13.8          -15
-   scan                   in          false           false          590         +27.0          +26.7            0
-   scan                  out         +264.8          -158.2          800         +30.5          +53.0          +10
-   reset                  in         +269.1          +216.3          615         +27.6           -1.4          -15
-   scan, shift            in       +4,178.3          -855.8        7,500         +27.0          +26.7            0
-   scan, shift           out       +4,788.2          -215.2        7,500         +30.5          +53.0          +10
-   ==============  =========  =============  ==============  ===========  ============  =============  ===========
-
-A negative ``-min`` lets the outside deliver an input before the mean early
-arrival, or capture an output up to that long after it, so the partition
-holds longer and the top pads less. A positive one (``ack_ready``, the scan
-outputs) asks the top to pad instead. The margins were smallest on the
-migration and scan outputs (53 to 81 ps of setup each side) and on the
-request, release and reset inputs (8 to 13 ps of hold).
-
-* At the uniform split the migration outputs needed 641 to 699 ps outside.
-  ``marker_valid`` feeds the north end's count of markers on the way, which
-  counts at the bank's handshake, and ``ack_ready`` and ``mode_valid`` feed
-  the count and ready logic of their spine buffers, which stand 0.3 of the
-  way from the north end, 250 to 320 um above pair 0's pins. Both shares
-  fit, so the top's RTL and floorplan stay as they were.
-* The scan outputs connect straight to the top's scan ports, whose own
-  budget of 533 ps is outside the partition too. In shift the tester's half
-  period is outside as well, so the outside takes three quarters of the
-  period there.
-* The setup paths into the scan inputs are false in the functional mode
-  (section Port timing). The partition still times them against 590 ps.
-* Hold is repaired by each level against its own timing, so the top's share
-  of a hold budget is kept by the top's repair only as far as the
-  partition's view demands it. ``make budget_table`` is part of
-  ``make signoff`` and checks both shares on the final layouts.
-
-.. include:: budgets.rst
    :end-before: .. clock arrival
 
 The target fails, and leaves the tables as they were, when a session can't
-run. In run BT1, on an earlier layout, a missing partition extraction, and one cut after 1,999 of
+run, and it fails after writing them when a side is over its budget. In run BT1, on an earlier layout, a missing partition extraction, and one cut after 1,999 of
 its 13,201 nets, failed every session.
 
 Power
@@ -443,8 +296,8 @@ item                                   per partition
 1 x 32x46 at 1 mW                      1 mW
 logic (estimate)                       15 mW
 total (estimate)                       36 mW, about 51 mA at 0.7 V
-measured on the workload, TT           55.1 mW (run S11); 452.3 mW for the
-                                       block (run S12)
+measured on the workload, TT           55.2 mW (run S13); 452.2 mW for the
+                                       block (run S14)
 =====================================  ==========================================
 
 The logic figure is the plan's estimate. The sign-off's figure comes from the
@@ -457,9 +310,9 @@ drop up to them must be budgeted by the chip.
 =============  =======  ==========================================================
 level          share    measured, VDD and VSS
 =============  =======  ==========================================================
-``rps_top``    2%       1.14% and 1.46% (run S12)
-``rps_bank``   1%       0.56% and 0.56% (run S11)
-total          3%       1.69% and 2.03% (``scripts/ir_sum.py``, run MS2)
+``rps_top``    2%       1.14% and 1.46% (run S14)
+``rps_bank``   1%       0.56% and 0.56% (run S13)
+total          3%       1.69% and 2.03% (``scripts/ir_sum.py``, run MS3)
 =============  =======  ==========================================================
 
 Lookup latency
@@ -549,8 +402,10 @@ place of the top's netlist.
 
 Run H1 read the views of the earlier two-column layout back against the
 sign-off runs S6 (partition) and S8 (top), within 0.9 ps in every mode. The
-views of the current layouts matched the sign-off runs S11 and S12 exactly in
-run H2, with the constraints written and read back by OpenROAD.
+views of release 1.0's layouts matched the sign-off runs S11 and S12 exactly in
+run H2, with the constraints written and read back by OpenROAD, and again in
+run H3 after the port-delay parser was shared. The views of release 1.1 are
+read back in run H4.
 
 Estimates
 ---------
@@ -580,5 +435,8 @@ listed in ``tools/``.
 Runs S6 and S8 gave SIGNOFF PASS at both levels on the earlier two-column
 layout. On the layouts of release 1.0 ``make signoff`` on a clean checkout
 (run MS2) gave SIGNOFF PASS at both levels (runs S11 and S12), and every
-project check passed. The partition budgets of this version rebuilt both
-levels (run BT5), and no whole sign-off run has been made on those layouts.
+project check passed. On the layouts of release 1.1, built with the partition
+budgets of this version, ``make signoff`` on a clean checkout (run MS3,
+commit 771691a, 63 minutes at 8 threads) gave SIGNOFF PASS at both levels
+(runs S13 and S14), and every project check passed, the budget split and the
+scan exception proof among them.

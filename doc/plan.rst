@@ -512,14 +512,17 @@ split the cap as follows:
 ==================================================  ===========  ========================
 part                                                budget, ps   measured, ps
 ==================================================  ===========  ========================
-top trunk, ``clk`` pin to partition ``clk`` pins    335          318.6-324.6 (run BT2)
+top trunk, ``clk`` pin to partition ``clk`` pins    335          337.3-343.6 (run BT11)
 partition tree, ``clk`` pin to flops and SRAMs      200          95.3-170.1 (run F3)
 margin                                              65
-cap                                                 600          485.2 (run T6)
+cap                                                 600          495.1 (run T10)
 ==================================================  ===========  ========================
 
 The trunk's budget was 330 ps, with 70 ps of margin; the far pairs' trunk came
 within 0.3 ps of it once extracted (run R3), so 5 ps moved from the margin.
+Timed on the sign-off's extraction, which reads the trunk 10 to 15 ps slower
+than the router's own (run N1), the trunk takes up to 343.6 ps, 8.6 ps over
+its share, and the cap still holds with 104.9 ps to spare (runs BT11 and T10).
 
 The trunk runs up the spine on M7 at double spacing as a binary tree with
 equal branch lengths. Each pair's tap therefore sees the far pair's wire
@@ -560,9 +563,12 @@ of the early arrivals. The latest late arrival less the earliest early one
 adds the 5% derates of both paths and is reported beside it. Flat timing
 gives insertion and skew for each partition, each row and the top's own
 registers. Every partition reads 54.9 ps, every row 55.2 ps, the top's own
-registers 43.7 ps and the whole die 61.1 ps (run T6), so the row farthest from
-the clock pin keeps 38.9 ps of the skew limit and 114.8 ps of the insertion
-cap.
+registers 43.7 ps and the whole die 61.1 ps (run T6). On the sign-off's
+extraction of the final layouts every partition reads 61.0 ps, every row 61.3
+ps, the top's own registers 69.5 ps and the whole die 83.1 ps at SS (run T10),
+which keeps 16.9 ps of the skew limit and 104.9 ps of the insertion cap. At FF
+the whole die reads 100.8 ps, the top's own registers arriving from 215.9 ps
+and the partitions' flops up to 316.7 ps.
 
 Inside a partition the SRAM clock pins are taken off the macro tree and hung
 on the register tree, so they are balanced with the flops. Left on a tree of their
@@ -614,7 +620,7 @@ analysis draws each partition's current from the middle of its supply pins,
 so the current climbed a few straps near each partition's middle line. The
 dense M7 pairs over the middle and the closer M8 straps spread it, and the top
 read 1.32% and 1.16% (run S7). On the 3:2 partitions the top reads 1.14% and
-1.46% (run S12).
+1.46% (runs S12 and S14).
 
 The static drops of the two levels add, so the 3% limit per rail is shared
 out:
@@ -622,8 +628,8 @@ out:
 =============  =========  =============================
 level          IR drop    measured, VDD and VSS
 =============  =========  =============================
-``rps_top``    2%         1.14% and 1.46% (run S12)
-``rps_bank``   1%         0.56% and 0.56% (run S11)
+``rps_top``    2%         1.14% and 1.46% (run S14)
+``rps_bank``   1%         0.56% and 0.56% (run S13)
 total          3%         1.69% and 2.03%
 =============  =========  =============================
 

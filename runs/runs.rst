@@ -75,6 +75,10 @@ R6     rps_bank    c659c82    ECO          +22.7     0          +12.6 (FF)   n/a
 R6     rps_top     c659c82    ECO          +16.2     0          n/a          n/a       0      36,240 cells
 R8     rps_top     771691a    ECO          +16.3     0          +6.0 (FF)    n/a       0      35,464 cells, router's extraction
 T9     both        771691a    flat timing  +12.3     0          +10.1 (FF)   n/a       n/a    skew 83.1 ps, insertion 495.1
+S13    rps_bank    771691a    sign-off     +50.4     0          +10.3 (FF)   0         0      SIGNOFF PASS, recorded (MS3)
+S14    rps_top     771691a    sign-off     +32.0     0          +10.1 (FF)   0         0      SIGNOFF PASS, recorded (MS3)
+T10    both        771691a    flat timing  +12.3     0          +10.1 (FF)   n/a       n/a    skew 83.1 ps (100.8 at FF), insertion 495.1
+MS3    both        771691a    sign-off     +32.0     0          +10.1 (FF)   0         0      make signoff: both PASS, own checks pass, 63 min
 =====  ==========  =========  ===========  ========  =========  ===========  ========  =====  ============================
 
 Function runs
@@ -142,6 +146,8 @@ BT7    both        (tree)     partition budgets           on R5: request, releas
 BT8    both        c659c82    partition budgets           on R6: every side within budget, least +4.3 ps
 BT9    both        d960cb4    partition budgets           on R7, the sign-off's extraction: release inputs -9.4 ps
                                                           outside hold at FF
+BT11   both        771691a    partition budgets           MS3's split: every side within budget, as BT10
+SX3    both        771691a    scan exception proof        MS3's proof at SS and FF: passes, as SX1
 BT10   both        771691a    partition budgets           on R8: every side within budget, least +1.1 ps outside
                                                           hold on the request inputs
 EQ1    rps_bank    485c701    equivalence with the RTL    placed and routed netlists proved, 1,055 of 1,055 points,
@@ -176,8 +182,9 @@ EC3 and T5), "Survivor tests and the register broadcast case" (M4, M5, B3 to B5)
 checkout" (S9 to S12, MS2), "Release 1.0" (RL1 and RL2), "Equivalence of the
 partition with its RTL" (EQ1 to EQ3), "Partition budgets that both sides
 meet" (BT4 to BT10, SX1, SX2, R4, R6, R8, TS4, TS5, T8 and T9), "Hold repair at the north
-end" (N1 and N2) and "Survivor tests at both levels" (M6 and B6).
+end" (N1 and N2) and "Survivor tests at both levels" (M6 and B6). The runs of ``make signoff`` on
+release 1.1's layouts (MS3, S13, S14, T10, BT11 and SX3) are in "Release 1.1".
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
-(runs S2, S4, S6, S7, S8, S11 and S12), not by hand; the record check compares later runs with
+(runs S2, S4, S6, S7, S8, S11, S12, S13 and S14), not by hand; the record check compares later runs with
 it.

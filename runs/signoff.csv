@@ -3,33 +3,33 @@ rps_bank,bench_bank_lookups_per_cycle,0.992
 rps_bank,bench_latency_max_cycles,9
 rps_bank,bench_latency_min_cycles,9
 rps_bank,bench_lookups_per_cycle,3.95
-rps_bank,cell_area_um2,2018.54
+rps_bank,cell_area_um2,2007.52
 rps_bank,core_area_um2,6674.72
 rps_bank,die_area_um2,8778.33
 rps_bank,excepted_endpoints,0
 rps_bank,exceptions,1
-rps_bank,hold_slack_ns,0.012622
+rps_bank,hold_slack_ns,0.010251
 rps_bank,period_ns,1.0666
-rps_bank,power_mw,55.1432
-rps_bank,setup_slack_ns,0.110138
-rps_bank,synth_cells,10540
+rps_bank,power_mw,55.1606
+rps_bank,setup_slack_ns,0.050355
+rps_bank,synth_cells,10537
 rps_bank,timed_endpoints,15132
-rps_bank,wire_length_um,114260
+rps_bank,wire_length_um,108352
 rps_top,bench_bank_lookups_per_cycle,0.992
 rps_top,bench_latency_max_cycles,9
 rps_top,bench_latency_min_cycles,9
 rps_top,bench_lookups_per_cycle,3.95
-rps_top,cell_area_um2,5651.91
+rps_top,cell_area_um2,5452.29
 rps_top,core_area_um2,113857
 rps_top,die_area_um2,114685
-rps_top,excepted_endpoints,4
-rps_top,exceptions,5
-rps_top,hold_slack_ns,0.012279
+rps_top,excepted_endpoints,20
+rps_top,exceptions,6
+rps_top,hold_slack_ns,0.010106
 rps_top,latency_spread,0
 rps_top,max_delays_ns,11.0666
 rps_top,period_ns,1.0666
-rps_top,power_mw,452.256
-rps_top,setup_slack_ns,0.017559
-rps_top,synth_cells,22447
-rps_top,timed_endpoints,36364
-rps_top,wire_length_um,526248
+rps_top,power_mw,452.238
+rps_top,setup_slack_ns,0.032036
+rps_top,synth_cells,22530
+rps_top,timed_endpoints,36348
+rps_top,wire_length_um,516016

@@ -11,49 +11,54 @@ partition, `rps_bank`, each holding 512 groups and seven SRAMs.
 The RTL was frozen at commit aa0225d; one fix followed, at commit 642380a, where the lookup port range
 checked register data bits that the interface specification ignores. The partition stands at a 3:2
 outline (76.68 x 114.48 um, 1.49 tall for 1 wide, 53.7%) with its macros in three columns, and the top
-repairs hold in an ECO on its extracted routing.
+repairs hold in an ECO on the sign-off's extraction of its routing.
 
-`make signoff` on a clean checkout (run MS2, commit 1f511f3, 39 minutes at 8 threads) rebuilt both levels
-to GDS, ECOs included, read SIGNOFF PASS on the partition and on the top with its eight partitions, and
-passed every one of the project's own checks: flat timing, the scan shift, the four-state run, the
-latency table, the SLVT share, the floorplan targets and the drop sum across both levels. That signed
-off the design as it stood, and `signoff/pending` is empty.
+Each port group of the partition has its own budget, split so that both sides keep a margin at the worst
+of the eight positions, at both corners and in both modes (`doc/integration.rst`, Partition budgets).
+`make budget_table` splits every partition pin of the final layouts at its budget, and every side meets
+(run BT11). The setup paths into the partitions' scan inputs are false in the functional mode, with the
+proof `make scan_exception` (run SX3).
 
-Release 1.0 is commit dddc528, tagged `v1.0`. On the build of MS2, whose layouts the commits from
-1f511f3 to dddc528 leave unchanged, `signoff run signoff/NAME.toml --release` gave SIGNOFF PASS on both levels (runs RL1 and
-RL2), and `make handoff` read every handed-off view back within 0.1 ps of the sign-off (run H2).
+`make signoff` on a clean checkout (run MS3, commit 771691a, 63 minutes at 8 threads) rebuilt both
+levels to GDS, ECOs included, read SIGNOFF PASS on the partition (run S13) and on the top with its eight
+partitions (run S14), and passed every one of the project's own checks: the routed partition's equivalence
+proof, flat timing, the scan exception proof, the partition budgets, the scan shift, the four-state run,
+the latency table, the SLVT share, the floorplan targets and the drop sum across both levels.
+`signoff/pending` is empty.
 
-Commit 6957350 gave each partition port group its own budget, and both levels were rebuilt with them
-(run BT5). No whole sign-off run has been made on these layouts, so the current commit is not signed off.
-The figures below are those of release 1.0.
+Release 1.1 is tagged `v1.1`, on a commit whose changes after 771691a touch only documents and run
+records, so MS3's layouts stand for it. Its release runs (`signoff run signoff/NAME.toml --release` at both
+levels) and the hand-off read-back are runs RL3, RL4 and H4 in `runs/runs.rst`. Release 1.0 is tagged
+`v1.0`.
 
 ## Targets
 
-Figures name the run in `runs/` and the commit they come from. Runs S11 and S12 are the sign-off runs
-of MS2, and T7 and BT3 the flat timing of the same layouts.
+Figures name the run in `runs/` and the commit they come from. Runs S13 and S14 are the sign-off runs of
+MS3, and T10 and BT11 its flat timing and budget split, all on commit 771691a.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | partition +110.1 ps, top +17.6 ps, both levels flat +22.6 ps | S11, S12, T7; 1f511f3 |
-| hold at FF, 10 ps uncertainty | slack >= 0 | partition +12.6 ps, top +12.3 ps, flat +10.0 ps | S11, S12, T7 |
-| insertion delay, clock port to every flop and SRAM | <= 600 ps | 485.2 ps at SS | T7, 1f511f3 |
-| skew across both levels | <= 100 ps | 61.1 ps under one derate; every row 55.2 ps (121.1 ps from the latest late to the earliest early arrival) | T7, 1f511f3 |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | partition +50.4 ps, top +32.0 ps, both levels flat +12.3 ps | S13, S14, T10 |
+| hold at FF, 10 ps uncertainty | slack >= 0 | partition +10.3 ps, top +10.1 ps, flat +10.1 ps | S13, S14, T10 |
+| insertion delay, clock port to every flop and SRAM | <= 600 ps | 495.1 ps at SS | T10 |
+| skew across both levels | <= 100 ps | 83.1 ps under one derate (142.0 ps from the latest late to the earliest early arrival) | T10 |
+| partition budgets | both sides met at every position | every side of every group in both modes at SS and FF, least +1.1 ps (outside hold of the request inputs at FF) | BT11 |
 | lookup latency, every bank | <= 11 cycles, equal | 9 cycles on every bank and port (`doc/latency.rst`) | L2, 8ed72e4 |
-| lookups per cycle, groups spread | >= 3.9 | 3.95 | S11, 1f511f3 |
-| lookups per cycle, one bank | >= 0.9 | 0.992 | S11, 1f511f3 |
-| SLVT share of cells | <= 35% | partition 4.6%, top 14.2% | MS2, 1f511f3 |
-| partition outline | about 3:2 at 53% | 76.68 x 114.48 um, 1.49 at 53.7%; die area 8,778.3 um2 against 8,500 to 9,250 | S11; F3, 03728b1 |
-| partition pins | all on the spine-facing edge | 171 of 171 on the east edge | MS2 floorplan check |
-| plain channels between partitions | <= 12 um | 11.856 um | MS2 floorplan check |
-| routing layers | M1-M6 partition; M1-M7 top, M8/M9 power | as required | S11; S12 |
-| static IR drop per rail | <= 3%: 1% partition, 2% top | partition 0.56% and 0.56%, top 1.14% and 1.46%, sum 1.69% and 2.03% | S11; S12 |
-| DRC, router and LVS | no class beyond a stock block's | 0 router violations, DRC and LVS clean at both levels | S11; S12 |
-| scan | full scan, 18 chains | 18 chains shift their length and polarity | MS2, 1f511f3 |
-| no control output unknown after reset | four-state run | passes | MS2, 1f511f3 |
-| mutants caught | 26 of 30, 14 of 20 control | top 29 and 19, partition 28 and 18 | M6, b38c47d |
-| coverage, lines and branches | 90% | top 100% and 98.5%, partition 100% and 97.7% | S12; S11 |
-| cells | 22,000 per partition, 16,000 top (estimates) | 10,540 and 22,447 synthesized; 12,635 and 37,253 placed | S11; S12 |
-| power on the workload, TT | (estimate 310 mW) | partition 55.1 mW, block 452.3 mW | S11; S12 |
+| lookups per cycle, groups spread | >= 3.9 | 3.95 | S13 |
+| lookups per cycle, one bank | >= 0.9 | 0.992 | S13 |
+| SLVT share of cells | <= 35% | partition 5.0%, top 14.1% | MS3 |
+| partition outline | about 3:2 at 53% | 76.68 x 114.48 um, 1.49 at 53.7%; die area 8,778.3 um2 against 8,500 to 9,250 | S13; F3, 03728b1 |
+| partition pins | all on the spine-facing edge | 171 of 171 on the east edge | MS3 floorplan check |
+| plain channels between partitions | <= 12 um | 11.856 um | MS3 floorplan check |
+| routing layers | M1-M6 partition; M1-M7 top, M8/M9 power | as required | S13; S14 |
+| static IR drop per rail | <= 3%: 1% partition, 2% top | partition 0.56% and 0.56%, top 1.14% and 1.46%, sum 1.69% and 2.03% | S13; S14; MS3 |
+| DRC, router and LVS | no class beyond a stock block's | 0 router violations, DRC and LVS clean at both levels | S13; S14 |
+| scan | full scan, 18 chains | 18 chains shift their length and polarity | MS3 |
+| no control output unknown after reset | four-state run | passes | MS3 |
+| mutants caught | 26 of 30, 14 of 20 control | top 29 and 19, partition 28 and 18 | S14; S13 |
+| coverage, lines and branches | 90% | top 100% and 98.5%, partition 100% and 97.7% | S14; S13 |
+| cells | 22,000 per partition, 16,000 top (estimates) | 10,537 and 22,530 synthesized; 12,461 and 35,464 after the ECO | S13; S14 |
+| power on the workload, TT | (estimate 310 mW) | partition 55.2 mW, block 452.2 mW | S13; S14 |
 
 The partition is half its planned size because its logic came out smaller than estimated with the
 largest in-flight table the record memory allows (32 entries); nothing was added to reach a size.
@@ -73,6 +78,8 @@ make gds BLOCK=rps_top
 make handoff                     # GDS, LEF, Liberty, netlist, SPEF and SDC of each level, in build/LEVEL/handoff,
                                  # read back against the sign-off reports
 make flat_timing                 # both levels flat, each mode at SS and FF
+make budget_table                # doc/budgets.rst: each side of every partition pin against its budget
+make scan_exception              # the proof of the functional-mode false path into the partitions' scan inputs
 make scan_shift                  # the final netlists shift through all 18 chains
 make four_state random_start     # the project's own simulations of reset
 make latency_table               # doc/latency.rst from the testbench
@@ -107,21 +114,29 @@ constraint checks of both levels on their placed layouts, and the floorplan and 
 
 ## Known misses and limits
 
-- The partition budgets split each output in the opposite sense to the sign-off's timer, which reads
-  every output's inside 20.9 ps looser in setup at SS and 12.7 ps looser in hold at FF, and they are
-  checked for hold at FF only. At SS the outside misses its hold share on five output groups, by up to
-  28.0 ps on the response of `u_bank0` (run BT5). Flat timing meets. See the design review, rows R26
-  to R29.
-- The north end's inputs carry more hold cells than their 10 ps margin needs: 22.5 to 82.0 ps of hold
-  slack at FF after the ECO on run R3's layout. Why the repair overshoots was not found.
+- The budget split times an input's inside with the transition that the top delivers, not with the
+  `BUFx4` driver of the partition's constraints, so the inside can read above the partition's own timing
+  (design review, row R29; 6.5 ps on the request inputs at FF on run R6's layouts). The split credits
+  neither side with the clock reconvergence pessimism that a flat path recovers, and the typical corner
+  is not split.
+- The top keeps its share of the partitions' input hold budgets only because its ECO repairs with 35 ps
+  of hold uncertainty at the partitions' `clk` pins. That figure was set from the request inputs' inside
+  hold on one layout, not from the budgets, and the least outside margin is +1.1 ps (run BT11).
 - Mutant survivors (run M6): top 18 (equivalent, argued from the RTL) and 107 (a `HYSTERESIS` write of 0,
   which the top's port never passes to a bank); partition 7 (a mode count of 16, which the top's ports
   can't produce), 17 (seen at the top's ports only in timing and in how many mode changes wait, which
   the interface specification leaves free), and 101 and 102 (equivalent, argued from the RTL). The
   partition pin bench (`make bank_pins`) fails on 7, 17 and 107, but no sign-off configuration runs it,
   so they still count as survivors. See `runs/m6-survivor-tests.rst`.
-- Skew is judged under one derate. Taken from the latest late arrival to the earliest early one, which
-  adds both paths' 5% derates, it reads 121.1 ps.
+- The ECO picks its port delays' reference pin with both corners loaded, and the sign-off with one, so
+  the north end's inputs keep about 8 ps of hold above the margin at FF (run N2). The ECO's own report
+  after the repair reads the router's extraction, which reads the top's clock trunk 10 to 15 ps faster at
+  FF than the sign-off's.
+- Skew is judged at SS under one derate. At FF it reads 100.8 ps, 0.8 ps over the limit: the top's own
+  registers arrive from 215.9 ps and the partitions' flops up to 316.7 ps (run T10). Taken from the
+  latest late arrival to the earliest early one, which adds both paths' 5% derates, it reads 142.0 ps at
+  SS. The top's clock trunk takes up to 343.6 ps on the sign-off's extraction, 8.6 ps over its share in
+  the plan, while the whole tree stays within its 600 ps cap (run BT11).
 - The SRAM figures rest on typical-only views and are estimates.
 - The sign-off's proof of the partition against the RTL leaves 43 of its 9,137 compare points to random
   cycles (runs S1 and S6): bits 44:40 of a group's fanout in `u_lookup.last_word` and in the state
