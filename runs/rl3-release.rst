@@ -46,3 +46,33 @@ in the router's sense; 1.1's reads the sign-off's extraction in the sign-off's
 sense, so the two columns differ in method as well as layout. The partition's
 setup moved from its migration outputs to an internal adder path into the
 state buffer as its port budgets tightened.
+
+Release runs
+------------
+
+Commit 420286f is tagged ``v1.1``. Its changes after 771691a touch only the
+README, the notes, the run records and ``runs/signoff.csv``. On a checkout of
+the tag, with MS3's build, ``signoff run signoff/NAME.toml --release`` ran at
+each level in turn:
+
+.. code-block:: text
+
+   SIGNOFF PASS rps_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rps_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The record check compared each level's figures with the rows that MS3 wrote
+into ``runs/signoff.csv`` and found them equal. ``make handoff`` then wrote
+every view of both levels from the same build and read them back in
+OpenROAD (run H4):
+
+.. code-block:: text
+
+   PASS rps_bank func setup SS: +50.4 ps read back, +50.4 ps at sign-off, +0.0 ps apart (tolerance 2.0 ps)
+   PASS rps_bank func hold FF: +10.3 ps read back, +10.3 ps at sign-off, -0.0 ps apart (tolerance 2.0 ps)
+   PASS rps_top func setup SS: +32.0 ps read back, +32.0 ps at sign-off, -0.0 ps apart (tolerance 2.0 ps)
+   PASS rps_top func hold FF: +10.1 ps read back, +10.1 ps at sign-off, +0.0 ps apart (tolerance 2.0 ps)
+   (the shift mode alike)
+   handoff: every read-back passed
+
+The partition's handed-off constraints carry each corner's own hold budgets.
+The typical corner's views were written but not read back.

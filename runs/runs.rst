@@ -79,6 +79,9 @@ S13    rps_bank    771691a    sign-off     +50.4     0          +10.3 (FF)   0  
 S14    rps_top     771691a    sign-off     +32.0     0          +10.1 (FF)   0         0      SIGNOFF PASS, recorded (MS3)
 T10    both        771691a    flat timing  +12.3     0          +10.1 (FF)   n/a       n/a    skew 83.1 ps (100.8 at FF), insertion 495.1
 MS3    both        771691a    sign-off     +32.0     0          +10.1 (FF)   0         0      make signoff: both PASS, own checks pass, 63 min
+RL3    rps_bank    420286f    release      +50.4     0          +10.3 (FF)   0         0      SIGNOFF PASS with --release
+RL4    rps_top     420286f    release      +32.0     0          +10.1 (FF)   0         0      SIGNOFF PASS with --release
+H4     both        420286f    hand-off     +32.0     0          +10.1 (FF)   n/a       n/a    views read back, S13 and S14 exactly
 =====  ==========  =========  ===========  ========  =========  ===========  ========  =====  ============================
 
 Function runs
@@ -183,7 +186,8 @@ checkout" (S9 to S12, MS2), "Release 1.0" (RL1 and RL2), "Equivalence of the
 partition with its RTL" (EQ1 to EQ3), "Partition budgets that both sides
 meet" (BT4 to BT10, SX1, SX2, R4, R6, R8, TS4, TS5, T8 and T9), "Hold repair at the north
 end" (N1 and N2) and "Survivor tests at both levels" (M6 and B6). The runs of ``make signoff`` on
-release 1.1's layouts (MS3, S13, S14, T10, BT11 and SX3) are in "Release 1.1".
+release 1.1's layouts (MS3, S13, S14, T10, BT11 and SX3) and the release runs on it (RL3, RL4 and
+H4) are in "Release 1.1".
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
 (runs S2, S4, S6, S7, S8, S11, S12, S13 and S14), not by hand; the record check compares later runs with

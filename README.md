@@ -26,10 +26,10 @@ proof, flat timing, the scan exception proof, the partition budgets, the scan sh
 the latency table, the SLVT share, the floorplan targets and the drop sum across both levels.
 `signoff/pending` is empty.
 
-Release 1.1 is tagged `v1.1`, on a commit whose changes after 771691a touch only documents and run
-records, so MS3's layouts stand for it. Its release runs (`signoff run signoff/NAME.toml --release` at both
-levels) and the hand-off read-back are runs RL3, RL4 and H4 in `runs/runs.rst`. Release 1.0 is tagged
-`v1.0`.
+Release 1.1 is commit 420286f, tagged `v1.1`. Its changes after 771691a touch only documents and run
+records, so MS3's layouts stand for it. On MS3's build, `signoff run signoff/NAME.toml --release` gave
+SIGNOFF PASS on both levels (runs RL3 and RL4), and `make handoff` read every handed-off view back at
+the sign-off's figures (run H4). Release 1.0 is tagged `v1.0`.
 
 ## Targets
 
