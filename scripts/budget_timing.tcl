@@ -9,36 +9,26 @@ proc fail {message} {
     puts "FAIL $::corner $::mode: $message"
 }
 
-# Port groups of the partition, by mode. scan_en is held at 0 in the functional mode and has no path there.
-# Shift times every group as well, since its hold paths are those of the functional mode.
-set groups [dict get {
-    func {
-        request    {req_valid req_data[*]}
-        response   {rsp_valid rsp_data[*]}
-        release    {rsp_release[*]}
-        slot_req   {slot_req}
-        init_done  {init_done}
-        load_index {load_index[*]}
-        marker_*   {marker_valid marker_data[*] marker_ready}
-        ack_*      {ack_valid ack_data[*] ack_ready}
-        mode_*     {mode_valid mode_data[*] mode_ready}
-        scan       {scan_in[*] scan_out[*]}
-        reset      {rst_n}
-    }
-    shift {
-        request    {req_valid req_data[*]}
-        response   {rsp_valid rsp_data[*]}
-        release    {rsp_release[*]}
-        slot_req   {slot_req}
-        init_done  {init_done}
-        load_index {load_index[*]}
-        marker_*   {marker_valid marker_data[*] marker_ready}
-        ack_*      {ack_valid ack_data[*] ack_ready}
-        mode_*     {mode_valid mode_data[*] mode_ready}
-        scan       {scan_en scan_in[*] scan_out[*]}
-        reset      {rst_n}
-    }
-} $mode]
+# Port groups of the partition. Shift times every group as well, since its hold paths are those of the
+# functional mode, and its scan group takes scan_en, which the functional mode holds at 0.
+set groups {
+    request    {req_valid req_data[*]}
+    response   {rsp_valid rsp_data[*]}
+    release    {rsp_release[*]}
+    slot_req   {slot_req}
+    init_done  {init_done}
+    load_index {load_index[*]}
+    marker_*   {marker_valid marker_data[*] marker_ready}
+    ack_*      {ack_valid ack_data[*] ack_ready}
+    mode_*     {mode_valid mode_data[*] mode_ready}
+    scan       {scan_in[*] scan_out[*]}
+    reset      {rst_n}
+}
+switch -- $mode {
+    func {}
+    shift { dict set groups scan {scan_en scan_in[*] scan_out[*]} }
+    default { error "no port groups for mode $mode" }
+}
 
 # Functional interfaces of the top, for the clock arrival at the registers behind their ports. Bits that
 # the interface specification leaves unread or constant have no register.
