@@ -82,6 +82,7 @@ MS3    both        771691a    sign-off     +32.0     0          +10.1 (FF)   0  
 RL3    rps_bank    420286f    release      +50.4     0          +10.3 (FF)   0         0      SIGNOFF PASS with --release
 RL4    rps_top     420286f    release      +32.0     0          +10.1 (FF)   0         0      SIGNOFF PASS with --release
 H4     both        420286f    hand-off     +32.0     0          +10.1 (FF)   n/a       n/a    views read back, S13 and S14 exactly
+R9     rps_top     59c2670    ECO          +16.3     0          +6.0 (FF)    n/a       0      uncertainty taken off after the round: final DEF as MS3's
 =====  ==========  =========  ===========  ========  =========  ===========  ========  =====  ============================
 
 Function runs
