@@ -83,6 +83,7 @@ RL3    rps_bank    420286f    release      +50.4     0          +10.3 (FF)   0  
 RL4    rps_top     420286f    release      +32.0     0          +10.1 (FF)   0         0      SIGNOFF PASS with --release
 H4     both        420286f    hand-off     +32.0     0          +10.1 (FF)   n/a       n/a    views read back, S13 and S14 exactly
 R9     rps_top     59c2670    ECO          +16.3     0          +6.0 (FF)    n/a       0      uncertainty taken off after the round: final DEF as MS3's
+T11    both        0e95b51    flat timing  +12.3     0          +10.1 (FF)   n/a       n/a    skew judged at FF too: 100.8 ps, FAIL
 =====  ==========  =========  ===========  ========  =========  ===========  ========  =====  ============================
 
 Function runs
@@ -188,7 +189,8 @@ partition with its RTL" (EQ1 to EQ3), "Partition budgets that both sides
 meet" (BT4 to BT10, SX1, SX2, R4, R6, R8, TS4, TS5, T8 and T9), "Hold repair at the north
 end" (N1 and N2) and "Survivor tests at both levels" (M6 and B6). The runs of ``make signoff`` on
 release 1.1's layouts (MS3, S13, S14, T10, BT11 and SX3) and the release runs on it (RL3, RL4 and
-H4) are in "Release 1.1".
+H4) are in "Release 1.1". Skew at both corners on those layouts (T11) is in "Skew judged at both
+corners".
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
 (runs S2, S4, S6, S7, S8, S11, S12, S13 and S14), not by hand; the record check compares later runs with

@@ -1,6 +1,6 @@
 # LIMITS
-# Insertion delay and skew caps in ps, from the specification's Targets section. They are judged at the
-# slow corner in the functional mode, where the clock tree is the same as in shift.
+# Insertion delay and skew caps in ps, from the specification's Targets section. Skew names no corner, so
+# it is judged in every run. The insertion cap is the slow corner's.
 set insertion_limit 600.0
 set skew_limit 100.0
 set slack_limit 0.0
@@ -153,10 +153,10 @@ foreach group [lsort -dictionary [dict keys $groups]] {
 }
 
 judge "clock pins timed" [llength $unclocked] "0 without arrival" [expr {[llength $unclocked] == 0 && [dict size $names] > 0}]
-if {$corner eq "SS" && $mode eq "func"} {
+if {$corner eq "SS"} {
   judge "insertion delay, ps" [format %.1f $insertion] "<= $insertion_limit" [expr {$insertion <= $insertion_limit}]
-  judge "skew, ps" [format %.1f $skew] "<= $skew_limit" [expr {$skew <= $skew_limit}]
 }
+judge "skew, ps" [format %.1f $skew] "<= $skew_limit" [expr {$skew <= $skew_limit}]
 
 # REPORT
 set report "$out/${corner}_$mode.rpt"
