@@ -26,10 +26,16 @@ close $channel
 file delete $sdc.written
 
 # REFERENCE ARRIVALS
-# Timers read a reference pin differently. The sign-off's adds the pin's late arrival to a -max delay and
-# its early arrival to a -min delay, where the layout tool's timer took the early arrival for the top's -max
-# output delays too, 65 ps earlier. Each delay is therefore written with the arrival as a number.
-set arrivals {}
+# Timers read a reference pin differently, so each delay is written with its reference pin's arrival as a
+# number, in the sign-off's sense (flow/port_delays.tcl).
+lassign [resolve_port_delays $text {max min}] arrivals delays
+if {[dict size $arrivals] == 0} {
+    error "handoff: the constraints of $source_sdc name no reference pin, so their port delays ignore the tree"
+}
+set resolved [dict create]
+foreach item $delays {
+    dict set resolved [lindex $item 3] [lindex $item 4]
+}
 set lines {}
 set rewritten 0
 foreach line [split $text \n] {
@@ -39,27 +45,13 @@ foreach line [split $text \n] {
     if {[string match set_driving_cell* $line]} {
         regsub { -library \S+} $line {} line
     }
-
-    set port_delay [parse_port_delay $line]
-    if {[llength $port_delay]} {
-        lassign $port_delay direction delay options name objects
-        if {![dict exists $arrivals $name]} {
-            set pin [get_pins $name]
-            dict set arrivals $name [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
-        }
-        lassign [dict get $arrivals $name] late early
-        if {[regexp -- {-max} $options] == [regexp -- {-min} $options] || [regexp -- {-clock_fall} $options]} {
-            error "handoff: no single side or a falling edge in: $line"
-        }
-        set arrival [expr {[regexp -- {-max} $options] ? $late : $early}]
-        set delay [expr {$direction eq "input" ? $delay + $arrival : $delay - $arrival}]
-        set line [format "set_%s_delay %.4f %s %s" $direction $delay $options $objects]
+    if {[dict exists $resolved $line]} {
+        set line [dict get $resolved $line]
         incr rewritten
+    } elseif {[string match "*-reference_pin*" $line]} {
+        error "handoff: a reference pin is left in: $line"
     }
     lappend lines $line
-}
-if {[dict size $arrivals] == 0} {
-    error "handoff: the constraints of $source_sdc name no reference pin, so their port delays ignore the tree"
 }
 
 # DERIVATION
