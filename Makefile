@@ -13,7 +13,7 @@ PARTITION_LEFS :=
 PARTITION_SLOW_LIBS :=
 PARTITION_FAST_LIBS :=
 PARTITION_TYPICAL_LIBS :=
-PARTITION_CLOCK_REPORT :=
+PARTITION_BUDGET_LIBS :=
 PARTITION_GDS :=
 -include flow/$(BLOCK)/level.mk
 PARTITION_VIEWS := $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS)
@@ -21,13 +21,15 @@ PARTITION_VIEWS := $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIB
 RTL_FILES ?= $(wildcard rtl/*.sv)
 SDC_FUNC := constraints/$(BLOCK).func.sdc
 SDC_SHIFT := constraints/$(BLOCK).shift.sdc
+SDC_SOURCED := $(wildcard constraints/$(BLOCK).hold.sdc)
 
 export BLOCK THREADS BUILD SYNTH_DIR SDC_FUNC SDC_SHIFT
-export PARTITION_LEFS PARTITION_SLOW_LIBS PARTITION_FAST_LIBS PARTITION_TYPICAL_LIBS PARTITION_CLOCK_REPORT
+export PARTITION_LEFS PARTITION_SLOW_LIBS PARTITION_FAST_LIBS PARTITION_TYPICAL_LIBS
 export SYNTH_RTL = $(RTL_FILES)
 export SYNTH_SDC = $(SDC_FUNC)
 
-FLOW_COMMON := flow/common.tcl flow/port_delays.tcl flow/scan.tcl flow/checks.tcl flow/$(BLOCK)/setup.tcl $(PARTITION_VIEWS)
+FLOW_COMMON := flow/common.tcl flow/port_delays.tcl flow/scan.tcl flow/checks.tcl flow/$(BLOCK)/setup.tcl $(PARTITION_VIEWS) \
+  $(SDC_SOURCED)
 KIT_SETTINGS := PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS SLOW_LIBS MACRO_LIBS DONT_USE
 
 .PHONY: synth floorplan place cts route final gds eco abstract picture check_floorplan clean_layout clean FORCE
@@ -46,7 +48,7 @@ endef
 synth: $(BUILD)/synth.v
 
 $(STAMPS)/synth: $(PARTITION_VIEWS) FORCE
-	$(call stamp_inputs,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(PARTITION_VIEWS),RTL_FILES $(KIT_SETTINGS))
+	$(call stamp_inputs,$(RTL_FILES) $(SDC_FUNC) $(SDC_SOURCED) tools/synth.tcl $(PARTITION_VIEWS),RTL_FILES $(KIT_SETTINGS))
 
 $(BUILD)/synth.v: $(STAMPS)/synth
 	@mkdir -p $(BUILD)/logs
@@ -71,7 +73,7 @@ $(BUILD)/place.odb: $(STAMPS)/place
 	$(call run_layout,flow/place.tcl,$(BUILD)/logs/place.log) || (tail -20 $(BUILD)/logs/place.log; exit 1)
 
 $(STAMPS)/cts: $(BUILD)/place.odb FORCE
-	$(call stamp_inputs,$(BUILD)/place.odb $(SDC_FUNC) $(SDC_SHIFT) flow/cts.tcl flow/$(BLOCK)/clock.tcl $(FLOW_COMMON) $(wildcard $(PARTITION_CLOCK_REPORT)),$(KIT_SETTINGS))
+	$(call stamp_inputs,$(BUILD)/place.odb $(SDC_FUNC) $(SDC_SHIFT) flow/cts.tcl flow/$(BLOCK)/clock.tcl $(FLOW_COMMON),$(KIT_SETTINGS))
 
 $(BUILD)/cts.odb: $(STAMPS)/cts
 	$(call run_layout,flow/cts.tcl,$(BUILD)/logs/cts.log) || (tail -20 $(BUILD)/logs/cts.log; exit 1)
@@ -88,16 +90,18 @@ $(BUILD)/route.odb: $(STAMPS)/route
 	$(call run_layout,flow/route.tcl,$(BUILD)/logs/route.log) || (tail -20 $(BUILD)/logs/route.log; exit 1)
 
 # The ECO repairs the routed database on the sign-off's extraction of the routed DEF, and routes again only
-# the nets that it touched. With nothing to repair it saves the routed database as it was read.
+# the nets that it touched. With nothing to repair it saves the routed database as it was read. A level
+# with partitions times them at the fast corner on their budget views.
 $(BUILD)/route.spef: $(BUILD)/route.odb flow/extract.tcl $(PARTITION_LEFS)
 	DEF=$(BUILD)/route.def CORNER=routed SPEF=$@ $(call run_extraction,flow/extract.tcl,$(BUILD)/logs/route_spef.log) \
 	  || (tail -20 $(BUILD)/logs/route_spef.log; exit 1)
 
 $(STAMPS)/eco: $(BUILD)/route.odb $(BUILD)/route.spef FORCE
-	$(call stamp_inputs,$(BUILD)/route.odb $(BUILD)/route.spef $(SDC_FUNC) flow/eco.tcl flow/$(BLOCK)/eco.tcl $(FLOW_COMMON),$(KIT_SETTINGS) LAYOUT_HOLD_OPTIONS)
+	$(call stamp_inputs,$(BUILD)/route.odb $(BUILD)/route.spef $(SDC_FUNC) flow/eco.tcl flow/$(BLOCK)/eco.tcl $(FLOW_COMMON) $(PARTITION_BUDGET_LIBS),$(KIT_SETTINGS) LAYOUT_HOLD_OPTIONS)
 
 $(BUILD)/eco.odb: $(STAMPS)/eco
-	$(call run_layout,flow/eco.tcl,$(BUILD)/logs/eco.log) || (tail -20 $(BUILD)/logs/eco.log; exit 1)
+	PARTITION_FAST_LIBS="$(or $(PARTITION_BUDGET_LIBS),$(PARTITION_FAST_LIBS))" \
+	  $(call run_layout,flow/eco.tcl,$(BUILD)/logs/eco.log) || (tail -20 $(BUILD)/logs/eco.log; exit 1)
 
 # The final database is saved as DEF for the sign-off, with its netlist, before it is extracted.
 $(STAMPS)/final: $(BUILD)/eco.odb FORCE
@@ -138,7 +142,8 @@ ABSTRACT_FROM ?= final
 ABSTRACT := $(BUILD)/abstract
 export ABSTRACT_FROM FAST_LIBS TYPICAL_LIBS
 
-abstract: $(ABSTRACT)/$(BLOCK).lef $(ABSTRACT)/$(BLOCK)_slow.lib $(ABSTRACT)/$(BLOCK)_fast.lib $(ABSTRACT)/$(BLOCK)_typical.lib
+abstract: $(ABSTRACT)/$(BLOCK).lef $(ABSTRACT)/$(BLOCK)_slow.lib $(ABSTRACT)/$(BLOCK)_fast.lib $(ABSTRACT)/$(BLOCK)_typical.lib \
+  $(ABSTRACT)/$(BLOCK)_fast_budget.lib
 
 $(STAMPS)/abstract: $(BUILD)/$(ABSTRACT_FROM).odb FORCE
 	$(call stamp_inputs,$(BUILD)/$(ABSTRACT_FROM).odb $(SDC_FUNC) flow/abstract.tcl $(FLOW_COMMON),ABSTRACT_FROM FAST_LIBS TYPICAL_LIBS $(KIT_SETTINGS))
@@ -147,6 +152,10 @@ $(ABSTRACT)/$(BLOCK)_%.lib: $(STAMPS)/abstract
 	CORNER=$* $(call run_layout,flow/abstract.tcl,$(BUILD)/logs/abstract_$*.log) || (tail -20 $(BUILD)/logs/abstract_$*.log; exit 1)
 
 $(ABSTRACT)/$(BLOCK).lef: $(ABSTRACT)/$(BLOCK)_slow.lib
+
+# The fast corner's session also writes the view whose input hold requirements are the budgets.
+$(ABSTRACT)/$(BLOCK)_fast_budget.lib: $(ABSTRACT)/$(BLOCK)_fast.lib
+	@test -f $@ || { echo "$@ is missing after the fast view"; exit 1; }
 
 # PICTURE
 # Of the placement by default; PICTURE_FROM=final draws the routed layout.
@@ -311,7 +320,8 @@ scan_exception: flat_extraction
 # when every session has run to its end, and the target fails when a side is over its budget. make signoff
 # writes the table under build/ instead of into doc/.
 BUDGET_OUT := build/budget
-BUDGET_RUN ?= BT1
+COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)
+BUDGET_RUN ?= BT-$(COMMIT)
 BUDGET_DOC ?= doc/budgets.rst
 BUDGET_SESSIONS := SS_func FF_func SS_shift FF_shift
 
@@ -423,9 +433,11 @@ bank_pins:
 # of its routed netlist, then the project's own checks across the levels. Every step runs to its end, so
 # one failure leaves the others' reports, and the target fails when any step failed. The command exits 0
 # on OPEN, whose items stand in signoff/pending.
-# SIGNOFF_OPTIONS=--record writes both levels' figures into runs/signoff.csv.
+# SIGNOFF_OPTIONS=--record writes both levels' figures into runs/signoff.csv. SIGNOFF_RUN names the run in
+# the budget table that it writes.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_OPTIONS ?=
+SIGNOFF_RUN ?= MS-$(COMMIT)
 IR_LIMIT := 3.0
 
 signoff:
@@ -441,7 +453,7 @@ signoff:
 	run $(MAKE) check_vt_share; \
 	run $(MAKE) flat_timing; \
 	run $(MAKE) scan_exception; \
-	run $(MAKE) budget_table BUDGET_DOC=$(BUDGET_OUT)/budgets.rst; \
+	run $(MAKE) budget_table BUDGET_DOC=$(BUDGET_OUT)/budgets.rst BUDGET_RUN=$(SIGNOFF_RUN); \
 	run $(MAKE) scan_shift; \
 	run $(MAKE) four_state; \
 	run $(MAKE) latency_table; \
@@ -494,7 +506,7 @@ $(HANDOFF)/$(BLOCK)_%.spef: $(BUILD)/final.odb flow/extract.tcl $(PARTITION_LEFS
 	  || (tail -20 $(BUILD)/logs/handoff_spef_$*.log; exit 1)
 
 # The constraints of each mode at each corner, with the clock arrivals that their port budgets refer to.
-$(HANDOFF)/$(BLOCK).%.sdc: $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/final.def $(HANDOFF_CORNERS:%=$(HANDOFF)/$(BLOCK)_%.spef) \
+$(HANDOFF)/$(BLOCK).%.sdc: $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SOURCED) $(BUILD)/final.def $(HANDOFF_CORNERS:%=$(HANDOFF)/$(BLOCK)_%.spef) \
   flow/handoff_sdc.tcl flow/common.tcl flow/port_delays.tcl $(PARTITION_VIEWS)
 	MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) HANDOFF=$(HANDOFF) \
 	  $(call run_handoff_constraints,flow/handoff_sdc.tcl,$(BUILD)/logs/handoff_sdc_$*.log) || (tail -20 $(BUILD)/logs/handoff_sdc_$*.log; exit 1)

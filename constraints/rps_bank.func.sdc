@@ -26,62 +26,42 @@ set_load 4 $outputs
 
 # PORT BUDGETS
 # Each crossing is registered on both sides of the partition edge. Each group's outside share, -max for
-# setup and -min for hold, splits the slack that flat timing left at the worst of the eight partitions
-# equally between the two sides, from run BT6 (integration notes, section Partition budgets).
+# setup here and -min for hold in the hold budgets, splits the slack that flat timing left at the worst of
+# the eight partitions equally between the two sides. Each line ends with the run that set it (integration
+# notes, section Partition budgets).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Hold budgets are given for the fast and the slow corner. At the slow corner the top's registers behind
-# the outputs are clocked later against the partition's by the derates of the slower tree, so those outputs
-# hold longer there. The sign-off names the corner in SIGNOFF_ROLE; the typical corner and sessions that
-# load several corners take the fast one.
-proc hold_budget {fast slow} {
-    set role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "fast"}]
-    expr {$role eq "slow" ? $slow : $fast}
-}
-
 # Request and response
-set_input_delay {*}$outside -max 675 [get_ports {req_valid req_data[*]}]
-set_input_delay {*}$outside -min [hold_budget -35 -35] [get_ports {req_valid req_data[*]}]
-set_input_delay {*}$outside -max 660 [get_ports {rsp_release[*]}]
-set_input_delay {*}$outside -min [hold_budget -30 -30] [get_ports {rsp_release[*]}]
-set_output_delay {*}$outside -max 615 [get_ports {rsp_valid rsp_data[*]}]
-set_output_delay {*}$outside -min [hold_budget -25 -85] [get_ports {rsp_valid rsp_data[*]}]
-set_output_delay {*}$outside -max 625 [get_ports slot_req]
-set_output_delay {*}$outside -min [hold_budget -20 -80] [get_ports slot_req]
+set_input_delay {*}$outside -max 675 [get_ports {req_valid req_data[*]}]          ;# BT6
+set_input_delay {*}$outside -max 660 [get_ports {rsp_release[*]}]                 ;# BT6
+set_output_delay {*}$outside -max 615 [get_ports {rsp_valid rsp_data[*]}]         ;# BT6
+set_output_delay {*}$outside -max 625 [get_ports slot_req]                        ;# BT6
 
 # Load index and reset
-set_input_delay {*}$outside -max 765 [get_ports {load_index[*]}]
-set_input_delay {*}$outside -min [hold_budget 5 5] [get_ports {load_index[*]}]
-set_input_delay {*}$outside -max 635 [get_ports rst_n]
-set_input_delay {*}$outside -min [hold_budget -30 -30] [get_ports rst_n]
-set_output_delay {*}$outside -max 620 [get_ports init_done]
-set_output_delay {*}$outside -min [hold_budget -25 -100] [get_ports init_done]
+set_input_delay {*}$outside -max 765 [get_ports {load_index[*]}]                  ;# BT6
+set_input_delay {*}$outside -max 635 [get_ports rst_n]                            ;# BT6
+set_output_delay {*}$outside -max 620 [get_ports init_done]                       ;# BT6
 
 # Marker insert
 # marker_ready drives the enable of the marker output register inside the partition.
-set_input_delay {*}$outside -max 625 [get_ports marker_ready]
-set_input_delay {*}$outside -min [hold_budget -15 -15] [get_ports marker_ready]
-set_output_delay {*}$outside -max 775 [get_ports {marker_valid marker_data[*]}]
-set_output_delay {*}$outside -min [hold_budget -30 -75] [get_ports {marker_valid marker_data[*]}]
+set_input_delay {*}$outside -max 625 [get_ports marker_ready]                     ;# BT6
+set_output_delay {*}$outside -max 775 [get_ports {marker_valid marker_data[*]}]   ;# BT6
 
 # Marker acknowledgment
-set_input_delay {*}$outside -max 690 [get_ports {ack_valid ack_data[*]}]
-set_input_delay {*}$outside -min [hold_budget -20 -20] [get_ports {ack_valid ack_data[*]}]
-set_output_delay {*}$outside -max 765 [get_ports ack_ready]
-set_output_delay {*}$outside -min [hold_budget 0 -20] [get_ports ack_ready]
+set_input_delay {*}$outside -max 690 [get_ports {ack_valid ack_data[*]}]          ;# BT6
+set_output_delay {*}$outside -max 765 [get_ports ack_ready]                       ;# BT6
 
 # Mode change
 # mode_ready drives the enable of the mode output register inside the partition.
-set_input_delay {*}$outside -max 645 [get_ports mode_ready]
-set_input_delay {*}$outside -min [hold_budget -15 -15] [get_ports mode_ready]
-set_output_delay {*}$outside -max 740 [get_ports {mode_valid mode_data[*]}]
-set_output_delay {*}$outside -min [hold_budget -30 -75] [get_ports {mode_valid mode_data[*]}]
+set_input_delay {*}$outside -max 645 [get_ports mode_ready]                       ;# BT6
+set_output_delay {*}$outside -max 740 [get_ports {mode_valid mode_data[*]}]       ;# BT6
 
 # Scan
 # The top declares the setup paths into the scan inputs false in this mode, and the partition still times
 # them against the ordinary budget, so no endpoint is left open.
-set_input_delay {*}$outside -max 590 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min [hold_budget 15 15] [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 830 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min [hold_budget -15 -40] [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 590 [get_ports {scan_in[*]}]                     ;# BT6
+set_output_delay {*}$outside -max 830 [get_ports {scan_out[*]}]                   ;# BT6
+
+# Hold budgets
+source [file join [file dirname [info script]] rps_bank.hold.sdc]

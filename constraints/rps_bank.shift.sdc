@@ -28,41 +28,25 @@ set_load 4 $outputs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-proc hold_budget {fast slow} {
-    set role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "fast"}]
-    expr {$role eq "slow" ? $slow : $fast}
-}
-
 # Scan
-set_input_delay {*}$outside -max 7500 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min [hold_budget 15 15] [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$outside -max 7500 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min [hold_budget -15 -40] [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 7500 [get_ports {scan_en scan_in[*]}]             ;# BT4
+set_output_delay {*}$outside -max 7500 [get_ports {scan_out[*]}]                   ;# BT4
 
 # Functional ports
-set_input_delay {*}$outside -max 5000 [get_ports {req_valid req_data[*]}]
-set_input_delay {*}$outside -min [hold_budget -35 -35] [get_ports {req_valid req_data[*]}]
-set_input_delay {*}$outside -max 5000 [get_ports {rsp_release[*]}]
-set_input_delay {*}$outside -min [hold_budget -30 -30] [get_ports {rsp_release[*]}]
-set_output_delay {*}$outside -max 5000 [get_ports {rsp_valid rsp_data[*]}]
-set_output_delay {*}$outside -min [hold_budget -25 -85] [get_ports {rsp_valid rsp_data[*]}]
-set_output_delay {*}$outside -max 5000 [get_ports slot_req]
-set_output_delay {*}$outside -min [hold_budget -20 -80] [get_ports slot_req]
-set_input_delay {*}$outside -max 5000 [get_ports {load_index[*]}]
-set_input_delay {*}$outside -min [hold_budget 5 5] [get_ports {load_index[*]}]
-set_input_delay {*}$outside -max 5000 [get_ports rst_n]
-set_input_delay {*}$outside -min [hold_budget -30 -30] [get_ports rst_n]
-set_output_delay {*}$outside -max 5000 [get_ports init_done]
-set_output_delay {*}$outside -min [hold_budget -25 -100] [get_ports init_done]
-set_input_delay {*}$outside -max 5000 [get_ports marker_ready]
-set_input_delay {*}$outside -min [hold_budget -15 -15] [get_ports marker_ready]
-set_output_delay {*}$outside -max 5000 [get_ports {marker_valid marker_data[*]}]
-set_output_delay {*}$outside -min [hold_budget -30 -75] [get_ports {marker_valid marker_data[*]}]
-set_input_delay {*}$outside -max 5000 [get_ports {ack_valid ack_data[*]}]
-set_input_delay {*}$outside -min [hold_budget -20 -20] [get_ports {ack_valid ack_data[*]}]
-set_output_delay {*}$outside -max 5000 [get_ports ack_ready]
-set_output_delay {*}$outside -min [hold_budget 0 -20] [get_ports ack_ready]
-set_input_delay {*}$outside -max 5000 [get_ports mode_ready]
-set_input_delay {*}$outside -min [hold_budget -15 -15] [get_ports mode_ready]
-set_output_delay {*}$outside -max 5000 [get_ports {mode_valid mode_data[*]}]
-set_output_delay {*}$outside -min [hold_budget -30 -75] [get_ports {mode_valid mode_data[*]}]
+set_input_delay {*}$outside -max 5000 [get_ports {req_valid req_data[*]}]          ;# half the period
+set_input_delay {*}$outside -max 5000 [get_ports {rsp_release[*]}]                 ;# half the period
+set_output_delay {*}$outside -max 5000 [get_ports {rsp_valid rsp_data[*]}]         ;# half the period
+set_output_delay {*}$outside -max 5000 [get_ports slot_req]                        ;# half the period
+set_input_delay {*}$outside -max 5000 [get_ports {load_index[*]}]                  ;# half the period
+set_input_delay {*}$outside -max 5000 [get_ports rst_n]                            ;# half the period
+set_output_delay {*}$outside -max 5000 [get_ports init_done]                       ;# half the period
+set_input_delay {*}$outside -max 5000 [get_ports marker_ready]                     ;# half the period
+set_output_delay {*}$outside -max 5000 [get_ports {marker_valid marker_data[*]}]   ;# half the period
+set_input_delay {*}$outside -max 5000 [get_ports {ack_valid ack_data[*]}]          ;# half the period
+set_output_delay {*}$outside -max 5000 [get_ports ack_ready]                       ;# half the period
+set_input_delay {*}$outside -max 5000 [get_ports mode_ready]                       ;# half the period
+set_output_delay {*}$outside -max 5000 [get_ports {mode_valid mode_data[*]}]       ;# half the period
+
+# Hold budgets, with scan_en's own in this mode
+source [file join [file dirname [info script]] rps_bank.hold.sdc]
+set_input_delay {*}$outside -min [hold_budget 15 15] [get_ports scan_en]   ;# BT6

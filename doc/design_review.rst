@@ -10,7 +10,10 @@ clock and scan sections after the partition moved to three macro columns and a
 3:2 outline. Rows R26 to R32 come from a fourth pass over the partition
 budgets given per port group after release 1.0, the functional-mode false path
 into the partitions' scan inputs, and the way the budget split times each
-side. Later changes to the architecture get the same check.
+side. Rows R33 to R40 come from a fifth pass over the clock plan of release
+1.2, with the top's branches at the taps and the aim at both corners, and over
+the way the top's hold repair is held to the partition budgets. Later changes
+to the architecture get the same check.
 
 The bench runs are named by their ``+test`` argument. A row whose run has not
 been made says so under status.
@@ -403,6 +406,102 @@ been made says so under status.
        layouts (run MS3).
      - ``make signoff`` on a clean checkout (run MS3)
      - fixed
+   * - R33
+     - The trunk's share of 335 ps had no measured figure beside it, and
+       release 1.1's trunk took 343.6 ps on the sign-off's extraction. Nothing
+       in the plan showed that the share holds, and an overrun would eat the
+       insertion margin.
+     - serious
+     - The trunk is now SLVT, and flat timing judges it against its share at
+       SS, beside the other shares of the clock plan.
+     - ``make flat_timing`` (runs T12 and T13)
+     - trunk 294.1 ps in run T13
+   * - R34
+     - The skew budget added the two spreads as if each set of registers lay
+       evenly about its mean. The top's registers are spread unevenly, mostly
+       on their gates and a few under the trees below the widest gates. With
+       a spread of 75 ps and the mean 15 ps above the earliest register, the
+       whole die reads 102.5 ps. The trunk's spread over the eight ``clk``
+       pins was not budgeted either.
+     - serious
+     - Each branch now aims the middle of its registers' arrivals, halfway
+       between the earliest and the latest, at the middle of the partitions'
+       flops. The budget works from the extremes. The partitions' spread
+       includes the trunk's spread over the pins, and skew is at most half
+       the sum of the two spreads plus the distance between the middles.
+     - ``make flat_timing`` judges both spreads and the middles at SS and FF
+       (runs T12 and T13)
+     - skew 63.0 ps at SS and 44.9 ps at FF in run T13; the shares were split
+       again from the measured spreads (plan, section Clock)
+   * - R35
+     - One count of delay buffers can't hold the aim at both corners. The
+       stop rule ended when one corner came within half a buffer and left the
+       other unbounded. The aim took the partition view's tree without the
+       late derate, against late-derated arrivals, about 5% of 195 ps, or
+       10 ps of bias at SS.
+     - serious
+     - The view's tree takes the late derate of the constraints. A buffer
+       goes in only while it brings the farther corner closer to its aim. The
+       clock stage reports each branch's distance from the aim, and flat
+       timing judges the middles at both corners.
+     - clock stage report, ``make flat_timing`` (runs R11, R12, T12 and T13)
+     - the middles 8.4 ps apart at SS and 12.3 ps at FF in run T13, against
+       the 20 ps share
+   * - R36
+     - The plan said both that a spine stage hangs on the tap nearest to its
+       registers and on the tap of the pair that it serves. Pair 3's midway
+       stage stands at about 238 um, nearest pair 1's tap. Hung there, its
+       crossing into banks 6 and 7 shares the trunk only down to the root
+       node.
+     - serious
+     - The plan now says nearest, as the clock script builds it. The budget
+       split credits each crossing with only the part of the trunk that its
+       two clock paths share, found from the pin.
+     - ``make budget_table`` logs the credit of each group and partition
+       (run BT13)
+     - fixed
+   * - R37
+     - The budget split charged the top with the whole derate spread at a
+       partition's ``clk`` pin. With the branches at the taps, the launch and
+       the capture share about 300 of the trunk's 335 ps, which the top's
+       timer takes back as reconvergence pessimism. The full charge pads each
+       input by about 26 ps at FF that no timer asks for.
+     - minor
+     - The split credits the outside with the spread at the last pin that
+       the two clock paths share, so its two sides add up to the flat path's
+       slack with the top's timer's credit. The ECO reads the partitions'
+       budget views and adds no uncertainty of its own.
+     - ``make budget_table`` (run BT13)
+     - fixed; credits 12.6 to 17.3 ps at FF in run BT13
+   * - R38
+     - The output budgets take the reference register's late arrival for a
+       ``-max`` delay and its early one for a ``-min`` delay, which flatters
+       the inside by the reference's own spread. The budget view holds only
+       the inputs' hold to their budgets, and only at FF.
+     - serious
+     - The sense is the sign-off's, and the split times both sides in it, so
+       what flatters the inside is charged to the outside, and the two sides
+       still add up to the flat path's slack. The outputs' hold is not held
+       by the view: the top repairs it against the partitions' own views, and
+       the split checks the top's share on the final layouts at both corners.
+     - ``make budget_table`` at SS and FF (runs BT13 and BT14)
+     - listed as a limit in the integration notes
+   * - R39
+     - A budget rounded to 5 ps can move a side that had +1.1 ps of margin
+       below zero.
+     - minor
+     - No budget was moved in this release, because every side met in run
+       BT13 with at least 16.9 ps. A later move rounds to 5 ps only where
+       both sides keep a margin.
+     - ``make budget_table`` (run BT13)
+     - no budget moved
+   * - R40
+     - The plan's ECO table gave the top 5 ps of hold margin and 10 ps of
+       setup margin, against 10 ps and 20 ps in the flow's settings.
+     - minor
+     - The table now gives the flow's figures.
+     - none needed
+     - plan corrected
 
 A marker drain count that fell in every cycle instead of on each release
 survived run M4, because the old answers in the review run's R14 case waited
@@ -440,3 +539,16 @@ the partition's response latency and ready-to-enable paths are unchanged.
 The pass ran no whole sign-off and nothing at the typical corner, and BT4's
 own session files were not kept, so its table was checked for arithmetic
 only.
+
+The fifth pass also checked these and found them sound: the sums of the
+clock budget, the trunk's length (419.712 + 57.24 um) and each tap's reach
+of 24.3 um to both partitions of a mirrored pair, the diagnosis of release
+1.1's skew at FF (about 22 ps at SS plus 200 ps times the difference of the
+two scaling ratios), the signs of the budget view's hold requirement (the
+reference register's early arrival plus the ``-min`` delay, less the hold
+uncertainty that the top adds back), the effect of a later launch at the top
+on the partition inputs' hold and on the top's output ports, the SLVT share,
+and the partitions' IR drop against their tree. It did not check the typical
+corner, the top's own port budgets after the foot's clock moves (they count
+from the mean clock arrival at the port registers, so they move with it), or
+which mode's ``scan_in`` budget the view takes (both modes give 15 ps).

@@ -506,23 +506,12 @@ Clock
 -----
 
 Insertion delay from ``clk`` to every flop and SRAM clock pin must be at most
-600 ps at the slow corner, with skew at most 100 ps across both levels. We
-split the cap as follows:
+600 ps at the slow corner. Skew across both levels must be at most 100 ps,
+and since the specification names no corner for it, it holds at SS and at FF
+alike.
 
-==================================================  ===========  ========================
-part                                                budget, ps   measured, ps
-==================================================  ===========  ========================
-top trunk, ``clk`` pin to partition ``clk`` pins    335          337.3-343.6 (run BT11)
-partition tree, ``clk`` pin to flops and SRAMs      200          95.3-170.1 (run F3)
-margin                                              65
-cap                                                 600          495.1 (run T10)
-==================================================  ===========  ========================
-
-The trunk's budget was 330 ps, with 70 ps of margin; the far pairs' trunk came
-within 0.3 ps of it once extracted (run R3), so 5 ps moved from the margin.
-Timed on the sign-off's extraction, which reads the trunk 10 to 15 ps slower
-than the router's own (run N1), the trunk takes up to 343.6 ps, 8.6 ps over
-its share, and the cap still holds with 104.9 ps to spare (runs BT11 and T10).
+Structure
+~~~~~~~~~
 
 The trunk runs up the spine on M7 at double spacing as a binary tree with
 equal branch lengths. Each pair's tap therefore sees the far pair's wire
@@ -531,44 +520,114 @@ length of about 477 um. Each tap sits in the spine at the height of its pair's
 has no double width, because M5 to M7 have no such width in their tables and
 the router draws the least width.
 
-The top's own flops at the foot and the north end hang on delayed branches, so
-that they arrive in the same window as the partitions' flops. Each branch is
-delayed by buffers at its root until its registers' mean arrival, as the
-placement estimate gives it, meets the mean of the partitions' flops less a
-correction. The buffers that the clock script places make signal nets, which
-the estimate prices at the platform's signal values, so the trunk's nets are
-marked as clock nets. The estimate then reads the partitions' pins 16 to 24 ps
-later than extraction and the foot's branches 4 to 9 ps later (run R3), so the
-branches aim 15 ps lower than the estimate gives. Before the trunk's nets were
-marked, the estimate read the pins 65 ps late, and a fixed 45 ps stood in for
-the difference. The spine's and the north end's branches hang on the far
-trunk and need no delay. The top's clock gates are ICGx5 and drive up to 32
-registers directly.
+The top's own registers hang on branches that start at the taps' inputs,
+each branch beside the tap nearest to its registers. The foot hangs on pair
+0's tap and the north end on pair 3's. A branch is a buffer beside the tap, a
+few delay buffers where needed, the top's clock gates (ICGx5, which drive up
+to 32 registers directly) and a tree below the widest gates. A branch and the
+partitions of its tap share the whole trunk, so what differs between them is
+the tap and the partition's own tree on one side and the branch on the
+other. A spine stage that serves a pair other than the nearest one shares
+the trunk with that pair's partitions only down to their common node.
 
-Both estimates, on the placement and on global routes, still read the clock
-at the north end and at the partitions' pins 40 to 65 ps later than
-extraction, and a hold repair on them padded paths that met. The top
-therefore repairs hold only in the ECO on the extracted routing, where the
-repair may also use the kit's delay cells (HB1 to HB4), and repairs setup once
-more afterwards. The partition, whose estimates agree with extraction, still
-repairs hold after the clock tree and on global routes. The top's hold cells
-fell from 7,393 to 2,175 (run R3). The ECO now keeps 10 ps of hold margin,
-because flat timing, whose mean clock arrival counts the partitions' own flops,
-read the lookup outputs 8 ps worse than the top alone, and the top holds 2,404
-hold cells (run T6).
+Every clock cell of the top is SLVT, as is the partition's own tree, so both
+sides of a tap scale alike between the corners. This covers the trunk, the
+taps, the branches, the delays, the gates and the trees below them. In
+release 1.1 the foot hung on the trunk's first repeater and took its delay
+from about 200 ps of RVT buffers, which shrink to 0.53 of their SS delay at
+FF, while the partitions' path after the same point, mostly wire and SLVT
+cells, shrinks to 0.63. The foot therefore arrived 40 ps early against the
+partitions at FF, and the whole die read 100.8 ps of skew there against 83.1
+ps at SS (run T11).
+
+Each branch is delayed until the middle of its registers' arrivals, halfway
+between the earliest and the latest, meets the middle of the partitions'
+flops at the slow and the fast corner. The aim at each corner is the middle
+of the late arrivals at the partitions' ``clk`` pins plus the middle of the
+partition view's shortest and longest clock tree path at that corner, taken
+with the late derate, as the arrivals that it is compared with are. A delay
+buffer goes in while one more buffer, at the step last measured, brings the
+farther of the two corners closer to its aim. On a branch of clock gates the
+branch root is delayed until the latest gate meets the aim, and every other
+gate by buffers at its own clock pin, so the scan chains, which pass from
+gate to gate, see little skew in shift. The clock stage reports each branch's
+distance from the aim.
+
+A branch can only be delayed. The foot's gated branch has two tree levels
+above its gates and a tree below each of the widest, and with no delay at all
+its latest gate landed 62.2 ps past the aim at SS and 32.6 ps at FF on the
+placement estimate (runs R10 and R12). Where a branch lands past the aim so,
+every tap gets the same buffers (``BUFx12f``) between it and its partitions'
+pins until that branch is no longer late at one of the corners. Four such
+buffers brought the foot to 1.7 ps late at SS and 6.9 ps early at FF, and
+every branch was then delayed to the new aim (run R12).
+
+Budget
+~~~~~~
+
+=====================================================  ===========  ============================
+part                                                   budget, ps   measured, ps (run T13)
+=====================================================  ===========  ============================
+top trunk, ``clk`` pin to partition ``clk`` pins, SS   335          294.1
+partition tree, ``clk`` pin to flops and SRAMs, SS     200          151.0
+margin                                                 65
+insertion cap, SS                                      600          445.1
+partitions' spread, at each corner                     70           63.0 SS, 37.0 FF
+top's own registers' spread, at each corner            50           36.7 SS, 28.3 FF
+distance between the two middles, at each corner       20           8.4 SS, 12.3 FF
+skew limit, at each corner                             100          63.0 SS, 44.9 FF
+=====================================================  ===========  ============================
+
+The partitions' spread is their own tree's (61.0 ps at SS in run T11) and the
+trunk's spread over the eight ``clk`` pins (6.3 ps). The top's own registers
+lie within half their spread of their middle, and that middle within 20 ps
+of the partitions'. The earliest and the latest clock pin of the die are
+therefore at most (70 + 50) / 2 + 20 = 80 ps apart, which leaves 20 ps of
+the skew limit at each corner.
+
+The first split gave the top 75 ps of spread and the middles 10 ps. The
+rebuilt top spread its own registers over only 28 to 41 ps, but its middle
+landed 8 to 17 ps before the partitions' (runs T12 and T13). The clock stage
+aims on the placement estimate, which reads the top's branches 3 to 5 ps
+later against the partitions than the sign-off's extraction does, the
+partition view's middle lies 3 to 5 ps before the partitions' flops in flat
+timing, and the foot's deepest gate can only be met from above. The shares
+were therefore split again from the measured spreads, with 20 ps of margin
+kept.
+
+The insertion cap is shared as before. The partitions' latest flop is at most
+335 + 200 ps. The top's latest register is at most 20 + 25 ps past the
+partitions' middle, which is itself 35 ps before their latest flop, so it
+comes at most 10 ps after that flop. The margin of 65 ps covers this and the
+difference between the layout's estimate and the sign-off's extraction (10 to
+15 ps, run N1). Flat timing judges every row of the table: the trunk at SS,
+and the two spreads and the distance between the middles at SS and FF, beside
+the specification's insertion and skew.
 
 Skew is the spread of clock arrivals at every flop and SRAM clock pin of
 both levels, taken under one derate: the wider of the spreads of the late and
 of the early arrivals. The latest late arrival less the earliest early one
 adds the 5% derates of both paths and is reported beside it. Flat timing
 gives insertion and skew for each partition, each row and the top's own
-registers. Every partition reads 54.9 ps, every row 55.2 ps, the top's own
-registers 43.7 ps and the whole die 61.1 ps (run T6). On the sign-off's
-extraction of the final layouts every partition reads 61.0 ps, every row 61.3
-ps, the top's own registers 69.5 ps and the whole die 83.1 ps at SS (run T10),
-which keeps 16.9 ps of the skew limit and 104.9 ps of the insertion cap. At FF
-the whole die reads 100.8 ps, the top's own registers arriving from 215.9 ps
-and the partitions' flops up to 316.7 ps.
+registers.
+
+Estimates and repair
+~~~~~~~~~~~~~~~~~~~~
+
+The buffers that the clock script places make signal nets, which the
+estimate prices at the platform's signal values, so the trunk's nets are
+marked as clock nets. Both estimates, on the placement and on global routes,
+read the clock at the north end and at the partitions' pins 40 to 65 ps later
+than extraction, and a hold repair on them padded paths that met. The top
+therefore repairs hold only in the ECO on the sign-off's extraction of the
+routing, where the repair may also use the kit's delay cells (HB1 to HB4),
+and repairs setup once more afterwards. The partition, whose estimates agree
+with extraction, still repairs hold after the clock tree and on global routes.
+
+The top's ECO times the partitions at FF on their budget views, in which each
+input asks for the hold that its budget gives (integration notes, section
+Partition budgets). The top therefore repairs its side of every input to its
+share, as the budget split counts it, and no further.
 
 Inside a partition the SRAM clock pins are taken off the macro tree and hung
 on the register tree, so they are balanced with the flops. Left on a tree of their
@@ -739,7 +798,7 @@ level's margins:
 level          setup, ps   hold, ps   slew and capacitance
 =============  ==========  =========  ======================
 ``rps_bank``   10          10         15% below each limit
-``rps_top``    10          5          15% below each limit
+``rps_top``    20          10         15% below each limit
 =============  ==========  =========  ======================
 
 A miss gets one repair round. Only the added, resized and moved cells are

@@ -260,9 +260,6 @@ proc read_mode {mode} {
     }
     set_propagated_clock [all_clocks]
     resolve_port_references [file join $::build port_delays.sdc] max
-    if {[info exists ::partition_hold_uncertainty]} {
-        set_clock_uncertainty -hold $::partition_hold_uncertainty [get_pins $::partition_clock_pins]
-    }
 }
 
 # Setup, hold and electrical repair on the parasitics loaded, each with its margin, and hold in the shift

@@ -132,5 +132,8 @@ puts $summary [format "%-40s %12d" "nets routed again" [llength $touched]]
 puts $summary [format "%-40s %12d" "fill cells placed anew" $fill_changed]
 puts $summary [format "%-40s %12d" "router violations" $drc]
 puts $summary [format "%-40s %12.1f" "run time, s" [expr {([clock milliseconds] - $start) / 1000.0}]]
+if {[llength $env(PARTITION_LEFS)]} {
+    puts $summary "\npartitions timed at FF on their budget views: $env(PARTITION_FAST_LIBS)"
+}
 close $summary
 run_checks eco 0

@@ -50,6 +50,12 @@ set budget_sdc constraints/rps_bank.$mode.sdc
 set channel [open $budget_sdc]
 set text [read $channel]
 close $channel
+# Files that the constraints source from their own folder, the hold budgets among them, are read too.
+foreach {line name} [regexp -all -inline -line {^source \[file join \[file dirname \[info script\]\] (\S+)\]$} $text] {
+    set channel [open [file join [file dirname $budget_sdc] $name]]
+    append text \n [read $channel]
+    close $channel
+}
 if {![regexp -line {^create_clock .*-period ([0-9.]+)} $text -> budget_period]
     || ![regexp -line {^set_clock_uncertainty -setup ([0-9.]+)} $text -> setup_uncertainty]
     || ![regexp -line {^set_clock_uncertainty -hold ([0-9.]+)} $text -> hold_uncertainty]} {
@@ -204,15 +210,76 @@ dict for {interface patterns} $interfaces {
     if {[llength $unregistered]} { puts "$interface: no register behind [join $unregistered {, }]" }
 }
 
+# CLOCK RECONVERGENCE
+# A crossing's two clock paths share the trunk down to some pin, and the spread between the late and the
+# early arrival there is pessimism that the top's timer removes, in flat timing as in its timing of the
+# partition's view. The top's registers behind a partition pin are found from the pin, and each clock path
+# is followed from its pin up to the clock port through buffers and clock gates.
+proc clock_path {pin} {
+    set path [list $pin]
+    while {1} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [llength [get_ports -quiet -of_objects $net]]} break
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} break
+        set inputs [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+        if {[llength $inputs] > 1} {
+            set inputs [lmap input $inputs {
+                if {![get_property $input is_clock]} continue
+                set input
+            }]
+        }
+        if {[llength $inputs] != 1} break
+        set pin [lindex $inputs 0]
+        lappend path [get_full_name $driver] [get_full_name $pin]
+    }
+    return [lreverse $path]
+}
+
+proc shared_spread {first second} {
+    set common ""
+    foreach a [clock_path $first] b [clock_path $second] {
+        if {$a ne $b || $a eq ""} break
+        set common $a
+    }
+    if {$common eq ""} { return 0.0 }
+    set pin [get_pins $common]
+    expr {[get_property $pin arrival_max_rise] - [get_property $pin arrival_min_rise]}
+}
+
+# The least shared spread over the top's registers on the far side of a partition pin; none for a pin
+# that meets a port or another partition's register first.
+proc reconvergence {pin direction clock_pin} {
+    if {$direction eq "input"} {
+        set ends [get_fanin -to $pin -startpoints_only]
+    } else {
+        set ends [get_fanout -from $pin -endpoints_only]
+    }
+    set credits {}
+    foreach end $ends {
+        set name [get_full_name $end]
+        if {[string first / $name] < 0 || [string match u_bank* $name]} { return 0.0 }
+        foreach register_pin [get_pins -of_objects [get_cells -of_objects $end]] {
+            if {[get_property $register_pin is_clock]} {
+                lappend credits [shared_spread $register_pin $clock_pin]
+            }
+        }
+    }
+    if {![llength $credits]} { return 0.0 }
+    tcl::mathfunc::min {*}$credits
+}
+
 # SLACK EACH SIDE OF THE PARTITION PINS
 # Each partition pin is split at its budget as the sign-off's timer reads the partition's own constraints:
 # the reference arrival is the mean late one for a -max delay and the mean early one for a -min delay, for
 # inputs and outputs alike. Inside the partition both ends count from one arrival at its clk pin, so an
 # input's launch moves by the spread between the early and late arrivals there, which the top's derates
-# give its clock. That spread is the top's, as in its own timing of the partition's view. The two sides'
-# slacks add up to the flat path's.
+# give its clock. That spread is the top's, and the outside is credited with the part of it that the
+# crossing's clock paths share. The two sides' slacks then add up to the flat path's.
+set credits [dict create]
 foreach partition $partitions {
     lassign [dict get $reference $partition] late_mean early_mean spread
+    set clock_pin [get_pins $partition/clk]
     dict for {group patterns} $groups {
         set worst [dict create]
         foreach pattern $patterns {
@@ -233,6 +300,8 @@ foreach partition $partitions {
                 set arrival_min [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
                 set required_min [expr {max([get_property $pin required_min_rise], [get_property $pin required_min_fall])}]
                 set excepted [expr {[lsearch -exact $setup_exceptions [list $group $direction]] >= 0}]
+                set credit [reconvergence $pin $direction $clock_pin]
+                dict lappend credits "$partition $group $direction" $credit
                 if {$excepted && [finite $required_max]} {
                     fail "$name is excepted from setup but timed"
                     continue
@@ -246,19 +315,19 @@ foreach partition $partitions {
                     set setup_edge [expr {$late_mean - $spread + $max_delay}]
                     set hold_edge [expr {$early_mean + $spread + $min_delay}]
                     set figures [list \
-                        hold_inside [expr {$hold_edge - $required_min}] hold_outside [expr {$arrival_min - $hold_edge}]]
+                        hold_inside [expr {$hold_edge - $required_min}] hold_outside [expr {$arrival_min - $hold_edge + $credit}]]
                     if {$excepted} {
                         lappend figures setup_inside false setup_outside false
                     } else {
-                        lappend figures \
-                            setup_inside [expr {$required_max - $setup_edge}] setup_outside [expr {$setup_edge - $arrival_max}]
+                        lappend figures setup_inside [expr {$required_max - $setup_edge}] \
+                            setup_outside [expr {$setup_edge - $arrival_max + $credit}]
                     }
                 } else {
                     set setup_edge [expr {$late_mean + $period - $setup_uncertainty - $max_delay}]
                     set hold_edge [expr {$early_mean + $hold_uncertainty - $min_delay}]
                     set figures [list \
-                        setup_inside [expr {$setup_edge - $arrival_max}] setup_outside [expr {$required_max - $setup_edge}] \
-                        hold_inside [expr {$arrival_min - $hold_edge}] hold_outside [expr {$hold_edge - $required_min}]]
+                        setup_inside [expr {$setup_edge - $arrival_max}] setup_outside [expr {$required_max - $setup_edge + $credit}] \
+                        hold_inside [expr {$arrival_min - $hold_edge}] hold_outside [expr {$hold_edge - $required_min + $credit}]]
                 }
                 foreach {figure value} $figures {
                     if {$value eq "false"} {
@@ -281,6 +350,11 @@ foreach partition $partitions {
             }
         }
     }
+}
+
+# The credits are logged, not tabled.
+dict for {key values} $credits {
+    puts [format "reconvergence credit %s: %.1f to %.1f ps" $key [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
 # BUDGETS AS READ

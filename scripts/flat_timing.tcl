@@ -4,6 +4,13 @@
 set insertion_limit 600.0
 set skew_limit 100.0
 set slack_limit 0.0
+
+# Shares of the clock plan (plan, section Clock), in ps: the trunk at SS, and at each corner the spread of
+# the partitions' clock pins, that of the top's own registers, and the distance between their middles.
+set trunk_share 335.0
+set partition_spread_share 70.0
+set own_spread_share 50.0
+set middle_offset_share 20.0
 set limits_file signoff/rps_top.limits.toml
 
 set corner $env(CORNER)
@@ -157,6 +164,39 @@ if {$corner eq "SS"} {
   judge "insertion delay, ps" [format %.1f $insertion] "<= $insertion_limit" [expr {$insertion <= $insertion_limit}]
 }
 judge "skew, ps" [format %.1f $skew] "<= $skew_limit" [expr {$skew <= $skew_limit}]
+
+# CLOCK SHARES
+set sides [dict create]
+foreach item $late {
+  dict lappend sides [expr {[string match u_bank* [lindex $item 1]] ? "partitions" : "top"}] [lindex $item 0]
+}
+foreach side {partitions top} {
+  if {![dict exists $sides $side]} {
+    judge "$side clock pins" 0 "> 0" 0
+    continue
+  }
+  set values [lsort -real [dict get $sides $side]]
+  dict set spans $side [list [lindex $values 0] [lindex $values end]]
+}
+if {[dict exists $spans partitions] && [dict exists $spans top]} {
+  lassign [dict get $spans partitions] low high
+  set partition_spread [expr {$high - $low}]
+  set partition_middle [expr {($low + $high) / 2.0}]
+  lassign [dict get $spans top] low high
+  set own_spread [expr {$high - $low}]
+  set own_middle [expr {($low + $high) / 2.0}]
+  set offset [expr {$own_middle - $partition_middle}]
+  judge "partitions' spread, ps" [format %.1f $partition_spread] "<= $partition_spread_share" \
+    [expr {$partition_spread <= $partition_spread_share}]
+  judge "top's own spread, ps" [format %.1f $own_spread] "<= $own_spread_share" [expr {$own_spread <= $own_spread_share}]
+  judge "middles apart, ps" [format %+.1f $offset] "within $middle_offset_share" [expr {abs($offset) <= $middle_offset_share}]
+  lappend clock_lines [format "partitions' clock pins %.1f to %.1f ps, middle %.1f; top's own registers %.1f to %.1f ps, middle %.1f" \
+    {*}[dict get $spans partitions] $partition_middle {*}[dict get $spans top] $own_middle]
+}
+if {$corner eq "SS"} {
+  set trunk [tcl::mathfunc::max {*}[lmap pin [get_pins u_bank*/clk] {get_property $pin arrival_max_rise}]]
+  judge "trunk, ps" [format %.1f $trunk] "<= $trunk_share" [expr {$trunk <= $trunk_share}]
+}
 
 # REPORT
 set report "$out/${corner}_$mode.rpt"

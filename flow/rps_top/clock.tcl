@@ -96,7 +96,6 @@ foreach y [lsort -real [dict keys $pairs]] {
 # A binary tree over the taps: each node stands midway between the two nodes or taps that it drives, so
 # every tap sees the same wire length as the farthest one.
 set trunk_nets [lmap tap $taps {lindex $tap 2}]
-set sites {}
 proc build_node {nodes level} {
     if {[llength $nodes] == 1} {
         return [lindex $nodes 0]
@@ -108,9 +107,6 @@ proc build_node {nodes level} {
     set name clock_node${level}_[llength $::trunk_nets]
     set inst [add_buffer $::clock_trunk_buffer $name [list [lindex $lower 1] [lindex $upper 1]] $::spine_middle $y]
     lappend ::trunk_nets [output_net $inst]
-    if {[llength $nodes] == 2} {
-        lappend ::sites [list $y [input_pin $inst]]
-    }
     return [list $y [input_pin $inst]]
 }
 lassign [build_node $taps 0] root_y root_pin
@@ -124,9 +120,6 @@ for {set step [expr {$steps - 1}]} {$step >= 0} {incr step -1} {
     set y [expr {$port_y + $clock_foot_offset + $step * ($root_y - $port_y - $clock_foot_offset) / $steps}]
     set inst [add_buffer $clock_trunk_buffer clock_root$step [list $next] $spine_middle $y]
     lappend trunk_nets [output_net $inst]
-    if {$step == 0} {
-        lappend sites [list $y [input_pin $inst] [output_net $inst]]
-    }
     set next [input_pin $inst]
 }
 puts [format "clock: %d taps, root at y %.1f um, %d repeaters from the clock pin" [llength $taps] $root_y $steps]
@@ -166,16 +159,11 @@ proc master_kind {master} {
 }
 
 # OWN BRANCHES
-# The top's own sinks start higher up the trunk than the partitions, because a clock gate and a tree of
-# their own lie below them. Their branches stand beside each node that drives two taps and take the
-# node's input, or at the foot the first repeater's output. Each sink hangs on the nearest site,
-# clock gates and the registers that no gate drives on separate branches. The trees below are left to the
-# tree builder, and each branch is delayed afterwards to meet the partitions' internal flops.
-set sites [lmap site $sites {
-    lassign $site y pin net
-    list $y [expr {$net eq "" ? [$pin getNet] : $net}]
-}]
-set sites [lsort -real -index 0 $sites]
+# The top's own sinks take the clock where the partitions do, at a tap's input, so that both share the
+# whole trunk. Each branch stands beside the tap nearest to its sinks, clock gates and the registers that no
+# gate drives on separate branches. The trees below are left to the tree builder, and each branch is
+# delayed afterwards to meet the partitions' internal flops.
+set sites [lsort -real -index 0 [lmap tap $taps {list [lindex $tap 0] [[lindex $tap 1] getNet]}]]
 set groups [dict create]
 foreach iterm $own_sinks {
     lassign [pin_xy $iterm] x y
@@ -265,24 +253,12 @@ foreach branch $branches {
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers
 set_propagated_clock [all_clocks]
 
-# The estimate puts the partitions' clock pins later than extraction does, and the top's own branches at
-# the foot by less, so the aim below is lowered by the difference (clock_trunk_excess).
 estimate_parasitics -placement
 
 # PARTITION INSERTION DELAY
-# The partitions' own tree is taken from their clock report, which covers every flop and memory clock pin
-# at the slow corner. Without one, the timing view's clock tree paths at the sharpest input edge stand in.
-proc report_insertion {file} {
-    set channel [open $file]
-    set text [read $channel]
-    close $channel
-    if {![regexp {rise -> rise\s+min\s+max\s+\S+\s+\S+ source latency\s+([0-9.]+)\s+network latency \S+\s+([0-9.]+)\s+network latency} \
-            $text -> low high]} {
-        error "clock: no network latency in $file"
-    }
-    return [list $low $high]
-}
-
+# The partitions' own tree at each corner, from the clock tree paths of that corner's timing view at the
+# sharpest input edge. The view's paths carry no derate, so they take the late one of the constraints, as
+# the arrivals that they are compared with do.
 proc liberty_insertion {file pin} {
     set channel [open $file]
     set text [read $channel]
@@ -302,48 +278,81 @@ proc liberty_insertion {file pin} {
     return $range
 }
 
-if {[file exists $env(PARTITION_CLOCK_REPORT)]} {
-    set insertion [report_insertion $env(PARTITION_CLOCK_REPORT)]
-    set insertion_source "partition clock report"
-} else {
-    set insertion [liberty_insertion [lindex $env(PARTITION_SLOW_LIBS) 0] [[[lindex $partition_pins 0] getMTerm] getName]]
-    set insertion_source "partition timing view"
+set channel [open $env(SDC_FUNC)]
+set constraints_text [read $channel]
+close $channel
+if {![regexp -line {^set_timing_derate -late ([0-9.]+) -cell_delay$} $constraints_text -> late_derate]} {
+    error "clock: no late cell derate in $env(SDC_FUNC)"
 }
-puts [format "clock: partition insertion %.1f to %.1f ps, from the %s" {*}$insertion $insertion_source]
+set clock_pin_name [[[lindex $partition_pins 0] getMTerm] getName]
+set scenes {slow fast}
+set insertion [dict create]
+foreach scene $scenes views [list $env(PARTITION_SLOW_LIBS) $env(PARTITION_FAST_LIBS)] {
+    dict set insertion $scene [lmap value [liberty_insertion [lindex $views 0] $clock_pin_name] {
+        expr {$value * $late_derate}
+    }]
+    puts [format "clock: partition insertion at %s %.1f to %.1f ps, from its timing view" $scene {*}[dict get $insertion $scene]]
+}
 
 # BRANCH DELAYS
-# Each branch is delayed by buffers at its root until the mean arrival at its registers reaches the
-# middle of the partitions' flop arrivals. On a branch of clock gates, the root is delayed until the
-# latest gate meets that aim, and every other gate then by buffers at its own clock pin, so that the scan
-# chains, which pass from gate to gate, see little skew in shift.
-proc late_arrival {pin} {
-    get_property [get_pins $pin] arrival_max_rise
+# Each branch is delayed by buffers at its root until the middle of its registers' arrivals meets the
+# middle of the partitions' flop arrivals at both corners. On a branch of clock gates, the root is delayed
+# until the latest gate meets that aim, and every other gate then by buffers at its own clock pin, so that
+# the scan chains, which pass from gate to gate, see little skew in shift.
+proc late_arrival {pin scene} {
+    with_output_to_variable report {report_arrival -scene $scene -digits 3 [get_pins $pin]}
+    if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $report -> late]} {
+        error "clock: no rising clock arrival at $pin in $scene: $report"
+    }
+    return $late
 }
 
 proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-proc mean_arrival {registers} {
-    mean [lmap pin $registers {late_arrival $pin}]
+# Middle of the earliest and the latest arrival of a set of registers at each corner.
+proc middle_arrivals {registers} {
+    set middles [dict create]
+    foreach scene $::scenes {
+        set arrivals [lmap pin $registers {late_arrival $pin $scene}]
+        dict set middles $scene [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
+    }
+    return $middles
 }
 
-# Buffers go in ahead of a pin until its registers' mean arrival is within half a buffer of the aim.
-proc delay_pin {input registers aim} {
-    set arrival [mean_arrival $registers]
-    set step $::clock_delay_step
+# How far a set of registers still lies below the aim at the corner where it is nearest to it.
+proc shortfall {arrivals} {
+    tcl::mathfunc::min {*}[lmap scene $::scenes {expr {[dict get $::aims $scene] - [dict get $arrivals $scene]}}]
+}
+
+# The larger of the two corners' distances from the aim, with an added delay of each corner's step.
+proc aim_error {arrivals {steps {}}} {
+    tcl::mathfunc::max {*}[lmap scene $::scenes {
+        set step [expr {[dict exists $steps $scene] ? [dict get $steps $scene] : 0.0}]
+        expr {abs([dict get $::aims $scene] - [dict get $arrivals $scene] - $step)}
+    }]
+}
+
+# Buffers go in ahead of a pin while one more buffer of the last measured step would bring both corners
+# closer to their aim. The first step is a guess, the next ones are measured.
+proc delay_pin {input registers} {
+    set arrivals [middle_arrivals $registers]
+    set steps [dict create slow $::clock_delay_step fast [expr {$::clock_delay_step * $::clock_delay_fast_share}]]
     lassign [[$input getInst] getLocation] x y
-    while {$aim - $arrival > $step / 2} {
+    while {[aim_error $arrivals $steps] < [aim_error $arrivals]} {
         set delay [add_buffer $::clock_delay_buffer clock_delay[llength $::delays] [list $input] \
             [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
         lappend ::delays [$delay getName]
         set input [input_pin $delay]
         estimate_parasitics -placement
-        set now [mean_arrival $registers]
-        set step [expr {$now - $arrival}]
-        set arrival $now
+        set now [middle_arrivals $registers]
+        foreach scene $::scenes {
+            dict set steps $scene [expr {[dict get $now $scene] - [dict get $arrivals $scene]}]
+        }
+        set arrivals $now
     }
-    return $arrival
+    return $arrivals
 }
 
 proc clock_pin {inst} {
@@ -355,31 +364,112 @@ proc clock_pin {inst} {
     error "clock: [$inst getName] has no clock pin"
 }
 
-set partition_arrivals [lmap iterm $partition_pins {late_arrival [pin_name $iterm]}]
-set target [expr {[mean $partition_arrivals] + [mean $insertion] - $clock_trunk_excess}]
-puts [format "clock: partition clock pins %.1f to %.1f ps, own registers aimed at %.1f ps" \
-    [tcl::mathfunc::min {*}$partition_arrivals] [tcl::mathfunc::max {*}$partition_arrivals] $target]
+proc set_aims {} {
+    foreach scene $::scenes {
+        set arrivals [lmap iterm $::partition_pins {late_arrival [pin_name $iterm] $scene}]
+        dict set ::aims $scene [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0 \
+            + [mean [dict get $::insertion $scene]]}]
+        puts [format "clock: %s, partition clock pins %.1f to %.1f ps, own registers aimed at %.1f ps" $scene \
+            [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [dict get $::aims $scene]]
+    }
+}
+
+proc format_arrivals {arrivals} {
+    join [lmap scene $::scenes {format "%s %.1f" $scene [dict get $arrivals $scene]}] ", "
+}
+
+# Registers of each branch that decide its root's delay: those of its latest gate, or all of them on a
+# branch without gates.
+proc branch_leads {} {
+    set leads {}
+    foreach branch $::branches {
+        set inst [lindex $branch 0]
+        set sets [lmap net [gated_nets [output_net $inst]] {register_clock_pins $net}]
+        if {![llength $sets]} {
+            set sets [list [register_clock_pins [output_net $inst]]]
+        }
+        set latest [lindex [lsort -real -increasing -index 0 [lmap registers $sets {
+            list [shortfall [middle_arrivals $registers]] $registers
+        }]] 0 1]
+        lappend leads [list [$inst getName] [middle_arrivals $latest]]
+    }
+    return $leads
+}
+
+set aims [dict create]
+set_aims
+
+# PARTITION DELAY
+# A branch can only be delayed. Where one lands past the aim with no delay at all, as the foot's deepest
+# gates do, every tap gets the same buffers between it and its partitions' pins, until that branch is no
+# longer late at one of the corners. It and the other branches are then delayed to the new aim.
+proc latest_lead {} {
+    set worst {}
+    foreach lead [branch_leads] {
+        lassign $lead name arrivals
+        set over [dict create]
+        foreach scene $::scenes {
+            dict set over $scene [expr {[dict get $arrivals $scene] - [dict get $::aims $scene]}]
+        }
+        if {![llength $worst] || [tcl::mathfunc::min {*}[dict values $over]] > [tcl::mathfunc::min {*}[dict values [lindex $worst 1]]]} {
+            set worst [list $name $over]
+        }
+    }
+    return $worst
+}
+
+set tap_delays {}
+lassign [latest_lead] lead_branch lead
+puts [format "clock: %s lands %s ps past the aim with no delay" $lead_branch [format_arrivals $lead]]
+while {[tcl::mathfunc::min {*}[dict values $lead]] > 0} {
+    foreach tap $taps {
+        lassign $tap y input net
+        set loads [lmap iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set iterm
+        }]
+        set inst [add_buffer $clock_tap_delay_buffer clock_tap_delay[llength $tap_delays] $loads $spine_middle $y]
+        lappend tap_delays [$inst getName]
+        set delay_net [output_net $inst]
+        $delay_net setSigType CLOCK
+        assign_ndr -ndr clock_trunk -net [$delay_net getName]
+        lappend trunk_nets $delay_net
+    }
+    set taps [lmap tap $taps {
+        lassign $tap y input net
+        list $y $input [output_net [[lindex [lmap iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set iterm
+        }] 0] getInst]]
+    }]
+    estimate_parasitics -placement
+    set_aims
+    lassign [latest_lead] lead_branch lead
+    puts [format "clock: %d tap delays, %s now %s ps past the aim" [expr {[llength $tap_delays] / [llength $taps]}] \
+        $lead_branch [format_arrivals $lead]]
+}
 
 set delays {}
 foreach branch $branches {
     set inst [lindex $branch 0]
     set registers [register_clock_pins [output_net $inst]]
-    set before [mean_arrival $registers]
+    set before [middle_arrivals $registers]
     set gates [lmap net [gated_nets [output_net $inst]] {
         set registers_below [register_clock_pins $net]
-        list [[$net getFirstOutput] getInst] $registers_below [mean_arrival $registers_below]
+        list [[$net getFirstOutput] getInst] $registers_below [shortfall [middle_arrivals $registers_below]]
     }]
     if {[llength $gates] == 0} {
-        delay_pin [input_pin $inst] $registers $target
+        delay_pin [input_pin $inst] $registers
     } else {
-        set latest [lindex [lsort -real -decreasing -index 2 $gates] 0]
-        delay_pin [input_pin $inst] [lindex $latest 1] $target
+        set latest [lindex [lsort -real -increasing -index 2 $gates] 0]
+        delay_pin [input_pin $inst] [lindex $latest 1]
         foreach gate $gates {
-            delay_pin [clock_pin [lindex $gate 0]] [lindex $gate 1] $target
+            delay_pin [clock_pin [lindex $gate 0]] [lindex $gate 1]
         }
     }
-    puts [format "clock: %s, %d registers, mean arrival %.1f ps, %.1f ps after delays" [$inst getName] \
-        [llength $registers] $before [mean_arrival $registers]]
+    set after [middle_arrivals $registers]
+    puts [format "clock: %s, %d registers, middle arrival %s ps, %s ps after delays, %.1f ps from the aim" \
+        [$inst getName] [llength $registers] [format_arrivals $before] [format_arrivals $after] [aim_error $after]]
 }
 puts "clock: [llength $delays] delay buffers"
 
@@ -401,32 +491,35 @@ set_dont_touch [get_nets [lmap net $trunk_nets {$net getName}]]
 detailed_placement
 
 # REPORT
-# Late arrivals at the partitions' clock pins and at the top's own registers, and the span of the late
-# arrivals across both levels with the partitions' own insertion added.
+# Late arrivals at the partitions' clock pins and at the top's own registers at each corner, and the span
+# of the late arrivals across both levels with the partitions' own insertion added.
 proc report_arrivals {file} {
     set channel [open $file w]
-    puts $channel [format "partition insertion %.1f to %.1f ps (%s)" {*}$::insertion $::insertion_source]
-    puts $channel [format "\n%-30s %9s %10s %9s" "partition clock pin" late "flops from" "flops to"]
-    set lows {}
-    set highs {}
-    foreach iterm $::partition_pins {
-        set late [late_arrival [pin_name $iterm]]
-        lappend lows [expr {$late + [lindex $::insertion 0]}]
-        lappend highs [expr {$late + [lindex $::insertion 1]}]
-        puts $channel [format "%-30s %9.1f %10.1f %9.1f" [pin_name $iterm] $late [lindex $lows end] [lindex $highs end]]
+    foreach scene $::scenes {
+        set insertion [dict get $::insertion $scene]
+        puts $channel [format "%s: partition insertion %.1f to %.1f ps, from its timing view" $scene {*}$insertion]
+        puts $channel [format "\n%-30s %9s %10s %9s" "partition clock pin" late "flops from" "flops to"]
+        set lows {}
+        set highs {}
+        foreach iterm $::partition_pins {
+            set late [late_arrival [pin_name $iterm] $scene]
+            lappend lows [expr {$late + [lindex $insertion 0]}]
+            lappend highs [expr {$late + [lindex $insertion 1]}]
+            puts $channel [format "%-30s %9.1f %10.1f %9.1f" [pin_name $iterm] $late [lindex $lows end] [lindex $highs end]]
+        }
+        puts $channel [format "\n%-30s %9s %10s %9s %9s" "own branch" registers earliest mean latest]
+        foreach branch $::branches {
+            set inst [lindex $branch 0]
+            set lates [lmap pin [register_clock_pins [output_net $inst]] {late_arrival $pin $scene}]
+            lappend lows [tcl::mathfunc::min {*}$lates]
+            lappend highs [tcl::mathfunc::max {*}$lates]
+            puts $channel [format "%-30s %9d %10.1f %9.1f %9.1f" [$inst getName] [llength $lates] [lindex $lows end] \
+                [mean $lates] [lindex $highs end]]
+        }
+        set low [tcl::mathfunc::min {*}$lows]
+        set high [tcl::mathfunc::max {*}$highs]
+        puts $channel [format "\n%s, both levels, late: %.1f to %.1f ps, skew %.1f ps\n" $scene $low $high [expr {$high - $low}]]
     }
-    puts $channel [format "\n%-30s %9s %10s %9s %9s" "own branch" registers earliest mean latest]
-    foreach branch $::branches {
-        set inst [lindex $branch 0]
-        set lates [lmap pin [register_clock_pins [output_net $inst]] {late_arrival $pin}]
-        lappend lows [tcl::mathfunc::min {*}$lates]
-        lappend highs [tcl::mathfunc::max {*}$lates]
-        puts $channel [format "%-30s %9d %10.1f %9.1f %9.1f" [$inst getName] [llength $lates] [lindex $lows end] \
-            [mean $lates] [lindex $highs end]]
-    }
-    set low [tcl::mathfunc::min {*}$lows]
-    set high [tcl::mathfunc::max {*}$highs]
-    puts $channel [format "\nboth levels, late: %.1f to %.1f ps, skew %.1f ps" $low $high [expr {$high - $low}]]
     close $channel
 }
 report_arrivals $build/reports/cts_levels.rpt

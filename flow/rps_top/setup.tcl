@@ -87,23 +87,25 @@ set place_setup_margin 40      ;# ps, kept after placement for the tree and rout
 set place_density 0.60
 
 # CLOCK TREE
+# Every clock cell is SLVT, as in the partition's tree, so that the top's branches and the partitions'
+# trees scale alike between the corners.
 set clock_port clk
-set clock_root_buffer BUFx12f_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set clock_trunk_buffer BUFx16f_ASAP7_75t_R
-set clock_tap_buffer BUFx24_ASAP7_75t_R
-set clock_branch_buffer BUFx8_ASAP7_75t_R       ;# root of a branch of the top's own sinks
-set clock_delay_buffer BUFx4_ASAP7_75t_R
-set clock_gate_master ICGx5_ASAP7_75t_R
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
+set clock_tap_buffer BUFx24_ASAP7_75t_SL
+set clock_tap_delay_buffer BUFx12f_ASAP7_75t_SL  ;# between a tap and its partitions' pins, where a branch is late
+set clock_branch_buffer BUFx8_ASAP7_75t_SL      ;# root of a branch of the top's own sinks
+set clock_delay_buffer BUFx4_ASAP7_75t_SL
+set clock_gate_master ICGx5_ASAP7_75t_SL
 set clock_gate_fanout 32        ;# registers that a gate drives without a tree below it
-set clock_trunk_excess 15.0     ;# ps, the estimate's excess at the partitions' pins less that at the foot
-set clock_delay_step 20.0       ;# ps, first guess of one delay buffer
+set clock_delay_step 20.0       ;# ps, first guess of one delay buffer at SS
+set clock_delay_fast_share 0.6  ;# first guess of its delay at FF against SS
 set clock_trunk_layers M5:M7    ;# double spacing
 set clock_repeater_distance 140.0
 set clock_foot_offset 2.0       ;# um, first repeater above the clock pin
-set clock_branch_offset 1.08    ;# um, branch buffers above and below their site
+set clock_branch_offset 1.08    ;# um, branch buffers above and below their tap
 set repair_corners {SLOW FAST}
-set hold_margin 5              ;# ps
 set tree_hold_repair 0
 set route_hold_repair 0        ;# estimates read the far clock late, so the ECO repairs hold on extraction
 set hold_delay_cells {HB*xp67_ASAP7_75t_R}   ;# hold repair only
@@ -111,6 +113,4 @@ set hold_delay_cells {HB*xp67_ASAP7_75t_R}   ;# hold repair only
 # ECO
 set eco_setup_margin 20        ;# ps, the sign-off read a far partition's scan input 13 ps worse than the ECO
 set eco_hold_margin 10         ;# ps, for the 8 ps that flat timing reads worse at the lookup outputs
-set eco_partition_hold_uncertainty 35    ;# ps at the partitions' clk pins, against 10 in the constraints
-set partition_clock_pins {u_bank*/clk}
 set eco_slew_margin 15         ;# percent, as in routing
