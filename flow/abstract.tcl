@@ -11,15 +11,22 @@ read_db $build/$source.odb
 
 # CONSTRAINTS
 # The views are written without the driving cells of the ports. A driving cell at the clock port would
-# be counted into every arc of the view and again at the level above, which drives the pin itself.
-set sdc_in [open $env(SDC_FUNC)]
-set sdc_out [open $abstract/$block.views.sdc w]
-foreach line [split [read $sdc_in] \n] {
-    if {![string match set_driving_cell* [string trimleft $line]]} {
-        puts $sdc_out $line
+# be counted into every arc of the view and again at the level above, which drives the pin itself. The
+# copy stands in another folder, so a file that the constraints source from their own folder is written
+# into it in place of the source line.
+proc copy_constraints {sdc channel} {
+    set sdc_in [open $sdc]
+    foreach line [split [read $sdc_in] \n] {
+        if {[regexp {^source \[file join \[file dirname \[info script\]\] (\S+)\]$} $line -> name]} {
+            copy_constraints [file join [file dirname $sdc] $name] $channel
+        } elseif {![string match set_driving_cell* [string trimleft $line]]} {
+            puts $channel $line
+        }
     }
+    close $sdc_in
 }
-close $sdc_in
+set sdc_out [open $abstract/$block.views.sdc w]
+copy_constraints $env(SDC_FUNC) $sdc_out
 close $sdc_out
 
 set tree_built [expr {$source ni {floorplan place}}]
