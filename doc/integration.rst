@@ -11,10 +11,11 @@ The ports and their behaviour are given in the Kahala-RPS interface
 specification. The floorplan, clocking and power grid are derived in the
 Kahala-RPS plan. These notes give what the block needs from the chip and what
 the chip gets from us. The partition stands at its 3:2 outline and the top
-around it. The layout figures come from the layouts of release 1.1, which
-``make signoff`` built on a clean checkout (run MS3): the budget and clock
-arrival tables from its budget split (run BT11), the clock figures from its
-flat timing (run T10) and the rest from its sign-off runs (S13 and S14).
+around it. The layout figures come from the layouts of release 1.2, which
+``make signoff`` built on a clean checkout (run MS4): the budget and clock
+arrival tables from their budget split (run BT14), the clock figures from
+their flat timing (run T14) and the rest from their sign-off runs (S15 and
+S16).
 
 Outline and pins
 ----------------
@@ -72,26 +73,27 @@ and at 100 MHz in scan shift. It enters at the foot of the spine and runs up
 the middle of the spine as a binary tree whose nodes stand midway between the
 taps that they drive, so every tap sees the wire of the farthest one (plan,
 section Clock). Each pair's tap is a ``BUFx24`` in the spine at the height of
-the pair's ``clk`` pins (y = 98.0, 224.4, 350.7 and 476.8 um) and drives both
-partitions of the pair. The top's own registers hang on delayed branches, so
-that they arrive in the same window as the partitions' flops.
+the pair's ``clk`` pins (y = 98.0, 224.4, 350.7 and 476.8 um), followed by
+four ``BUFx12f`` that drive both partitions of the pair. The top's own
+registers hang on branches that start at the nearest tap's input and are
+delayed to arrive in the same window as the partitions' flops at SS and FF.
+Every clock cell of the top is SLVT, as in the partition.
 
 From the ``clk`` pin to every flop and SRAM clock pin inside, the insertion
 delay must be at most 600 ps at the slow corner, and the skew at most 100 ps
-across both levels. Flat timing of the routed levels on the sign-off's
-extraction in run T10 reads:
+across both levels at every corner. Flat timing of the routed levels on the
+sign-off's extraction in run T14 reads:
 
 ======  ===============  ========  ==========================================
 corner  insertion delay  skew      latest late less earliest early arrival
 ======  ===============  ========  ==========================================
-SS      495.1 ps         83.1 ps   142.0 ps
-FF      316.7 ps         100.8 ps  129.9 ps
+SS      445.1 ps         63.0 ps   113.7 ps
+FF      310.7 ps         44.9 ps   79.7 ps
 ======  ===============  ========  ==========================================
 
 Skew is the spread of arrivals under one derate. The last column adds the 5%
-derates of both paths. The limits are judged at SS. At FF the widest spread
-lies between the top's own registers (from 215.9 ps) and the partitions'
-flops (up to 316.7 ps), and it reads 0.8 ps over 100 ps.
+derates of both paths. Release 1.1 read 100.8 ps of skew at FF, where its
+foot's registers arrived early (run T11).
 The tables below give the arrival at each partition's ``clk`` pin and over
 its registers, and at the registers behind the top's ports. The chip balances
 its ingress pipes against the registers behind the lookup ports, and its
@@ -174,18 +176,21 @@ counts from the partition's mean late register arrival and a ``-min`` delay
 from its mean early one, for inputs and outputs alike. The top's derates make
 the early and late arrivals at a partition's ``clk`` pin differ (26.3 ps at
 FF in bank 0 on the layouts of MS2). An input's launch is moved by that
-spread, which is charged to the top, as the top's timing of the partition's
-view charges it. The two sides add up to the flat path's slack at the pin.
-Setup is tabled at SS, hold at FF and SS, and setup at FF is judged as well.
-The target fails when a side is over its budget.
+spread, which is charged to the top. The top's timer takes back the part of
+it that the crossing's two clock paths share, as reconvergence pessimism, so
+the outside of each pin is credited with the spread at the last pin of the
+trunk that the top's register behind it and the partition's ``clk`` pin
+share. The two sides then add up to the flat path's slack at the pin. Setup
+is tabled at SS, hold at FF and SS, and setup at FF is judged as well. The
+target fails when a side is over its budget.
 
 The split has these limits:
 
 * An input's inside is timed with the transition that the top delivers, not
   with the ``BUFx4`` driver of the partition's constraints, so it can read
   above the partition's own timing (design review, row R29).
-* The split credits neither side with the clock reconvergence pessimism that
-  a flat path recovers, so the outside reads a few ps low.
+* The credit for a pin is the least over the top's registers behind it. The
+  scan pins, which meet the top's scan ports, get none.
 * The typical corner is not split.
 
 We derived the budgets in two steps. Run BT4 timed MS2's layouts against a
@@ -230,13 +235,24 @@ budgets were lowered by 15, 15 and 10 ps to the figures above, which asks the
 partition to hold them instead (run BT8, every side met). Once the top's hold
 repair stopped padding ends that already met its margin (runs N1 and N2), the
 request and release inputs fell to -2.1 and -9.4 ps outside again (run BT9),
-which showed that a budget alone does not hold the top to its share. The
-top's ECO round therefore repairs hold with 35 ps of uncertainty at the
-partitions' ``clk`` pins, against 10 ps in the constraints, which pads the
-top's side of every partition input up to about 25 ps past the partition's
-view. Run BT10 split the layouts built so (run R8), and every side meets. The
-least margins are +1.1 ps of outside hold on the request inputs at FF, +7.1
-ps on the release inputs, and +19.5 ps of inside hold on the scan inputs.
+which showed that a budget alone does not hold the top to its share.
+Release 1.1's ECO therefore repaired hold with 35 ps of uncertainty at the
+partitions' ``clk`` pins, a figure set from one layout, and kept +1.1 ps of
+outside hold on the request inputs at FF (run BT10).
+
+Since release 1.2 the top repairs against the budgets themselves. The
+partition's abstract stage writes a second fast timing view in which each
+input's hold check is its budget: the early arrival of its reference
+register inside the partition, plus its ``-min`` delay, less the 10 ps of
+hold uncertainty that the top adds again (32.36 ps at the ``clk`` pin for the
+request inputs, 82.36 ps for the scan inputs). The top's ECO times the
+partitions at FF on that view and adds no uncertainty of its own, so it pads
+each input to its share as the split counts it, and no further. With the top's
+branches at the taps (section Clock) and the split's reconvergence credit,
+run BT13 found every side met with no budget moved. The least margins were
++16.9 ps of outside setup on the far banks' scan outputs and +18.3 ps of
+outside hold on the scan inputs. The budget table below is run BT14, the split
+of release 1.2's layouts.
 
 * The migration outputs need 660 to 710 ps outside. ``marker_valid``
   feeds the north end's count of markers on the way, which counts at the
@@ -255,11 +271,14 @@ ps on the release inputs, and +19.5 ps of inside hold on the scan inputs.
   their hold budgets are those of the functional mode, whose paths they are.
 * The setup paths into the scan inputs are false in the functional mode
   (section Port timing). The partition still times them against 590 ps.
-* Each level repairs hold against its own timing. The top's extra
-  uncertainty at the partitions' ``clk`` pins makes its repair keep its share
-  of the input hold budgets, but it is a fixed figure, not the budgets
-  themselves, and ``make budget_table``, which is part of ``make signoff``,
-  checks both shares on the final layouts.
+* The budget view holds only the inputs' hold to their budgets. The top
+  repairs the outputs' hold against the partition's own clock-to-output
+  arcs, at FF and at SS, where the partition's own view stands, and ``make
+  budget_table``, which is part of ``make signoff``, checks the top's share
+  of every group on the final layouts (design review, row R38).
+* The budgets' constraints state the hold budgets once, for both modes, in
+  ``constraints/rps_bank.hold.sdc``, and each budget line names the run that
+  set it.
 
 .. include:: budgets.rst
    :end-before: .. clock arrival
@@ -296,8 +315,8 @@ item                                   per partition
 1 x 32x46 at 1 mW                      1 mW
 logic (estimate)                       15 mW
 total (estimate)                       36 mW, about 51 mA at 0.7 V
-measured on the workload, TT           55.2 mW (run S13); 452.2 mW for the
-                                       block (run S14)
+measured on the workload, TT           55.2 mW (run S15); 452.5 mW for the
+                                       block (run S16)
 =====================================  ==========================================
 
 The logic figure is the plan's estimate. The sign-off's figure comes from the
@@ -310,9 +329,9 @@ drop up to them must be budgeted by the chip.
 =============  =======  ==========================================================
 level          share    measured, VDD and VSS
 =============  =======  ==========================================================
-``rps_top``    2%       1.14% and 1.46% (run S14)
-``rps_bank``   1%       0.56% and 0.56% (run S13)
-total          3%       1.69% and 2.03% (``scripts/ir_sum.py``, run MS3)
+``rps_top``    2%       1.14% and 1.46% (run S16)
+``rps_bank``   1%       0.56% and 0.56% (run S15)
+total          3%       1.69% and 2.03% (``scripts/ir_sum.py``, run MS4)
 =============  =======  ==========================================================
 
 Lookup latency
@@ -439,4 +458,8 @@ project check passed. On the layouts of release 1.1, built with the partition
 budgets of this version, ``make signoff`` on a clean checkout (run MS3,
 commit 771691a, 63 minutes at 8 threads) gave SIGNOFF PASS at both levels
 (runs S13 and S14), and every project check passed, the budget split and the
-scan exception proof among them.
+scan exception proof among them. On the layouts of release 1.2, with the
+clock balanced at both corners and the top's hold repair held to the budgets,
+``make signoff`` on a clean checkout (run MS4, commit 8e0aaee, 78 minutes at
+8 threads) gave SIGNOFF PASS at both levels (runs S15 and S16), and every
+project check passed, skew at both corners among them.

@@ -566,7 +566,7 @@ Budget
 ~~~~~~
 
 =====================================================  ===========  ============================
-part                                                   budget, ps   measured, ps (run T13)
+part                                                   budget, ps   measured, ps (run T14)
 =====================================================  ===========  ============================
 top trunk, ``clk`` pin to partition ``clk`` pins, SS   335          294.1
 partition tree, ``clk`` pin to flops and SRAMs, SS     200          151.0

@@ -19,17 +19,17 @@ rps_top,bench_bank_lookups_per_cycle,0.992
 rps_top,bench_latency_max_cycles,9
 rps_top,bench_latency_min_cycles,9
 rps_top,bench_lookups_per_cycle,3.95
-rps_top,cell_area_um2,5452.29
+rps_top,cell_area_um2,5422.05
 rps_top,core_area_um2,113857
 rps_top,die_area_um2,114685
 rps_top,excepted_endpoints,20
 rps_top,exceptions,6
-rps_top,hold_slack_ns,0.010106
+rps_top,hold_slack_ns,0.010198
 rps_top,latency_spread,0
 rps_top,max_delays_ns,11.0666
 rps_top,period_ns,1.0666
-rps_top,power_mw,452.238
-rps_top,setup_slack_ns,0.032036
+rps_top,power_mw,452.517
+rps_top,setup_slack_ns,0.025878
 rps_top,synth_cells,22530
 rps_top,timed_endpoints,36348
-rps_top,wire_length_um,516016
+rps_top,wire_length_um,520089

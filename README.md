@@ -13,52 +13,61 @@ checked register data bits that the interface specification ignores. The partiti
 outline (76.68 x 114.48 um, 1.49 tall for 1 wide, 53.7%) with its macros in three columns, and the top
 repairs hold in an ECO on the sign-off's extraction of its routing.
 
+The top's clock trunk runs up the spine to one tap per mirrored pair, and the top's own registers hang
+on branches at the taps' inputs, so they share the whole trunk with the partitions. Every clock cell of
+the top is SLVT, as in the partition, so both levels' trees scale alike between the corners, and each
+branch is aimed at the partitions' flops at SS and FF (`doc/plan.rst`, Clock). Skew is 63.0 ps at SS and
+44.9 ps at FF, where release 1.1 read 100.8 ps (runs T11 and T14).
+
 Each port group of the partition has its own budget, split so that both sides keep a margin at the worst
 of the eight positions, at both corners and in both modes (`doc/integration.rst`, Partition budgets).
+The top's ECO repairs hold against a view of the partition whose input hold checks are those budgets.
 `make budget_table` splits every partition pin of the final layouts at its budget, and every side meets
-(run BT11). The setup paths into the partitions' scan inputs are false in the functional mode, with the
-proof `make scan_exception` (run SX3).
+(run BT14). The setup paths into the partitions' scan inputs are false in the functional mode, with the
+proof `make scan_exception` (run SX4).
 
-`make signoff` on a clean checkout (run MS3, commit 771691a, 63 minutes at 8 threads) rebuilt both
-levels to GDS, ECOs included, read SIGNOFF PASS on the partition (run S13) and on the top with its eight
-partitions (run S14), and passed every one of the project's own checks: the routed partition's equivalence
-proof, flat timing, the scan exception proof, the partition budgets, the scan shift, the four-state run,
-the latency table, the SLVT share, the floorplan targets and the drop sum across both levels.
-`signoff/pending` is empty.
+`make signoff` on a clean checkout (run MS4, commit 8e0aaee, 78 minutes at 8 threads) rebuilt both
+levels to GDS, ECOs included, read SIGNOFF PASS on the partition (run S15) and on the top with its eight
+partitions (run S16), and passed every one of the project's own checks: the routed partition's equivalence
+proof, flat timing with skew at both corners and the clock plan's shares, the scan exception proof, the
+partition budgets, the scan shift, the four-state run, the latency table, the SLVT share, the floorplan
+targets and the drop sum across both levels. `signoff/pending` is empty.
 
-Release 1.1 is commit 420286f, tagged `v1.1`. Its changes after 771691a touch only documents and run
-records, so MS3's layouts stand for it. On MS3's build, `signoff run signoff/NAME.toml --release` gave
-SIGNOFF PASS on both levels (runs RL3 and RL4), and `make handoff` read every handed-off view back at
-the sign-off's figures (run H4). Release 1.0 is tagged `v1.0`.
+Release 1.2 is tagged `v1.2`. Its changes after 8e0aaee touch only documents and run records, so MS4's
+layouts stand for it. On MS4's build, `signoff run signoff/NAME.toml --release` gave SIGNOFF PASS on both
+levels (runs RL5 and RL6), and `make handoff` read every handed-off view back at the sign-off's figures
+(run H5). Releases 1.0 and 1.1 are tagged `v1.0` and `v1.1`, and the top of 1.1 rebuilt from its tag
+gives its released final DEF byte for byte (run R13).
 
 ## Targets
 
-Figures name the run in `runs/` and the commit they come from. Runs S13 and S14 are the sign-off runs of
-MS3, and T10 and BT11 its flat timing and budget split, all on commit 771691a.
+Figures name the run in `runs/` and the commit they come from. Runs S15 and S16 are the sign-off runs of
+MS4, and T14, SX4 and BT14 its flat timing, scan exception proof and budget split, all on commit 8e0aaee.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | partition +50.4 ps, top +32.0 ps, both levels flat +12.3 ps | S13, S14, T10 |
-| hold at FF, 10 ps uncertainty | slack >= 0 | partition +10.3 ps, top +10.1 ps, flat +10.1 ps | S13, S14, T10 |
-| insertion delay, clock port to every flop and SRAM | <= 600 ps | 495.1 ps at SS | T10 |
-| skew across both levels | <= 100 ps | 83.1 ps under one derate (142.0 ps from the latest late to the earliest early arrival) | T10 |
-| partition budgets | both sides met at every position | every side of every group in both modes at SS and FF, least +1.1 ps (outside hold of the request inputs at FF) | BT11 |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | partition +50.4 ps, top +25.9 ps, both levels flat +10.0 ps | S15, S16, T14 |
+| hold at FF, 10 ps uncertainty | slack >= 0 | partition +10.3 ps, top +10.2 ps, flat +10.2 ps | S15, S16, T14 |
+| insertion delay, clock port to every flop and SRAM | <= 600 ps at SS | 445.1 ps at SS (310.7 ps at FF) | T14 |
+| skew across both levels | <= 100 ps | 63.0 ps at SS and 44.9 ps at FF under one derate (113.7 and 79.7 ps from the latest late to the earliest early arrival) | T14 |
+| clock plan's shares | trunk 335 ps; spreads 70 and 50 ps, middles within 20 ps | trunk 294.1 ps; partitions 63.0 and 37.0 ps, top 36.7 and 28.3 ps, middles 8.4 and 12.3 ps apart (SS and FF) | T14 |
+| partition budgets | both sides met at every position | every side of every group in both modes at SS and FF; least +18.7 ps (inside hold of the scan inputs at FF), +21.0 ps outside (setup of the scan outputs at SS) and +23.2 ps outside hold (scan inputs at FF) | BT14 |
 | lookup latency, every bank | <= 11 cycles, equal | 9 cycles on every bank and port (`doc/latency.rst`) | L2, 8ed72e4 |
-| lookups per cycle, groups spread | >= 3.9 | 3.95 | S13 |
-| lookups per cycle, one bank | >= 0.9 | 0.992 | S13 |
-| SLVT share of cells | <= 35% | partition 5.0%, top 14.1% | MS3 |
-| partition outline | about 3:2 at 53% | 76.68 x 114.48 um, 1.49 at 53.7%; die area 8,778.3 um2 against 8,500 to 9,250 | S13; F3, 03728b1 |
-| partition pins | all on the spine-facing edge | 171 of 171 on the east edge | MS3 floorplan check |
-| plain channels between partitions | <= 12 um | 11.856 um | MS3 floorplan check |
-| routing layers | M1-M6 partition; M1-M7 top, M8/M9 power | as required | S13; S14 |
-| static IR drop per rail | <= 3%: 1% partition, 2% top | partition 0.56% and 0.56%, top 1.14% and 1.46%, sum 1.69% and 2.03% | S13; S14; MS3 |
-| DRC, router and LVS | no class beyond a stock block's | 0 router violations, DRC and LVS clean at both levels | S13; S14 |
-| scan | full scan, 18 chains | 18 chains shift their length and polarity | MS3 |
-| no control output unknown after reset | four-state run | passes | MS3 |
-| mutants caught | 26 of 30, 14 of 20 control | top 29 and 19, partition 28 and 18 | S14; S13 |
-| coverage, lines and branches | 90% | top 100% and 98.5%, partition 100% and 97.7% | S14; S13 |
-| cells | 22,000 per partition, 16,000 top (estimates) | 10,537 and 22,530 synthesized; 12,461 and 35,464 after the ECO | S13; S14 |
-| power on the workload, TT | (estimate 310 mW) | partition 55.2 mW, block 452.2 mW | S13; S14 |
+| lookups per cycle, groups spread | >= 3.9 | 3.95 | S16 |
+| lookups per cycle, one bank | >= 0.9 | 0.992 | S16 |
+| SLVT share of cells | <= 35% | partition 5.0%, top 13.5% | MS4 |
+| partition outline | about 3:2 at 53% | 76.68 x 114.48 um, 1.49 at 53.7%; die area 8,778.3 um2 against 8,500 to 9,250 | S15; F3, 03728b1 |
+| partition pins | all on the spine-facing edge | 171 of 171 on the east edge | MS4 floorplan check |
+| plain channels between partitions | <= 12 um | 11.856 um | MS4 floorplan check |
+| routing layers | M1-M6 partition; M1-M7 top, M8/M9 power | as required | S15; S16 |
+| static IR drop per rail | <= 3%: 1% partition, 2% top | partition 0.56% and 0.56%, top 1.14% and 1.46%, sum 1.69% and 2.03% | S15; S16; MS4 |
+| DRC, router and LVS | no class beyond a stock block's | 0 router violations, DRC and LVS clean at both levels | S15; S16 |
+| scan | full scan, 18 chains | 18 chains shift their length and polarity | MS4 |
+| no control output unknown after reset | four-state run | passes | MS4 |
+| mutants caught | 26 of 30, 14 of 20 control | top 29 and 19, partition 28 and 18 | S16; S15 |
+| coverage, lines and branches | 90% | top 100% and 98.5%, partition 100% and 97.7% | S16; S15 |
+| cells | 22,000 per partition, 16,000 top (estimates) | 10,537 and 22,530 synthesized; 12,461 and 35,047 after the ECO | S15; S16 |
+| power on the workload, TT | (estimate 310 mW) | partition 55.2 mW, block 452.5 mW | S15; S16 |
 
 The partition is half its planned size because its logic came out smaller than estimated with the
 largest in-flight table the record memory allows (32 entries); nothing was added to reach a size.
@@ -72,12 +81,14 @@ equivalence tools named in `tools/README.rst`, Verilator, OpenROAD, KLayout and 
 
 ```
 make ci                          # the test command: what CI runs
-make signoff                     # both levels to GDS, the sign-off command on each, the project's checks
-make gds abstract BLOCK=rps_bank # the partition to GDS, its LEF and timing views for the top
+make signoff SIGNOFF_RUN=MS4     # both levels to GDS, the sign-off command on each, the project's checks;
+                                 # SIGNOFF_RUN names the run in its budget table
+make gds abstract BLOCK=rps_bank # the partition to GDS, its LEF and timing views for the top, and the
+                                 # fast view with its input hold budgets for the top's ECO
 make gds BLOCK=rps_top
 make handoff                     # GDS, LEF, Liberty, netlist, SPEF and SDC of each level, in build/LEVEL/handoff,
                                  # read back against the sign-off reports
-make flat_timing                 # both levels flat, each mode at SS and FF
+make flat_timing                 # both levels flat, each mode at SS and FF, with skew and the clock shares
 make budget_table                # doc/budgets.rst: each side of every partition pin against its budget
 make scan_exception              # the proof of the functional-mode false path into the partitions' scan inputs
 make scan_shift                  # the final netlists shift through all 18 chains
@@ -117,26 +128,27 @@ constraint checks of both levels on their placed layouts, and the floorplan and 
 - The budget split times an input's inside with the transition that the top delivers, not with the
   `BUFx4` driver of the partition's constraints, so the inside can read above the partition's own timing
   (design review, row R29; 6.5 ps on the request inputs at FF on run R6's layouts). The split credits
-  neither side with the clock reconvergence pessimism that a flat path recovers, and the typical corner
-  is not split.
-- The top keeps its share of the partitions' input hold budgets only because its ECO repairs with 35 ps
-  of hold uncertainty at the partitions' `clk` pins. That figure was set from the request inputs' inside
-  hold on one layout, not from the budgets, and the least outside margin is +1.1 ps (run BT11).
+  each pin's outside with the reconvergence of the least shared clock path behind it, none at the scan
+  pins, and the typical corner is not split.
+- The top's ECO holds each partition input to its hold budget through the partition's budget view,
+  but the partition outputs' hold is repaired against the partition's own view, and the budget view
+  stands only for the fast corner. The budget split checks the top's share of every group on the final
+  layouts (design review, row R38).
 - Mutant survivors (run M6): top 18 (equivalent, argued from the RTL) and 107 (a `HYSTERESIS` write of 0,
   which the top's port never passes to a bank); partition 7 (a mode count of 16, which the top's ports
   can't produce), 17 (seen at the top's ports only in timing and in how many mode changes wait, which
   the interface specification leaves free), and 101 and 102 (equivalent, argued from the RTL). The
   partition pin bench (`make bank_pins`) fails on 7, 17 and 107, but no sign-off configuration runs it,
   so they still count as survivors. See `runs/m6-survivor-tests.rst`.
-- The ECO picks its port delays' reference pin with both corners loaded, and the sign-off with one, so
-  the north end's inputs keep about 8 ps of hold above the margin at FF (run N2). The ECO's own report
-  after the repair reads the router's extraction, which reads the top's clock trunk 10 to 15 ps faster at
-  FF than the sign-off's.
-- Skew is judged at SS under one derate. At FF it reads 100.8 ps, 0.8 ps over the limit: the top's own
-  registers arrive from 215.9 ps and the partitions' flops up to 316.7 ps (run T10). Taken from the
-  latest late arrival to the earliest early one, which adds both paths' 5% derates, it reads 142.0 ps at
-  SS. The top's clock trunk takes up to 343.6 ps on the sign-off's extraction, 8.6 ps over its share in
-  the plan, while the whole tree stays within its 600 ps cap (run BT11).
+- The ECO picks its port delays' reference pin with both corners loaded, and the sign-off with one. The
+  ECO's own report after the repair reads the router's extraction, which reads the top's clock trunk 10 to
+  15 ps faster at FF than the sign-off's.
+- The clock plan first gave the top's own registers 75 ps of spread and their middle 10 ps from the
+  partitions'. The layouts spread them over 28 to 41 ps but put their middle 8 to 17 ps before the
+  partitions', so the shares were split again as 50 and 20 ps (runs T12 and T13, record "A clock balanced
+  at both corners"). The specification's skew and insertion limits are unchanged.
+- Setup at SS keeps less margin than in release 1.1: the worst path is `marker_ready` into the marker
+  merge, which the ECO padded for its hold at FF (run T13).
 - The SRAM figures rest on typical-only views and are estimates.
 - The sign-off's proof of the partition against the RTL leaves 43 of its 9,137 compare points to random
   cycles (runs S1 and S6): bits 44:40 of a group's fanout in `u_lookup.last_word` and in the state
