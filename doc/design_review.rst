@@ -468,9 +468,8 @@ been made says so under status.
        input by about 26 ps at FF that no timer asks for.
      - minor
      - The split credits the outside with the spread at the last pin that
-       the two clock paths share, so its two sides add up to the flat path's
-       slack with the top's timer's credit. The ECO reads the partitions'
-       budget views and adds no uncertainty of its own.
+       the two clock paths share, as the top's timer credits it. The ECO
+       reads the partitions' budget views and adds no uncertainty of its own.
      - ``make budget_table`` (run BT13)
      - fixed; credits 12.6 to 17.3 ps at FF in run BT13
    * - R38
@@ -480,8 +479,8 @@ been made says so under status.
        the inputs' hold to their budgets, and only at FF.
      - serious
      - The sense is the sign-off's, and the split times both sides in it, so
-       what flatters the inside is charged to the outside, and the two sides
-       still add up to the flat path's slack. The outputs' hold is not held
+       what flatters the inside is charged to the outside of the same pin.
+       The outputs' hold is not held
        by the view: the top repairs it against the partitions' own views, and
        the split checks the top's share on the final layouts at both corners.
      - ``make budget_table`` at SS and FF (runs BT13 and BT14)

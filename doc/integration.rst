@@ -180,7 +180,7 @@ spread, which is charged to the top. The top's timer takes back the part of
 it that the crossing's two clock paths share, as reconvergence pessimism, so
 the outside of each pin is credited with the spread at the last pin of the
 trunk that the top's register behind it and the partition's ``clk`` pin
-share. The two sides then add up to the flat path's slack at the pin. Setup
+share, as the top's timer does. Setup
 is tabled at SS, hold at FF and SS, and setup at FF is judged as well. The
 target fails when a side is over its budget.
 
@@ -191,6 +191,8 @@ The split has these limits:
   above the partition's own timing (design review, row R29).
 * The credit for a pin is the least over the top's registers behind it. The
   scan pins, which meet the top's scan ports, get none.
+* That the two sides of a pin add up to the flat path's slack was not checked
+  pin by pin in release 1.2.
 * The typical corner is not split.
 
 We derived the budgets in two steps. Run BT4 timed MS2's layouts against a

@@ -10,7 +10,8 @@ on its routed database. The ECO rows give the stage's own figures on
 extracted parasitics, and EC2 is a scratch partition routed with a hold
 margin of -30 ps. MS1 is ``make signoff`` on a clean checkout: both
 levels rebuilt to GDS, both sign-off runs and the project's own checks, in 43
-minutes at 8 threads.
+minutes at 8 threads. A commit marked with + is a working tree on that commit,
+whose changes landed in the next one.
 
 Layout runs
 -----------
@@ -84,6 +85,19 @@ RL4    rps_top     420286f    release      +32.0     0          +10.1 (FF)   0  
 H4     both        420286f    hand-off     +32.0     0          +10.1 (FF)   n/a       n/a    views read back, S13 and S14 exactly
 R9     rps_top     59c2670    ECO          +16.3     0          +6.0 (FF)    n/a       0      uncertainty taken off after the round: final DEF as MS3's
 T11    both        0e95b51    flat timing  +12.3     0          +10.1 (FF)   n/a       n/a    skew judged at FF too: 100.8 ps, FAIL
+R10    rps_top     1459614+   ECO          +72.5     0          -13.9 (FF)   0         0      branches at the taps, SLVT clock, no tap delay; 39 hold ends
+R11    rps_top     1459614+   ECO          +56.1     0          -21.3 (FF)   0         0      three tap delays; 2 hold ends, 77 cells changed, 991 hold cells
+T12    both        1459614+   flat timing  +56.1     0          +10.1 (FF)   n/a       n/a    R11: skew 67.1 SS, 50.6 FF; middles 15.0 and 17.1 ps apart
+R12    rps_top     1459614+   ECO          +63.8     0          -40.4 (FF)   0         0      four tap delays; 280 hold ends, 522 cells changed, 542 hold cells
+T13    both        1459614+   flat timing  +10.0     0          +10.2 (FF)   n/a       n/a    R12: skew 63.0 SS, 44.9 FF, insertion 445.1, trunk 294.1
+S15    rps_bank    8e0aaee    sign-off     +50.4     0          +10.3 (FF)   0         0      SIGNOFF PASS, recorded (MS4)
+S16    rps_top     8e0aaee    sign-off     +25.9     0          +10.2 (FF)   0         0      SIGNOFF PASS, recorded (MS4)
+T14    both        8e0aaee    flat timing  +10.0     0          +10.2 (FF)   n/a       n/a    skew 63.0 SS, 44.9 FF, insertion 445.1 (MS4)
+MS4    both        8e0aaee    sign-off     +25.9     0          +10.2 (FF)   0         0      make signoff: both PASS, own checks pass, 78 min
+RL5    rps_bank    8e0aaee    release      +50.4     0          +10.3 (FF)   0         0      SIGNOFF PASS with --release
+RL6    rps_top     8e0aaee    release      +25.9     0          +10.2 (FF)   0         0      SIGNOFF PASS with --release
+H5     both        8e0aaee    hand-off     +25.9     0          +10.2 (FF)   n/a       n/a    views read back, S15 and S16 exactly
+R13    rps_top     420286f    final        n/a       n/a        n/a          n/a       n/a    1.1 rebuilt from its tag: MS3's final DEF byte for byte
 =====  ==========  =========  ===========  ========  =========  ===========  ========  =====  ============================
 
 Function runs
@@ -168,6 +182,13 @@ M6     rps_bank    b38c47d    bench, mutants, coverage    28 of 30 over all modu
                                                           101 and 102); lines 100%, branches 97.7%
 B6     rps_bank    b38c47d    partition pin bench         passes on the RTL; fails on copies with survivors 7, 17 and
                                                           107
+BT12   both        1459614+   partition budgets           on R10: scan outputs -5.7 ps outside setup at SS; the
+                                                          reconvergence credit's walk stopped at the first buffer
+BT13   both        1459614+   partition budgets           on R11, with the credit: every side within budget, least
+                                                          +16.9 ps (scan outputs, outside setup at SS)
+SX4    both        8e0aaee    scan exception proof        MS4's proof at SS and FF: passes, as SX1
+BT14   both        8e0aaee    partition budgets           make budget_table on MS4's layouts: every side within budget,
+                                                          least +18.7 ps (scan inputs, inside hold at FF)
 =====  ==========  =========  ==========================  ============================================================
 
 Records
@@ -190,8 +211,11 @@ meet" (BT4 to BT10, SX1, SX2, R4, R6, R8, TS4, TS5, T8 and T9), "Hold repair at 
 end" (N1 and N2) and "Survivor tests at both levels" (M6 and B6). The runs of ``make signoff`` on
 release 1.1's layouts (MS3, S13, S14, T10, BT11 and SX3) and the release runs on it (RL3, RL4 and
 H4) are in "Release 1.1". Skew at both corners on those layouts (T11) is in "Skew judged at both
-corners".
+corners", the clock of release 1.2 (R10 to R12, T12 and T13) in "A clock balanced at both corners",
+and the top's hold repair against the budget views (BT12 and BT13) in "Hold repair held to the
+partition budgets". The runs of ``make signoff`` on release 1.2's layouts (MS4, S15, S16, T14, SX4) and
+the release runs on it (RL5, RL6, H5, BT14 and R13) are in "Release 1.2".
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
-(runs S2, S4, S6, S7, S8, S11, S12, S13 and S14), not by hand; the record check compares later runs with
+(runs S2, S4, S6, S7, S8, S11, S12, S13, S14, S15 and S16), not by hand; the record check compares later runs with
 it.

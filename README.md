@@ -16,11 +16,11 @@ repairs hold in an ECO on the sign-off's extraction of its routing.
 The top's clock trunk runs up the spine to one tap per mirrored pair, and the top's own registers hang
 on branches at the taps' inputs, so they share the whole trunk with the partitions. Every clock cell of
 the top is SLVT, as in the partition, so both levels' trees scale alike between the corners, and each
-branch is aimed at the partitions' flops at SS and FF (`doc/plan.rst`, Clock). Skew is 63.0 ps at SS and
+branch is aimed at the partitions' flops at SS and FF (Kahala-RPS plan, section Clock). Skew is 63.0 ps at SS and
 44.9 ps at FF, where release 1.1 read 100.8 ps (runs T11 and T14).
 
 Each port group of the partition has its own budget, split so that both sides keep a margin at the worst
-of the eight positions, at both corners and in both modes (`doc/integration.rst`, Partition budgets).
+of the eight positions, at both corners and in both modes (Kahala-RPS integration notes, section Partition budgets).
 The top's ECO repairs hold against a view of the partition whose input hold checks are those budgets.
 `make budget_table` splits every partition pin of the final layouts at its budget, and every side meets
 (run BT14). The setup paths into the partitions' scan inputs are false in the functional mode, with the
