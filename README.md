@@ -33,7 +33,7 @@ proof, flat timing with skew at both corners and the clock plan's shares, the sc
 partition budgets, the scan shift, the four-state run, the latency table, the SLVT share, the floorplan
 targets and the drop sum across both levels. `signoff/pending` is empty.
 
-Release 1.2 is tagged `v1.2`. Its changes after 8e0aaee touch only documents and run records, so MS4's
+Release 1.2 is commit 1394f3e, tagged `v1.2`. Its changes after 8e0aaee touch only documents and run records, so MS4's
 layouts stand for it. On MS4's build, `signoff run signoff/NAME.toml --release` gave SIGNOFF PASS on both
 levels (runs RL5 and RL6), and `make handoff` read every handed-off view back at the sign-off's figures
 (run H5). Releases 1.0 and 1.1 are tagged `v1.0` and `v1.1`, and the top of 1.1 rebuilt from its tag
