@@ -22,6 +22,14 @@ levels' figures into ``runs/signoff.csv``, and passed every project check:
    PASS ir sum VSS: 2.03% (0.56% rps_bank + 1.46% rps_top), limit 3.0%
    signoff: every step passed
 
+A first run at commit dbca28d stopped after the partition's layout. The
+abstract stage copies the constraints into the abstract folder without their
+driving cells, and the copy's line that sources the hold budgets no longer
+found its file (``couldn't read file "build/rps_bank/abstract/rps_bank.hold.sdc"``),
+so the partition had no views and the top could not start. Commit 8e0aaee
+writes the sourced file into the copy. The partition's views of release 1.1
+then came out byte for byte, and MS4 ran from a fresh clone.
+
 Its flat timing and scan exception proof are runs T14 and SX4. The final
 DEFs are byte for byte those of run R12 (top) and release 1.1 (partition), so
 T14 reads what T13 read.
