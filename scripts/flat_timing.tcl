@@ -167,6 +167,7 @@ judge "skew, ps" [format %.1f $skew] "<= $skew_limit" [expr {$skew <= $skew_limi
 
 # CLOCK SHARES
 set sides [dict create]
+set spans [dict create]
 foreach item $late {
   dict lappend sides [expr {[string match u_bank* [lindex $item 1]] ? "partitions" : "top"}] [lindex $item 0]
 }

@@ -422,7 +422,7 @@ set tap_delays {}
 lassign [latest_lead] lead_branch lead
 puts [format "clock: %s lands %s ps past the aim with no delay" $lead_branch [format_arrivals $lead]]
 while {[tcl::mathfunc::min {*}[dict values $lead]] > 0} {
-    foreach tap $taps {
+    set taps [lmap tap $taps {
         lassign $tap y input net
         set loads [lmap iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
@@ -434,13 +434,7 @@ while {[tcl::mathfunc::min {*}[dict values $lead]] > 0} {
         $delay_net setSigType CLOCK
         assign_ndr -ndr clock_trunk -net [$delay_net getName]
         lappend trunk_nets $delay_net
-    }
-    set taps [lmap tap $taps {
-        lassign $tap y input net
-        list $y $input [output_net [[lindex [lmap iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set iterm
-        }] 0] getInst]]
+        list $y $input $delay_net
     }]
     estimate_parasitics -placement
     set_aims
