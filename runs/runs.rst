@@ -98,7 +98,7 @@ RL5    rps_bank    8e0aaee    release      +50.4     0          +10.3 (FF)   0  
 RL6    rps_top     8e0aaee    release      +25.9     0          +10.2 (FF)   0         0      SIGNOFF PASS with --release
 H5     both        8e0aaee    hand-off     +25.9     0          +10.2 (FF)   n/a       n/a    views read back, S15 and S16 exactly
 R13    rps_top     420286f    final        n/a       n/a        n/a          n/a       n/a    1.1 rebuilt from its tag: MS3's final DEF byte for byte
-R14    rps_top    16f3713    final        +10.0     0          +10.2 (FF)   n/a       n/a    clock stage mended: final DEF MS4's byte for byte, flat as T14
+R14    rps_top     16f3713    final        +10.0     0          +10.2 (FF)   n/a       n/a    clock stage mended: final DEF MS4's byte for byte, flat as T14
 =====  ==========  =========  ===========  ========  =========  ===========  ========  =====  ============================
 
 Function runs
