@@ -1,7 +1,17 @@
 BLOCK ?= rps_bank
 THREADS ?= 8
 PYTHON ?= python3
-BUILD := build/$(BLOCK)
+
+# SPEED GRADE
+# GRADE=1ghz builds the 1 GHz grade: the same RTL, outline and floorplan, closed at a 1.000 ns period with
+# constraints, sign-off configurations and build folders of its own. Without it the 937.5 MHz grade is built.
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+LEVEL := $(BLOCK)$(GRADE_SUFFIX)
+GRADE_NAME_1ghz := 1 GHz
+GRADE_NAME := $(if $(GRADE),$(GRADE_NAME_$(GRADE)),937.5 MHz)
+$(if $(GRADE_NAME),,$(error GRADE=$(GRADE) is not a speed grade of this design))
+BUILD := build/$(LEVEL)
 SYNTH_DIR := $(BUILD)
 STAMPS := $(BUILD)/stamps
 
@@ -19,11 +29,11 @@ PARTITION_GDS :=
 PARTITION_VIEWS := $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS)
 
 RTL_FILES ?= $(wildcard rtl/*.sv)
-SDC_FUNC := constraints/$(BLOCK).func.sdc
-SDC_SHIFT := constraints/$(BLOCK).shift.sdc
-SDC_SOURCED := $(wildcard constraints/$(BLOCK).hold.sdc)
+SDC_FUNC := constraints/$(LEVEL).func.sdc
+SDC_SHIFT := constraints/$(LEVEL).shift.sdc
+SDC_SOURCED := $(wildcard constraints/$(LEVEL).hold.sdc)
 
-export BLOCK THREADS BUILD SYNTH_DIR SDC_FUNC SDC_SHIFT
+export BLOCK THREADS BUILD SYNTH_DIR SDC_FUNC SDC_SHIFT GRADE_SUFFIX
 export PARTITION_LEFS PARTITION_SLOW_LIBS PARTITION_FAST_LIBS PARTITION_TYPICAL_LIBS
 export SYNTH_RTL = $(RTL_FILES)
 export SYNTH_SDC = $(SDC_FUNC)
@@ -172,7 +182,7 @@ $(BUILD)/$(PICTURE_FROM).png: $(STAMPS)/picture_$(PICTURE_FROM)
 # FLOORPLAN AND SCAN TARGETS
 check_floorplan: $(BUILD)/place.odb
 	$(PYTHON) scripts/check_floorplan.py --block $(BLOCK) --def $(BUILD)/place.def \
-	  --settings flow/$(BLOCK)/setup.tcl --limits signoff/$(BLOCK).limits.toml \
+	  --settings flow/$(BLOCK)/setup.tcl --limits signoff/$(LEVEL).limits.toml \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PARTITION_LEFS) --pending signoff/pending
 
 FORCE:
@@ -257,7 +267,7 @@ doc_pictures:
 # VT MIX
 # The share of SLVT cells in each level's final layout.
 check_vt_share:
-	$(PYTHON) scripts/check_vt_share.py build/rps_bank/final.def build/rps_top/final.def
+	$(PYTHON) scripts/check_vt_share.py build/rps_bank$(GRADE_SUFFIX)/final.def build/rps_top$(GRADE_SUFFIX)/final.def
 
 .PHONY: check_vt_share
 
@@ -265,12 +275,12 @@ check_vt_share:
 # Both levels' final netlists and the sign-off's extractions of them linked flat, each mode at the slow and
 # the fast corner in a session of its own. Every session runs to its end, so one failure leaves the other
 # reports in place.
-FLAT_OUT := build/flat
+FLAT_OUT := build/flat$(GRADE_SUFFIX)
 FLAT_RUNS := SS_func SS_shift FF_func FF_shift
-FLAT_TOP_NETLIST ?= build/rps_top/final.v
-FLAT_TOP_SPEF ?= build/rps_top/final_signoff.spef
-FLAT_BANK_NETLIST ?= build/rps_bank/final.v
-FLAT_BANK_SPEF ?= build/rps_bank/final_signoff.spef
+FLAT_TOP_NETLIST ?= build/rps_top$(GRADE_SUFFIX)/final.v
+FLAT_TOP_SPEF ?= build/rps_top$(GRADE_SUFFIX)/final_signoff.spef
+FLAT_BANK_NETLIST ?= build/rps_bank$(GRADE_SUFFIX)/final.v
+FLAT_BANK_SPEF ?= build/rps_bank$(GRADE_SUFFIX)/final_signoff.spef
 
 flat_extraction:
 	$(MAKE) --no-print-directory extraction BLOCK=rps_bank
@@ -319,7 +329,7 @@ scan_exception: flat_extraction
 # partition pin in flat timing, each corner and mode in a session of its own. The table is written only
 # when every session has run to its end, and the target fails when a side is over its budget. make signoff
 # writes the table under build/ instead of into doc/.
-BUDGET_OUT := build/budget
+BUDGET_OUT := build/budget$(GRADE_SUFFIX)
 COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)
 BUDGET_RUN ?= BT-$(COMMIT)
 BUDGET_DOC ?= doc/budgets.rst
@@ -337,23 +347,23 @@ budget_table: flat_extraction
 	  if [ $$code -eq 0 ]; then tail -n 1 $$log; \
 	  else status=1; echo "FAIL budget timing $$session: exit $$code, log $$log"; grep -m 5 -E '^(FAIL|Error)' $$log; fi; \
 	done; exit $$status
-	tclsh scripts/budget_table.tcl $(BUDGET_RUN) $(BUDGET_DOC) $(BUDGET_SESSIONS:%=$(BUDGET_OUT)/%.txt)
+	tclsh scripts/budget_table.tcl $(BUDGET_RUN) $(BUDGET_DOC) '$(GRADE_NAME)' $(BUDGET_SESSIONS:%=$(BUDGET_OUT)/%.txt)
 
 .PHONY: budget_table
 
 # SCAN SHIFT
 # Both levels' final netlists shifted together through all 18 chains at the shift period, from an unknown
 # state and without reset. The lengths and polarities come from each level's chain report.
-SCAN_OUT := build/scan
-SCAN_TOP_NETLIST ?= build/rps_top/final.v
-SCAN_BANK_NETLIST ?= build/rps_bank/final.v
-SCAN_TOP_REPORT ?= build/rps_top/reports/place_scan_chains.rpt
-SCAN_BANK_REPORT ?= build/rps_bank/reports/place_scan_chains.rpt
+SCAN_OUT := build/scan$(GRADE_SUFFIX)
+SCAN_TOP_NETLIST ?= build/rps_top$(GRADE_SUFFIX)/final.v
+SCAN_BANK_NETLIST ?= build/rps_bank$(GRADE_SUFFIX)/final.v
+SCAN_TOP_REPORT ?= build/rps_top$(GRADE_SUFFIX)/reports/place_scan_chains.rpt
+SCAN_BANK_REPORT ?= build/rps_bank$(GRADE_SUFFIX)/reports/place_scan_chains.rpt
 SCAN_PATTERN_SEED ?= 1
 
 # $(1) folder, $(2) netlists, $(3) further options of the chain script
 scan_inputs = $(PYTHON) scripts/scan_chains.py --top-report $(SCAN_TOP_REPORT) --bank-report $(SCAN_BANK_REPORT) \
-  --rtl rtl/rps_top.sv --sdc constraints/rps_top.shift.sdc --cell-models $(PLATFORM_DIR)/verilog/stdcell \
+  --rtl rtl/rps_top.sv --sdc constraints/rps_top$(GRADE_SUFFIX).shift.sdc --cell-models $(PLATFORM_DIR)/verilog/stdcell \
   --sources $(wildcard models/*.sv) $(2) --bench tests/cases/scan_shift_tb.sv --out $(1) $(3) > $(1)/chains.log \
   || { cat $(1)/chains.log; exit 1; }
 
@@ -445,9 +455,9 @@ signoff:
 	run() { echo "== $$*"; "$$@" || failed="$$failed\n  $$*"; }; \
 	run $(MAKE) gds abstract BLOCK=rps_bank; \
 	run $(MAKE) equivalence BLOCK=rps_bank EQUIVALENCE_FROM=final; \
-	run signoff run signoff/rps_bank.toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/rps_bank; \
+	run signoff run signoff/rps_bank$(GRADE_SUFFIX).toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/rps_bank$(GRADE_SUFFIX); \
 	run $(MAKE) gds BLOCK=rps_top; \
-	run signoff run signoff/rps_top.toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/rps_top; \
+	run signoff run signoff/rps_top$(GRADE_SUFFIX).toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/rps_top$(GRADE_SUFFIX); \
 	run $(MAKE) check_floorplan BLOCK=rps_bank; \
 	run $(MAKE) check_floorplan BLOCK=rps_top; \
 	run $(MAKE) check_vt_share; \
@@ -457,7 +467,7 @@ signoff:
 	run $(MAKE) scan_shift; \
 	run $(MAKE) four_state; \
 	run $(MAKE) latency_table; \
-	run $(PYTHON) scripts/ir_sum.py $(SIGNOFF_OUT)/rps_bank/report.json $(SIGNOFF_OUT)/rps_top/report.json --limit $(IR_LIMIT); \
+	run $(PYTHON) scripts/ir_sum.py $(SIGNOFF_OUT)/rps_bank$(GRADE_SUFFIX)/report.json $(SIGNOFF_OUT)/rps_top$(GRADE_SUFFIX)/report.json --limit $(IR_LIMIT); \
 	if [ -n "$$failed" ]; then printf "signoff: failed steps:$$failed\n"; exit 1; fi; echo "signoff: every step passed"
 
 # HAND-OFF VIEWS
@@ -517,7 +527,7 @@ $(HANDOFF)/$(BLOCK).%.sdc: $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SOURCED) $(BUILD)/fina
 # hold at the fast one must come within HANDOFF_TOLERANCE ps of the figures of the level's sign-off report.
 HANDOFF_TOLERANCE := 2.0
 HANDOFF_CHECK_VIEWS ?= $(HANDOFF)
-SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/$(BLOCK)/report.json
+SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/$(LEVEL)/report.json
 HANDOFF_RUNS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(mode)_%))
 
 handoff_check:

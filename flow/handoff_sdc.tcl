@@ -3,7 +3,7 @@ source flow/common.tcl
 set mode $env(MODE)
 set corner $env(CORNER)
 set handoff $env(HANDOFF)
-set source_sdc constraints/$block.$mode.sdc
+set source_sdc constraints/$block$env(GRADE_SUFFIX).$mode.sdc
 set spef $handoff/${block}_$corner.spef
 set sdc $handoff/$block.$mode.$corner.sdc
 

@@ -46,7 +46,7 @@ set interfaces [dict get {
 # PARTITION BUDGETS
 # Read from the partition's own constraints of the mode: the period, the uncertainties and the -max and -min
 # delay that each port gets outside the partition. A port that no line names fails below.
-set budget_sdc constraints/rps_bank.$mode.sdc
+set budget_sdc constraints/rps_bank$env(GRADE_SUFFIX).$mode.sdc
 set channel [open $budget_sdc]
 set text [read $channel]
 close $channel
@@ -120,7 +120,7 @@ if {$unannotated} { fail "$unannotated driven nets without parasitics" }
 
 # CONSTRAINTS
 set ::clock_tree_built 1
-read_sdc constraints/rps_top.$mode.sdc
+read_sdc constraints/rps_top$env(GRADE_SUFFIX).$mode.sdc
 set_propagated_clock [all_clocks]
 set period [get_property [get_clocks clk] period]
 if {abs($period - $budget_period) > 0.05} {

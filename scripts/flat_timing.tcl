@@ -11,12 +11,12 @@ set trunk_share 335.0
 set partition_spread_share 70.0
 set own_spread_share 50.0
 set middle_offset_share 20.0
-set limits_file signoff/rps_top.limits.toml
+set limits_file signoff/rps_top$env(GRADE_SUFFIX).limits.toml
 
 set corner $env(CORNER)
 set mode $env(MODE)
 set out $env(FLAT_OUT)
-set sdc [expr {[info exists env(FLAT_SDC)] ? $env(FLAT_SDC) : "constraints/rps_top.$mode.sdc"}]
+set sdc [expr {[info exists env(FLAT_SDC)] ? $env(FLAT_SDC) : "constraints/rps_top$env(GRADE_SUFFIX).$mode.sdc"}]
 set partitions {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7}
 set results {}
 set failures 0

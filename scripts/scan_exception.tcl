@@ -22,7 +22,7 @@ foreach partition $partitions {
 
 # CONSTRAINTS
 # The top's functional constraints without the exception under proof, which must stand in them once.
-set sdc constraints/rps_top.func.sdc
+set sdc constraints/rps_top$env(GRADE_SUFFIX).func.sdc
 set channel [open $sdc]
 set lines [split [read $channel] \n]
 close $channel
