@@ -31,7 +31,7 @@ PARTITION_VIEWS := $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIB
 RTL_FILES ?= $(wildcard rtl/*.sv)
 SDC_FUNC := constraints/$(LEVEL).func.sdc
 SDC_SHIFT := constraints/$(LEVEL).shift.sdc
-SDC_SOURCED := $(wildcard constraints/$(LEVEL).hold.sdc)
+SDC_SOURCED := $(wildcard constraints/$(BLOCK).hold.sdc)   # hold budgets, the same at every grade
 
 export BLOCK THREADS BUILD SYNTH_DIR SDC_FUNC SDC_SHIFT GRADE_SUFFIX
 export PARTITION_LEFS PARTITION_SLOW_LIBS PARTITION_FAST_LIBS PARTITION_TYPICAL_LIBS

@@ -25,43 +25,44 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat [get_ports clk] $inp
 set_load 4 $outputs
 
 # PORT BUDGETS
-# Each crossing is registered on both sides of the partition edge. Each group's outside share, -max for
-# setup here and -min for hold in the hold budgets, splits the slack that flat timing left at the worst of
-# the eight partitions equally between the two sides. Each line ends with the run that set it (integration
-# notes, section Partition budgets).
+# Each crossing is registered on both sides of the partition edge. Each group's setup share outside (-max)
+# splits equally between the two sides the slack that flat timing left at the worst of the eight partitions,
+# with release 1.2's layouts timed at this period (run SV1). Hold does not depend on the period, so the hold
+# budgets are the 937.5 MHz grade's. Each line ends with the run that set it (integration notes, section
+# Partition budgets).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Request and response
-set_input_delay {*}$outside -max 633 [get_ports {req_valid req_data[*]}]          ;# SV1
-set_input_delay {*}$outside -max 619 [get_ports {rsp_release[*]}]                 ;# SV1
-set_output_delay {*}$outside -max 577 [get_ports {rsp_valid rsp_data[*]}]         ;# SV1
-set_output_delay {*}$outside -max 586 [get_ports slot_req]                        ;# SV1
+set_input_delay {*}$outside -max 595 [get_ports {req_valid req_data[*]}]          ;# SV1
+set_input_delay {*}$outside -max 545 [get_ports {rsp_release[*]}]                 ;# SV1
+set_output_delay {*}$outside -max 575 [get_ports {rsp_valid rsp_data[*]}]         ;# SV1
+set_output_delay {*}$outside -max 580 [get_ports slot_req]                        ;# SV1
 
 # Load index and reset
-set_input_delay {*}$outside -max 718 [get_ports {load_index[*]}]                  ;# SV1
-set_input_delay {*}$outside -max 596 [get_ports rst_n]                            ;# SV1
-set_output_delay {*}$outside -max 582 [get_ports init_done]                       ;# SV1
+set_input_delay {*}$outside -max 690 [get_ports {load_index[*]}]                  ;# SV1
+set_input_delay {*}$outside -max 535 [get_ports rst_n]                            ;# SV1
+set_output_delay {*}$outside -max 645 [get_ports init_done]                       ;# SV1
 
 # Marker insert
 # marker_ready drives the enable of the marker output register inside the partition.
-set_input_delay {*}$outside -max 586 [get_ports marker_ready]                     ;# SV1
-set_output_delay {*}$outside -max 727 [get_ports {marker_valid marker_data[*]}]   ;# SV1
+set_input_delay {*}$outside -max 575 [get_ports marker_ready]                     ;# SV1
+set_output_delay {*}$outside -max 745 [get_ports {marker_valid marker_data[*]}]   ;# SV1
 
 # Marker acknowledgment
-set_input_delay {*}$outside -max 647 [get_ports {ack_valid ack_data[*]}]          ;# SV1
-set_output_delay {*}$outside -max 718 [get_ports ack_ready]                       ;# SV1
+set_input_delay {*}$outside -max 650 [get_ports {ack_valid ack_data[*]}]          ;# SV1
+set_output_delay {*}$outside -max 745 [get_ports ack_ready]                       ;# SV1
 
 # Mode change
 # mode_ready drives the enable of the mode output register inside the partition.
-set_input_delay {*}$outside -max 605 [get_ports mode_ready]                       ;# SV1
-set_output_delay {*}$outside -max 694 [get_ports {mode_valid mode_data[*]}]       ;# SV1
+set_input_delay {*}$outside -max 580 [get_ports mode_ready]                       ;# SV1
+set_output_delay {*}$outside -max 680 [get_ports {mode_valid mode_data[*]}]       ;# SV1
 
 # Scan
 # The top declares the setup paths into the scan inputs false in this mode, and the partition still times
-# them against the ordinary budget, so no endpoint is left open.
-set_input_delay {*}$outside -max 554 [get_ports {scan_in[*]}]                     ;# SV1
-set_output_delay {*}$outside -max 779 [get_ports {scan_out[*]}]                   ;# SV1
+# them against the 937.5 MHz grade's budget times 0.9375, so no endpoint is left open.
+set_input_delay {*}$outside -max 555 [get_ports {scan_in[*]}]                     ;# SV1
+set_output_delay {*}$outside -max 795 [get_ports {scan_out[*]}]                   ;# SV1
 
 # Hold budgets
-source [file join [file dirname [info script]] rps_bank_1ghz.hold.sdc]
+source [file join [file dirname [info script]] rps_bank.hold.sdc]

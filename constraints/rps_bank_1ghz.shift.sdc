@@ -48,5 +48,5 @@ set_input_delay {*}$outside -max 5000 [get_ports mode_ready]                    
 set_output_delay {*}$outside -max 5000 [get_ports {mode_valid mode_data[*]}]       ;# half the period
 
 # Hold budgets, with scan_en's own in this mode
-source [file join [file dirname [info script]] rps_bank_1ghz.hold.sdc]
+source [file join [file dirname [info script]] rps_bank.hold.sdc]
 set_input_delay {*}$outside -min [hold_budget 15 15] [get_ports scan_en]   ;# BT6

@@ -57,6 +57,59 @@ mode       period                   use
 ``shift``  10 ns (100 MHz)          scan shift
 =========  =======================  =========================================
 
+Speed grades
+------------
+
+The block is built in two speed grades from the same RTL, outline, floorplan
+and clock plan. Each grade has its own constraints, sign-off configurations
+and build folders, and ``make GRADE=1ghz`` builds the faster one. Without
+``GRADE`` the 937.5 MHz grade is built, and its commands and results are those
+of release 1.2.
+
+==========================  =====================  =====================
+figure                      937.5 MHz grade        1 GHz grade
+==========================  =====================  =====================
+``func`` period             1.0666 ns              1.000 ns
+lookup port budget          425 ps                 399 ps
+marker, ack and mode buses  535 ps                 502 ps
+fabric load                 585 ps                 549 ps
+scan ports in ``func``      533 ps                 500 ps
+macro power, 256x64         4 mW                   4.27 mW
+macro power, 128x64         3 mW                   3.2 mW
+macro power, 32x46          1 mW                   1.07 mW
+==========================  =====================  =====================
+
+The 1 GHz grade's port budgets are the 937.5 MHz grade's times 0.9375, because
+the blocks around ours keep their share of the cycle. The scan ports keep half
+the period. Uncertainties, derates, corners, insertion, skew, latency, the Vt
+mix, the outline and the IR limits are the same in both grades. The clock
+plan's shares (Clock, Budget) do not depend on the period and hold for both
+grades, and so do the hold budgets at the partition's pins.
+
+The partition's setup budgets are split again at 1 GHz. Release 1.2's
+layouts were timed flat at the new period, and each group's share was moved
+so that the slack left splits equally between the two sides (run SV1). The
+tables of both grades are in the partition budgets document.
+
+Timed at 1.000 ns, release 1.2's layouts miss setup at SS by 23.6 ps flat and
+7.7 ps at the top's sign-off. The partition meets its own sign-off at the new
+period with 31.8 ps, and nothing fails at FF. The 43 failing endpoints fall in
+two classes (run SV1):
+
+==============================================  =========  ==========  ===========================================
+class                                           endpoints  worst, ps   lever
+==============================================  =========  ==========  ===========================================
+hold cells in setup paths (``marker_ready``,    41         -23.6       repair hold against the 1 GHz period, so
+``mode_ready``, the request queues' issue)                             that no hold cell takes setup slack
+the load monitor's average, an adder chain      2          -2.9        synthesis and repair at the 1 GHz period
+                                                                       (cell choice, sizing and SLVT)
+==============================================  =========  ==========  ===========================================
+
+The hold cells were placed by the top's ECO at 937.5 MHz, where the paths
+they pad had setup to spare. The grade is therefore first built from its
+RTL at its own period, which lets synthesis and every repair see the shorter
+cycle. No RTL change is planned.
+
 Parameters
 ----------
 

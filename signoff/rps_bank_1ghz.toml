@@ -38,105 +38,105 @@ reason = "scan flops are swapped in and stitched after the floorplan"
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.015, 0.554]
-output_ns = [0.0, 0.577]
+input_ns = [0.015, 0.535]
+output_ns = [0.0, 0.575]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "req_*"
 modes = ["func"]
-input_ns = [-0.035, 0.633]
+input_ns = [-0.035, 0.595]
 
 [[timing.port]]
 name = "rsp_release*"
 modes = ["func"]
-input_ns = [-0.030, 0.619]
+input_ns = [-0.030, 0.545]
 
 [[timing.port]]
 name = "rsp_valid"
 modes = ["func"]
-output_ns = [-0.025, 0.577]
+output_ns = [-0.025, 0.575]
 
 [[timing.port]]
 name = "rsp_data*"
 modes = ["func"]
-output_ns = [-0.025, 0.577]
+output_ns = [-0.025, 0.575]
 
 [[timing.port]]
 name = "slot_req"
 modes = ["func"]
-output_ns = [-0.020, 0.586]
+output_ns = [-0.020, 0.58]
 
 [[timing.port]]
 name = "load_index*"
 modes = ["func"]
-input_ns = [0.005, 0.718]
+input_ns = [0.005, 0.69]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [-0.030, 0.596]
+input_ns = [-0.030, 0.535]
 
 [[timing.port]]
 name = "init_done"
 modes = ["func"]
-output_ns = [-0.025, 0.582]
+output_ns = [-0.025, 0.645]
 
 [[timing.port]]
 name = "marker_ready"
 modes = ["func"]
-input_ns = [-0.015, 0.586]
+input_ns = [-0.015, 0.575]
 
 [[timing.port]]
 name = "marker_valid"
 modes = ["func"]
-output_ns = [-0.030, 0.727]
+output_ns = [-0.030, 0.745]
 
 [[timing.port]]
 name = "marker_data*"
 modes = ["func"]
-output_ns = [-0.030, 0.727]
+output_ns = [-0.030, 0.745]
 
 [[timing.port]]
 name = "ack_valid"
 modes = ["func"]
-input_ns = [-0.020, 0.647]
+input_ns = [-0.020, 0.65]
 
 [[timing.port]]
 name = "ack_data*"
 modes = ["func"]
-input_ns = [-0.020, 0.647]
+input_ns = [-0.020, 0.65]
 
 [[timing.port]]
 name = "ack_ready"
 modes = ["func"]
-output_ns = [0.000, 0.718]
+output_ns = [0.000, 0.745]
 
 [[timing.port]]
 name = "mode_ready"
 modes = ["func"]
-input_ns = [-0.015, 0.605]
+input_ns = [-0.015, 0.58]
 
 [[timing.port]]
 name = "mode_valid"
 modes = ["func"]
-output_ns = [-0.030, 0.694]
+output_ns = [-0.030, 0.68]
 
 [[timing.port]]
 name = "mode_data*"
 modes = ["func"]
-output_ns = [-0.030, 0.694]
+output_ns = [-0.030, 0.68]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.015, 0.554]
+input_ns = [0.015, 0.555]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [-0.015, 0.779]
+output_ns = [-0.015, 0.795]
 
 [[timing.port]]
 name = "*"
