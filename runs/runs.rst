@@ -99,6 +99,9 @@ RL6    rps_top     8e0aaee    release      +25.9     0          +10.2 (FF)   0  
 H5     both        8e0aaee    hand-off     +25.9     0          +10.2 (FF)   n/a       n/a    views read back, S15 and S16 exactly
 R13    rps_top     420286f    final        n/a       n/a        n/a          n/a       n/a    1.1 rebuilt from its tag: MS3's final DEF byte for byte
 R14    rps_top     16f3713    final        +10.0     0          +10.2 (FF)   n/a       n/a    clock stage mended: final DEF MS4's byte for byte, flat as T14
+SV1    rps_bank    c0b101f    timing only  +31.8     0          +10.3 (FF)   n/a       n/a    1.2's layout at 1.000 ns, survey budgets
+SV1    rps_top     c0b101f    timing only  -7.7      n/a        +10.2 (FF)   n/a       n/a    1.2's layout at 1.000 ns: slack fails
+SV1    both        c0b101f    flat timing  -23.6     -458.7     +10.2 (FF)   n/a       n/a    1.2 at 1.000 ns: 43 endpoints in the top
 =====  ==========  =========  ===========  ========  =========  ===========  ========  =====  ============================
 
 Function runs
@@ -215,7 +218,8 @@ H4) are in "Release 1.1". Skew at both corners on those layouts (T11) is in "Ske
 corners", the clock of release 1.2 (R10 to R12, T12 and T13) in "A clock balanced at both corners",
 and the top's hold repair against the budget views (BT12 and BT13) in "Hold repair held to the
 partition budgets". The runs of ``make signoff`` on release 1.2's layouts (MS4, S15, S16, T14, SX4) and
-the release runs on it (RL5, RL6, H5, BT14 and R13) are in "Release 1.2".
+the release runs on it (RL5, RL6, H5, BT14 and R13) are in "Release 1.2". Release 1.2's
+layouts timed at 1 GHz (SV1), with the 1 GHz grade's budget split, are in "Release 1.2 timed at 1 GHz".
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
 (runs S2, S4, S6, S7, S8, S11, S12, S13, S14, S15 and S16), not by hand; the record check compares later runs with
