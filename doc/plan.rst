@@ -93,8 +93,11 @@ tables of both grades are in the partition budgets document.
 
 Timed at 1.000 ns, release 1.2's layouts miss setup at SS by 23.6 ps flat and
 7.7 ps at the top's sign-off. The partition meets its own sign-off at the new
-period with 31.8 ps, and nothing fails at FF. The 43 failing endpoints fall in
-two classes (run SV1):
+period with 31.8 ps against the survey's budgets (the 937.5 MHz grade's times
+0.9375), and nothing fails at FF. The split then leaves the marker outputs
+12.8 ps inside and 13.9 ps outside, and the scan outputs 23.6 and 19.0 ps, the
+two thinnest crossings. The 43 failing endpoints fall in two classes (run
+SV1):
 
 ==============================================  =========  ==========  ===========================================
 class                                           endpoints  worst, ps   lever
@@ -106,7 +109,9 @@ the load monitor's average, an adder chain      2          -2.9        synthesis
 ==============================================  =========  ==========  ===========================================
 
 The hold cells were placed by the top's ECO at 937.5 MHz, where the paths
-they pad had setup to spare. The grade is therefore first built from its
+they pad had setup to spare. Flat timing reads the ``marker_ready`` paths at
+least 15.9 ps worse than the top's own timing, in which the ECO repairs. The
+ECO keeps a setup margin of 20 ps, and the grade is judged on flat timing. The grade is therefore first built from its
 RTL at its own period, which lets synthesis and every repair see the shorter
 cycle. No RTL change is planned.
 

@@ -108,8 +108,10 @@ scan              in         554          false        false (top)     555
 scan              out        779          +39.6        +3.0            795
 ================  =========  ===========  ===========  ==============  =====================
 
-On these layouts the committed split leaves at least 12.8 ps inside and
-13.9 ps outside (marker outputs). Hold does not depend on the period: its
+With the survey's budgets the budget table ended in a failure, with one side
+over budget: the marker outputs outside, -4.1 ps at ``u_bank0``. On these
+layouts the committed split leaves at least 12.8 ps inside and 13.9 ps
+outside (marker outputs). Hold does not depend on the period: its
 least margins are those of run BT14 (+18.7 ps inside and +23.2 ps outside,
 scan inputs at FF), and the hold budgets stay as they are for both grades.
 
