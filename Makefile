@@ -229,7 +229,8 @@ equivalence_bad: $(BUILD)/$(EQUIVALENCE_FROM).odb
 # The memory models' test and the partition pin bench, then the testbench, mutants, coverage and the
 # function checks at both levels. Both levels are then placed and held to their floorplan targets and early
 # constraint checks. The partition's placed netlist is proved equal to its RTL, and its placement gives the
-# top its abstract. Each step fails the run; the sign-off command exits 0 only on PASS, OPEN or PARTIAL.
+# top its abstract. The 1 GHz grade follows with its lock, placement and early checks. Each step fails the
+# run; the sign-off command exits 0 only on PASS, OPEN or PARTIAL.
 CI_OUT := build/signoff/ci
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 
@@ -243,10 +244,24 @@ ci:
 	$(MAKE) abstract BLOCK=rps_bank ABSTRACT_FROM=place
 	$(MAKE) place check_floorplan BLOCK=rps_top
 	signoff run signoff/rps_top.toml --early build/rps_top/place.def -j $(THREADS) --out $(CI_OUT)/rps_top.early
+	$(MAKE) ci_grade GRADE=1ghz
+
+# The other speed grade: its locked limits, and both levels placed and held to the floorplan targets and
+# the early constraint checks, the partition's abstract taken from its placement.
+ci_grade:
+	signoff run signoff/rps_bank$(GRADE_SUFFIX).toml --only lock -j $(THREADS) --out $(CI_OUT)/rps_bank$(GRADE_SUFFIX).lock
+	signoff run signoff/rps_top$(GRADE_SUFFIX).toml --only lock -j $(THREADS) --out $(CI_OUT)/rps_top$(GRADE_SUFFIX).lock
+	$(MAKE) place check_floorplan BLOCK=rps_bank
+	signoff run signoff/rps_bank$(GRADE_SUFFIX).toml --early build/rps_bank$(GRADE_SUFFIX)/place.def -j $(THREADS) \
+	  --out $(CI_OUT)/rps_bank$(GRADE_SUFFIX).early
+	$(MAKE) abstract BLOCK=rps_bank ABSTRACT_FROM=place
+	$(MAKE) place check_floorplan BLOCK=rps_top
+	signoff run signoff/rps_top$(GRADE_SUFFIX).toml --early build/rps_top$(GRADE_SUFFIX)/place.def -j $(THREADS) \
+	  --out $(CI_OUT)/rps_top$(GRADE_SUFFIX).early
 
 test: ci
 
-.PHONY: ci test
+.PHONY: ci ci_grade test
 
 # DOCUMENT PICTURES
 # Small copies of the placed and routed layouts for the README, made from each level's pictures.

@@ -4,13 +4,20 @@
 # Once the tree is built, the port delays name a reference pin, and the timer then lists input ports that
 # drive nothing (ack_data[9:0] at the top) among the unconstrained endpoints. Such a port ends no path,
 # so it is left out of the count and named in the report.
+# Timer warnings that the check prints on the way, such as an output's resolved -max under its -min at
+# 1 GHz, are named in the report and not taken for endpoints.
 proc check_endpoints {channel} {
     with_output_to_variable text { check_setup -unconstrained_endpoints -verbose }
     set endpoints {}
     set unloaded {}
+    set warnings {}
     foreach line [split [string trim $text] \n] {
         set name [string trim $line]
         if {$name eq "" || [string match Warning:* $name]} continue
+        if {[string match {\[WARNING *} $name]} {
+            lappend warnings $name
+            continue
+        }
         set port [get_ports -quiet $name]
         if {[llength $port] == 1 && [get_property $port direction] eq "input" &&
                 [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
@@ -21,6 +28,9 @@ proc check_endpoints {channel} {
     }
     if {[llength $unloaded]} {
         puts $channel "input ports that drive nothing: [join $unloaded]"
+    }
+    if {[llength $warnings]} {
+        puts $channel "timer warnings during the check:\n[join $warnings \n]"
     }
     if {[llength $endpoints] == 0} {
         return 0
