@@ -94,11 +94,13 @@ proc write_budget_view {view budget_view requirements} {
     set done 0
     set written {}
     set missing {}
+    set found {}
     foreach {match name_span} [regexp -all -indices -inline {pin\("([^"]+)"\) \{} $text] {
         lassign $match first open
         if {$first < $done} continue
         set name [string range $text {*}$name_span]
         if {![dict exists $requirements $name]} continue
+        lappend found $name
         set last [block_end $text $open]
         set pin_text [string range $text $first $last]
         set value [format %.2f [dict get $requirements $name]]
@@ -134,6 +136,16 @@ proc write_budget_view {view budget_view requirements} {
         lappend written $name
     }
     lappend pieces [string range $text $done end]
+
+    # An input with a budget but no pin in the view would leave the level above without that budget, so the
+    # view is not written.
+    set absent [lmap name [dict keys $requirements] {
+        if {$name in $found} continue
+        set name
+    }]
+    if {[llength $absent]} {
+        error "abstract: [llength $absent] inputs with a hold budget have no pin in $view: [join $absent {, }]"
+    }
     set channel [open $budget_view w]
     puts -nonewline $channel [join $pieces ""]
     close $channel
