@@ -274,8 +274,9 @@ proc reconvergence {pin direction clock_pin} {
 # the reference arrival is the mean late one for a -max delay and the mean early one for a -min delay, for
 # inputs and outputs alike. Inside the partition both ends count from one arrival at its clk pin, so an
 # input's launch moves by the spread between the early and late arrivals there, which the top's derates
-# give its clock. That spread is the top's, and the outside is credited with the part of it that the
-# crossing's clock paths share. The two sides' slacks then add up to the flat path's.
+# give its clock. That spread is the top's. Each outside figure is credited with the pin's reconvergence
+# credit above, the spread at the last pin that the crossing's clock paths share, and the inside figures
+# get none. Whether the two sides' slacks add up to the flat path's is not checked.
 set credits [dict create]
 foreach partition $partitions {
     lassign [dict get $reference $partition] late_mean early_mean spread
