@@ -25,6 +25,8 @@ PARTITION_FAST_LIBS :=
 PARTITION_TYPICAL_LIBS :=
 PARTITION_BUDGET_LIBS :=
 PARTITION_GDS :=
+# Files that a level's clock script reads besides the flow's own
+CLOCK_INPUTS :=
 -include flow/$(BLOCK)/level.mk
 PARTITION_VIEWS := $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS)
 
@@ -83,7 +85,7 @@ $(BUILD)/place.odb: $(STAMPS)/place
 	$(call run_layout,flow/place.tcl,$(BUILD)/logs/place.log) || (tail -20 $(BUILD)/logs/place.log; exit 1)
 
 $(STAMPS)/cts: $(BUILD)/place.odb FORCE
-	$(call stamp_inputs,$(BUILD)/place.odb $(SDC_FUNC) $(SDC_SHIFT) flow/cts.tcl flow/$(BLOCK)/clock.tcl $(FLOW_COMMON),$(KIT_SETTINGS))
+	$(call stamp_inputs,$(BUILD)/place.odb $(SDC_FUNC) $(SDC_SHIFT) flow/cts.tcl flow/$(BLOCK)/clock.tcl $(CLOCK_INPUTS) $(FLOW_COMMON),$(KIT_SETTINGS))
 
 $(BUILD)/cts.odb: $(STAMPS)/cts
 	$(call run_layout,flow/cts.tcl,$(BUILD)/logs/cts.log) || (tail -20 $(BUILD)/logs/cts.log; exit 1)
@@ -156,7 +158,7 @@ abstract: $(ABSTRACT)/$(BLOCK).lef $(ABSTRACT)/$(BLOCK)_slow.lib $(ABSTRACT)/$(B
   $(ABSTRACT)/$(BLOCK)_fast_budget.lib
 
 $(STAMPS)/abstract: $(BUILD)/$(ABSTRACT_FROM).odb FORCE
-	$(call stamp_inputs,$(BUILD)/$(ABSTRACT_FROM).odb $(SDC_FUNC) flow/abstract.tcl $(FLOW_COMMON),ABSTRACT_FROM FAST_LIBS TYPICAL_LIBS $(KIT_SETTINGS))
+	$(call stamp_inputs,$(BUILD)/$(ABSTRACT_FROM).odb $(SDC_FUNC) flow/abstract.tcl flow/sdc_figures.tcl $(FLOW_COMMON),ABSTRACT_FROM FAST_LIBS TYPICAL_LIBS $(KIT_SETTINGS))
 
 $(ABSTRACT)/$(BLOCK)_%.lib: $(STAMPS)/abstract
 	CORNER=$* $(call run_layout,flow/abstract.tcl,$(BUILD)/logs/abstract_$*.log) || (tail -20 $(BUILD)/logs/abstract_$*.log; exit 1)

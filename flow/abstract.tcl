@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/$block/setup.tcl
+source flow/sdc_figures.tcl
 
 set corner $env(CORNER)
 set source $env(ABSTRACT_FROM)
@@ -17,8 +18,9 @@ read_db $build/$source.odb
 proc copy_constraints {sdc channel} {
     set sdc_in [open $sdc]
     foreach line [split [read $sdc_in] \n] {
-        if {[regexp {^source \[file join \[file dirname \[info script\]\] (\S+)\]$} $line -> name]} {
-            copy_constraints [file join [file dirname $sdc] $name] $channel
+        set sourced [sdc_sourced_file $sdc $line]
+        if {$sourced ne ""} {
+            copy_constraints $sourced $channel
         } elseif {![string match set_driving_cell* [string trimleft $line]]} {
             puts $channel $line
         }
@@ -153,12 +155,7 @@ proc write_budget_view {view budget_view requirements} {
 }
 
 if {$corner eq "fast"} {
-    set channel [open $env(SDC_FUNC)]
-    set sdc_text [read $channel]
-    close $channel
-    if {![regexp -line {^set_clock_uncertainty -hold ([0-9.]+)} $sdc_text -> hold_uncertainty]} {
-        error "abstract: no hold uncertainty in $env(SDC_FUNC)"
-    }
+    set hold_uncertainty [sdc_figure $env(SDC_FUNC) hold_uncertainty]
     set requirements [hold_requirements $abstract/budget_delays.sdc $hold_uncertainty]
     lassign [write_budget_view $abstract/${block}_fast.lib $abstract/${block}_fast_budget.lib $requirements] written missing
     set report [open $build/reports/abstract_budget_view.rpt w]

@@ -1,3 +1,5 @@
+source flow/sdc_figures.tcl
+
 set corner $env(CORNER)
 set mode $env(MODE)
 set out $env(BUDGET_OUT)
@@ -44,23 +46,14 @@ set interfaces [dict get {
 } $mode]
 
 # PARTITION BUDGETS
-# Read from the partition's own constraints of the mode: the period, the uncertainties and the -max and -min
-# delay that each port gets outside the partition. A port that no line names fails below.
+# Read from the partition's own constraints of the mode, with the hold budgets that they source: the period,
+# the uncertainties and the -max and -min delay that each port gets outside the partition. A port that no
+# line names fails below.
 set budget_sdc constraints/rps_bank$env(GRADE_SUFFIX).$mode.sdc
-set channel [open $budget_sdc]
-set text [read $channel]
-close $channel
-# Files that the constraints source from their own folder, the hold budgets among them, are read too.
-foreach {line name} [regexp -all -inline -line {^source \[file join \[file dirname \[info script\]\] (\S+)\]$} $text] {
-    set channel [open [file join [file dirname $budget_sdc] $name]]
-    append text \n [read $channel]
-    close $channel
-}
-if {![regexp -line {^create_clock .*-period ([0-9.]+)} $text -> budget_period]
-    || ![regexp -line {^set_clock_uncertainty -setup ([0-9.]+)} $text -> setup_uncertainty]
-    || ![regexp -line {^set_clock_uncertainty -hold ([0-9.]+)} $text -> hold_uncertainty]} {
-    error "$budget_sdc: no clock period or uncertainty"
-}
+set budget_period [sdc_figure $budget_sdc period]
+set setup_uncertainty [sdc_figure $budget_sdc setup_uncertainty]
+set hold_uncertainty [sdc_figure $budget_sdc hold_uncertainty]
+set text [sdc_text $budget_sdc]
 # A hold budget may be given for the fast and the slow corner, as [hold_budget FAST SLOW].
 set budget_lines [regexp -all -inline -line \
     {^set_(?:input|output)_delay \S+ -(max|min) (?:(-?[0-9.]+)|\[hold_budget (-?[0-9.]+) (-?[0-9.]+)\]) \[get_ports (?:\{([^\}]+)\}|([^\s\]]+))\]} $text]

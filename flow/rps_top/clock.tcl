@@ -1,3 +1,5 @@
+source flow/sdc_figures.tcl
+
 set block_db [ord::get_db_block]
 
 # PLACEMENT REGIONS
@@ -278,12 +280,7 @@ proc liberty_insertion {file pin} {
     return $range
 }
 
-set channel [open $env(SDC_FUNC)]
-set constraints_text [read $channel]
-close $channel
-if {![regexp -line {^set_timing_derate -late ([0-9.]+) -cell_delay$} $constraints_text -> late_derate]} {
-    error "clock: no late cell derate in $env(SDC_FUNC)"
-}
+set late_derate [sdc_figure $env(SDC_FUNC) late_cell_derate]
 set clock_pin_name [[[lindex $partition_pins 0] getMTerm] getName]
 set scenes {slow fast}
 set insertion [dict create]

@@ -12,3 +12,6 @@ RTL_FILES ?= $(filter-out rtl/$(PARTITION).sv rtl/$(PARTITION)_%.sv,$(wildcard r
 $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS) $(PARTITION_TYPICAL_LIBS) $(PARTITION_BUDGET_LIBS):
 	@echo "$@ is missing: make abstract BLOCK=$(PARTITION) writes it"
 	@exit 1
+
+# The clock script takes the late cell derate from the constraints.
+CLOCK_INPUTS := flow/sdc_figures.tcl
