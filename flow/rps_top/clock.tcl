@@ -375,22 +375,23 @@ proc format_arrivals {arrivals} {
     join [lmap scene $::scenes {format "%s %.1f" $scene [dict get $arrivals $scene]}] ", "
 }
 
-# Registers of each branch that decide its root's delay: those of its latest gate, or all of them on a
-# branch without gates.
-proc branch_leads {} {
-    set leads {}
-    foreach branch $::branches {
-        set inst [lindex $branch 0]
-        set sets [lmap net [gated_nets [output_net $inst]] {register_clock_pins $net}]
-        if {![llength $sets]} {
-            set sets [list [register_clock_pins [output_net $inst]]]
-        }
-        set latest [lindex [lsort -real -increasing -index 0 [lmap registers $sets {
-            list [shortfall [middle_arrivals $registers]] $registers
-        }]] 0 1]
-        lappend leads [list [$inst getName] [middle_arrivals $latest]]
+# Registers of a branch that decide its root's delay: those of its latest gate, which has the least
+# shortfall (the first one on a tie), or all of them on a branch without gates.
+proc lead_registers {inst} {
+    set sets [lmap net [gated_nets [output_net $inst]] {register_clock_pins $net}]
+    if {![llength $sets]} {
+        return [register_clock_pins [output_net $inst]]
     }
-    return $leads
+    lindex [lsort -real -increasing -index 0 [lmap registers $sets {
+        list [shortfall [middle_arrivals $registers]] $registers
+    }]] 0 1
+}
+
+proc branch_leads {} {
+    lmap branch $::branches {
+        set inst [lindex $branch 0]
+        list [$inst getName] [middle_arrivals [lead_registers $inst]]
+    }
 }
 
 set aims [dict create]
@@ -446,17 +447,11 @@ foreach branch $branches {
     set registers [register_clock_pins [output_net $inst]]
     set before [middle_arrivals $registers]
     set gates [lmap net [gated_nets [output_net $inst]] {
-        set registers_below [register_clock_pins $net]
-        list [[$net getFirstOutput] getInst] $registers_below [shortfall [middle_arrivals $registers_below]]
+        list [[$net getFirstOutput] getInst] [register_clock_pins $net]
     }]
-    if {[llength $gates] == 0} {
-        delay_pin [input_pin $inst] $registers
-    } else {
-        set latest [lindex [lsort -real -increasing -index 2 $gates] 0]
-        delay_pin [input_pin $inst] [lindex $latest 1]
-        foreach gate $gates {
-            delay_pin [clock_pin [lindex $gate 0]] [lindex $gate 1]
-        }
+    delay_pin [input_pin $inst] [lead_registers $inst]
+    foreach gate $gates {
+        delay_pin [clock_pin [lindex $gate 0]] [lindex $gate 1]
     }
     set after [middle_arrivals $registers]
     puts [format "clock: %s, %d registers, middle arrival %s ps, %s ps after delays, %.1f ps from the aim" \
