@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/$block/setup.tcl
+source flow/sdc_figures.tcl
 
 set corner $env(CORNER)
 set source $env(ABSTRACT_FROM)
@@ -17,8 +18,9 @@ read_db $build/$source.odb
 proc copy_constraints {sdc channel} {
     set sdc_in [open $sdc]
     foreach line [split [read $sdc_in] \n] {
-        if {[regexp {^source \[file join \[file dirname \[info script\]\] (\S+)\]$} $line -> name]} {
-            copy_constraints [file join [file dirname $sdc] $name] $channel
+        set sourced [sdc_sourced_file $sdc $line]
+        if {$sourced ne ""} {
+            copy_constraints $sourced $channel
         } elseif {![string match set_driving_cell* [string trimleft $line]]} {
             puts $channel $line
         }
@@ -94,11 +96,13 @@ proc write_budget_view {view budget_view requirements} {
     set done 0
     set written {}
     set missing {}
+    set found {}
     foreach {match name_span} [regexp -all -indices -inline {pin\("([^"]+)"\) \{} $text] {
         lassign $match first open
         if {$first < $done} continue
         set name [string range $text {*}$name_span]
         if {![dict exists $requirements $name]} continue
+        lappend found $name
         set last [block_end $text $open]
         set pin_text [string range $text $first $last]
         set value [format %.2f [dict get $requirements $name]]
@@ -134,6 +138,16 @@ proc write_budget_view {view budget_view requirements} {
         lappend written $name
     }
     lappend pieces [string range $text $done end]
+
+    # An input with a budget but no pin in the view would leave the level above without that budget, so the
+    # view is not written.
+    set absent [lmap name [dict keys $requirements] {
+        if {$name in $found} continue
+        set name
+    }]
+    if {[llength $absent]} {
+        error "abstract: [llength $absent] inputs with a hold budget have no pin in $view: [join $absent {, }]"
+    }
     set channel [open $budget_view w]
     puts -nonewline $channel [join $pieces ""]
     close $channel
@@ -141,12 +155,7 @@ proc write_budget_view {view budget_view requirements} {
 }
 
 if {$corner eq "fast"} {
-    set channel [open $env(SDC_FUNC)]
-    set sdc_text [read $channel]
-    close $channel
-    if {![regexp -line {^set_clock_uncertainty -hold ([0-9.]+)} $sdc_text -> hold_uncertainty]} {
-        error "abstract: no hold uncertainty in $env(SDC_FUNC)"
-    }
+    set hold_uncertainty [sdc_figure $env(SDC_FUNC) hold_uncertainty]
     set requirements [hold_requirements $abstract/budget_delays.sdc $hold_uncertainty]
     lassign [write_budget_view $abstract/${block}_fast.lib $abstract/${block}_fast_budget.lib $requirements] written missing
     set report [open $build/reports/abstract_budget_view.rpt w]
