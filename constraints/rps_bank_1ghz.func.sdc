@@ -62,7 +62,7 @@ set_output_delay {*}$outside -max 680 [get_ports {mode_valid mode_data[*]}]     
 # The top declares the setup paths into the scan inputs false in this mode, and the partition still times
 # them against the 937.5 MHz grade's budget times 0.9375, so no endpoint is left open.
 set_input_delay {*}$outside -max 555 [get_ports {scan_in[*]}]                     ;# 590 x 0.9375
-set_output_delay {*}$outside -max 795 [get_ports {scan_out[*]}]                   ;# SV1
+set_output_delay {*}$outside -max 825 [get_ports {scan_out[*]}]                   ;# G1A
 
 # Hold budgets
 source [file join [file dirname [info script]] rps_bank.hold.sdc]

@@ -136,7 +136,7 @@ input_ns = [0.015, 0.555]
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [-0.015, 0.795]
+output_ns = [-0.015, 0.825]
 
 [[timing.port]]
 name = "*"
