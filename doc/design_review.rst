@@ -12,8 +12,11 @@ budgets given per port group after release 1.0, the functional-mode false path
 into the partitions' scan inputs, and the way the budget split times each
 side. Rows R33 to R40 come from a fifth pass over the clock plan of release
 1.2, with the top's branches at the taps and the aim at both corners, and over
-the way the top's hold repair is held to the partition budgets. Later changes
-to the architecture get the same check.
+the way the top's hold repair is held to the partition budgets. Rows R41 to
+R44 come from a sixth pass over the 1 GHz speed grade: its constraints, the
+partition budgets split at the new period, the clock shares and the levers
+chosen from the survey of release 1.2's layouts. Later changes to the
+architecture get the same check.
 
 The bench runs are named by their ``+test`` argument. A row whose run has not
 been made says so under status.
@@ -501,6 +504,47 @@ been made says so under status.
      - The table now gives the flow's figures.
      - none needed
      - plan corrected
+   * - R41
+     - The top's ECO repairs against the top's own timing, which read the
+       ``marker_ready`` paths of release 1.2 at 1 GHz at -7.7 ps where flat
+       timing read -23.6 ps. A repair guarded by setup can stop at zero in
+       the top's view and leave flat timing 15.9 ps short.
+     - serious
+     - The ECO keeps its setup margin of 20 ps, and the grade is judged on
+       flat timing, which ``make signoff`` runs. The cause of the gap was not
+       traced.
+     - ``make flat_timing GRADE=1ghz`` (runs G1A and G1B)
+     - flat setup +22.1 and +31.5 ps at SS; the gap is a listed limit
+   * - R42
+     - Nothing in the survey showed that the hold lever reaches the 28
+       ``marker_ready`` endpoints: ``marker_ready`` drives the enable of the
+       marker output register directly, so its hold path at FF may share the
+       cells of its setup path at SS, where a pad costs setup directly.
+     - moderate
+     - Report both paths on the first 1 GHz layouts. The hold path ends at
+       ``marker_taken`` and shares only the port's HB2 with the setup path.
+     - flat timing on G1B's layouts, SS setup and FF hold from the port
+     - setup +39.3 ps, hold +19.8 ps (run G1B)
+   * - R43
+     - The plan gave the partition's own sign-off at 1 GHz as +31.8 ps, a
+       figure taken at the survey's budgets. The split moves 18 ps into the
+       marker outputs' outside share and 16 ps into the scan outputs', so
+       the partition keeps about 13 ps, and the survey's over-budget side
+       was not recorded.
+     - moderate
+     - The plan names the marker and scan outputs as the thinnest crossings
+       and the figure's budgets, and the survey record gives the side over
+       budget. The split was repeated on the first 1 GHz layouts.
+     - ``make budget_table GRADE=1ghz`` (runs G1A and G1B)
+     - fixed; scan outputs moved to 825 ps after G1A, every side met in G1B
+   * - R44
+     - The 1 GHz scan inputs' budget was labelled with the split's run,
+       although it is the 937.5 MHz budget times 0.9375 (their setup paths
+       are false at the top).
+     - minor
+     - The line names its rule.
+     - none needed
+     - constraints corrected
 
 A marker drain count that fell in every cycle instead of on each release
 survived run M4, because the old answers in the review run's R14 case waited
@@ -551,3 +595,14 @@ and the partitions' IR drop against their tree. It did not check the typical
 corner, the top's own port budgets after the foot's clock moves (they count
 from the mean clock arrival at the port registers, so they move with it), or
 which mode's ``scan_in`` budget the view takes (both modes give 15 ps).
+
+The sixth pass also checked these and found them sound: the split of every
+port group recomputed from the survey's slacks (each side positive at SS and
+FF in both modes with the committed budgets), the 1 GHz constraints and
+sign-off configurations against the grade's locked limits (periods,
+uncertainties, the top's port budgets of 399, 502 and 549 ps, the scan ports
+at half the period, the reset bound of one period), every entry of the
+partition's 1 GHz configuration against its constraint line, the clock
+shares' sums against insertion and skew at both corners, and the partition's
+and the top's IR drop scaled by the grade's macro power. It ran no sign-off
+and read no layout of the grade.

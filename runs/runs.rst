@@ -102,6 +102,12 @@ R14    rps_top     16f3713    final        +10.0     0          +10.2 (FF)   n/a
 SV1    rps_bank    c0b101f    timing only  +31.8     0          +10.3 (FF)   n/a       n/a    1.2's layout at 1.000 ns, survey budgets
 SV1    rps_top     c0b101f    timing only  -7.7      n/a        +10.2 (FF)   n/a       n/a    1.2's layout at 1.000 ns: slack fails
 SV1    both        c0b101f    flat timing  -23.6     -458.7     +10.2 (FF)   n/a       n/a    1.2 at 1.000 ns: 43 endpoints in the top
+G1A    rps_bank    566c699    sign-off t.  +19.9     0          +10.5 (FF)   0         0      1 GHz: timing groups pass
+G1A    rps_top     0d6cfd1    ECO          +36.3     0          +8.3 (FF)    n/a       0      1 GHz: first ECO stopped on its own check
+G1A    both        0d6cfd1    flat timing  +22.1     0          +10.1 (FF)   n/a       n/a    1 GHz: skew 53.1/37.8, scan outputs over
+G1B    rps_bank    c561e71    ECO          +15.1     0          +10.6 (FF)   n/a       0      1 GHz: 12,446 cells, nothing to repair
+G1B    rps_top     c561e71    ECO          +49.5     0          +10.0 (FF)   n/a       0      1 GHz: 35,204 cells, from -37.7 ps hold
+G1B    both        c561e71    flat timing  +31.5     0          +10.2 (FF)   n/a       n/a    1 GHz: skew 47.8/35.7, every side met
 =====  ==========  =========  ===========  ========  =========  ===========  ========  =====  ============================
 
 Function runs
@@ -193,6 +199,8 @@ BT13   both        1459614+   partition budgets           on R11, with the credi
 SX4    both        8e0aaee    scan exception proof        MS4's proof at SS and FF: passes, as SX1
 BT14   both        8e0aaee    partition budgets           make budget_table on MS4's layouts: every side within budget,
                                                           least +18.7 ps (scan inputs, inside hold at FF)
+BV1    rps_bank    5222582    budget view, bad input      an invented input and a removed pin block: no view is
+                                                          written, exit 1; 1.2's inputs give the same view as before
 =====  ==========  =========  ==========================  ============================================================
 
 Records
@@ -219,7 +227,9 @@ corners", the clock of release 1.2 (R10 to R12, T12 and T13) in "A clock balance
 and the top's hold repair against the budget views (BT12 and BT13) in "Hold repair held to the
 partition budgets". The runs of ``make signoff`` on release 1.2's layouts (MS4, S15, S16, T14, SX4) and
 the release runs on it (RL5, RL6, H5, BT14 and R13) are in "Release 1.2". Release 1.2's
-layouts timed at 1 GHz (SV1), with the 1 GHz grade's budget split, are in "Release 1.2 timed at 1 GHz".
+layouts timed at 1 GHz (SV1), with the 1 GHz grade's budget split, are in "Release 1.2 timed at 1 GHz",
+the grade's first builds (G1A and G1B) in "The 1 GHz grade built at its own period", and the budget
+view's check on a bad input (BV1) in "Budget view on a bad input".
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
 (runs S2, S4, S6, S7, S8, S11, S12, S13, S14, S15 and S16), not by hand; the record check compares later runs with
