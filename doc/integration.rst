@@ -282,12 +282,55 @@ of release 1.2's layouts.
   ``constraints/rps_bank.hold.sdc``, and each budget line names the run that
   set it.
 
+The tables below are those of the 937.5 MHz grade.
+
 .. include:: budgets.rst
+   :start-after: .. begin of the 937.5 MHz grade's tables
    :end-before: .. clock arrival
 
 The target fails, and leaves the tables as they were, when a session can't
 run, and it fails after writing them when a side is over its budget. In run BT1, on an earlier layout, a missing partition extraction, and one cut after 1,999 of
 its 13,201 nets, failed every session.
+
+1 GHz speed grade
+-----------------
+
+The block is also delivered as a 1 GHz grade: the same RTL, outline, pins
+and floorplan, closed at a 1.000 ns period. ``make GRADE=1ghz`` builds it,
+into ``build/rps_bank_1ghz/`` and ``build/rps_top_1ghz/``, with its own
+constraints (``constraints/*_1ghz.*.sdc``) and sign-off configurations
+(``signoff/*_1ghz.toml``). Its functional port budgets are the 937.5 MHz
+grade's times 0.9375, because the blocks around ours keep their share of the
+cycle:
+
+======================  ===========  ==========
+interface               mode         budget
+======================  ===========  ==========
+lookup ports            ``func``     399 ps
+marker insert           ``func``     502 ps
+marker acknowledgment   ``func``     502 ps
+mode change             ``func``     502 ps
+fabric load             ``func``     549 ps
+scan                    ``func``     500 ps
+scan                    ``shift``    5,000 ps
+reset                   both         one period to the
+                                     synchronizer, no hold
+======================  ===========  ==========
+
+The partition's setup budgets were split again at the new period. Run SV1
+timed release 1.2's layouts at 1.000 ns, and each group's outside share moved
+by half the difference of the two sides' slacks, to the nearest 5 ps. On the
+first 1 GHz layouts (run G1A) the scan outputs' outside fell short and their
+share moved from 795 to 825 ps. The scan inputs keep the 937.5 MHz budget
+times 0.9375, because their setup paths are false at the top. Hold does not
+depend on the period, so both grades take the hold budgets of
+``constraints/rps_bank.hold.sdc``. The macro power at the full lookup rate
+scales with the clock (4.27, 3.2 and 1.07 mW), and the IR limits are those of
+the 937.5 MHz grade.
+
+.. include:: budgets.rst
+   :start-after: .. begin of the 1 GHz grade's tables
+   :end-before: .. clock arrival
 
 Power
 -----
