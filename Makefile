@@ -274,10 +274,12 @@ doc_pictures:
 	  done; \
 	done
 	mkdir -p doc/images
-	convert build/rps_bank/place.png -resize 240x doc/images/rps_bank_place.png
-	convert build/rps_bank/final.png -resize 240x doc/images/rps_bank_final.png
-	convert build/rps_top/place.png -resize 200x doc/images/rps_top_place.png
-	convert build/rps_top/final.png -resize 200x doc/images/rps_top_final.png
+	for level in rps_bank$(GRADE_SUFFIX) rps_top$(GRADE_SUFFIX); do \
+	  for stage in place final; do \
+	    case $$level in rps_bank*) width=240 ;; *) width=200 ;; esac; \
+	    convert build/$$level/$$stage.png -resize $${width}x doc/images/$${level}_$$stage.png || exit 1; \
+	  done; \
+	done
 
 .PHONY: doc_pictures
 
