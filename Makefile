@@ -248,11 +248,12 @@ ci:
 	signoff run signoff/rps_top.toml --early build/rps_top/place.def -j $(THREADS) --out $(CI_OUT)/rps_top.early
 	$(MAKE) ci_grade GRADE=1ghz
 
-# The other speed grade: its locked limits, and both levels placed and held to the floorplan targets and
-# the early constraint checks, the partition's abstract taken from its placement.
+# The other speed grade: its locked limits and design description, and both levels placed and held to the
+# floorplan targets and the early constraint checks, the partition's abstract taken from its placement. A
+# run of the lock check alone judges nothing where the lock folder is absent, and fails.
 ci_grade:
-	signoff run signoff/rps_bank$(GRADE_SUFFIX).toml --only lock -j $(THREADS) --out $(CI_OUT)/rps_bank$(GRADE_SUFFIX).lock
-	signoff run signoff/rps_top$(GRADE_SUFFIX).toml --only lock -j $(THREADS) --out $(CI_OUT)/rps_top$(GRADE_SUFFIX).lock
+	signoff run signoff/rps_bank$(GRADE_SUFFIX).toml --only lock,design -j $(THREADS) --out $(CI_OUT)/rps_bank$(GRADE_SUFFIX).lock
+	signoff run signoff/rps_top$(GRADE_SUFFIX).toml --only lock,design -j $(THREADS) --out $(CI_OUT)/rps_top$(GRADE_SUFFIX).lock
 	$(MAKE) place check_floorplan BLOCK=rps_bank
 	signoff run signoff/rps_bank$(GRADE_SUFFIX).toml --early build/rps_bank$(GRADE_SUFFIX)/place.def -j $(THREADS) \
 	  --out $(CI_OUT)/rps_bank$(GRADE_SUFFIX).early
