@@ -15,6 +15,22 @@ rps_bank,setup_slack_ns,0.050355
 rps_bank,synth_cells,10537
 rps_bank,timed_endpoints,15132
 rps_bank,wire_length_um,108352
+rps_bank_1ghz,bench_bank_lookups_per_cycle,0.992
+rps_bank_1ghz,bench_latency_max_cycles,9
+rps_bank_1ghz,bench_latency_min_cycles,9
+rps_bank_1ghz,bench_lookups_per_cycle,3.95
+rps_bank_1ghz,cell_area_um2,2014.93
+rps_bank_1ghz,core_area_um2,6674.72
+rps_bank_1ghz,die_area_um2,8778.33
+rps_bank_1ghz,excepted_endpoints,0
+rps_bank_1ghz,exceptions,1
+rps_bank_1ghz,hold_slack_ns,0.010617
+rps_bank_1ghz,period_ns,1
+rps_bank_1ghz,power_mw,59.0619
+rps_bank_1ghz,setup_slack_ns,0.015533
+rps_bank_1ghz,synth_cells,10595
+rps_bank_1ghz,timed_endpoints,15132
+rps_bank_1ghz,wire_length_um,106048
 rps_top,bench_bank_lookups_per_cycle,0.992
 rps_top,bench_latency_max_cycles,9
 rps_top,bench_latency_min_cycles,9
