@@ -15,7 +15,9 @@ around it. The layout figures come from the layouts of release 1.2, which
 ``make signoff`` built on a clean checkout (run MS4): the budget and clock
 arrival tables from their budget split (run BT14), the clock figures from
 their flat timing (run T14) and the rest from their sign-off runs (S15 and
-S16).
+S16). Release 1.3 rebuilt those layouts byte for byte (run MS5). The 1 GHz
+grade's figures come from its own ``make signoff`` (run MS6) and its budget
+split (run BT16).
 
 Outline and pins
 ----------------
@@ -507,4 +509,10 @@ scan exception proof among them. On the layouts of release 1.2, with the
 clock balanced at both corners and the top's hold repair held to the budgets,
 ``make signoff`` on a clean checkout (run MS4, commit 8e0aaee, 78 minutes at
 8 threads) gave SIGNOFF PASS at both levels (runs S15 and S16), and every
-project check passed, skew at both corners among them.
+project check passed, skew at both corners among them. For release 1.3,
+``make signoff SIGNOFF_OPTIONS=--release`` rebuilt the 937.5 MHz grade's
+layouts byte for byte and passed with the release bars (run MS5, runs S17 and
+S18), and ``make signoff GRADE=1ghz`` gave SIGNOFF PASS at both levels of the
+1 GHz grade (run MS6, runs S19 and S20), each with every project check
+passed. The 1 GHz grade's reports land in ``build/signoff/rps_bank_1ghz/``
+and ``build/signoff/rps_top_1ghz/``.

@@ -111,9 +111,15 @@ the load monitor's average, an adder chain      2          -2.9        synthesis
 The hold cells were placed by the top's ECO at 937.5 MHz, where the paths
 they pad had setup to spare. Flat timing reads the ``marker_ready`` paths at
 least 15.9 ps worse than the top's own timing, in which the ECO repairs. The
-ECO keeps a setup margin of 20 ps, and the grade is judged on flat timing. The grade is therefore first built from its
-RTL at its own period, which lets synthesis and every repair see the shorter
-cycle. No RTL change is planned.
+ECO keeps a setup margin of 20 ps, and the grade is judged on flat timing.
+The grade is therefore first built from its RTL at its own period, which
+lets synthesis and every repair see the shorter cycle. No RTL change is
+planned.
+
+Built so, the grade closed in its second build, after the scan outputs'
+share moved from 795 to 825 ps (runs G1A and G1B). Its release run gives
++31.5 ps of flat setup at SS, +10.2 ps of hold at FF, 47.8 ps of skew at SS
+and 35.7 ps at FF, and 439.6 ps of insertion (run T16).
 
 Parameters
 ----------

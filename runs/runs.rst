@@ -108,6 +108,16 @@ G1A    both        0d6cfd1    flat timing  +22.1     0          +10.1 (FF)   n/a
 G1B    rps_bank    c561e71    ECO          +15.1     0          +10.6 (FF)   n/a       0      1 GHz: 12,446 cells, nothing to repair
 G1B    rps_top     c561e71    ECO          +49.5     0          +10.0 (FF)   n/a       0      1 GHz: 35,204 cells, from -37.7 ps hold
 G1B    both        c561e71    flat timing  +31.5     0          +10.2 (FF)   n/a       n/a    1 GHz: skew 47.8/35.7, every side met
+S17    rps_bank    c561e71    sign-off     +50.4     0          +10.3 (FF)   0         0      SIGNOFF PASS with --release (MS5)
+S18    rps_top     c561e71    sign-off     +25.9     0          +10.2 (FF)   0         0      SIGNOFF PASS with --release (MS5)
+T15    both        c561e71    flat timing  +10.0     0          +10.2 (FF)   n/a       n/a    skew 63.0 SS, 44.9 FF, insertion 445.1 (MS5)
+MS5    both        c561e71    sign-off     +25.9     0          +10.2 (FF)   0         0      make signoff with --release: MS4's DEFs, all pass
+H6     both        c561e71    hand-off     +25.9     0          +10.2 (FF)   n/a       n/a    views read back, S17 and S18 exactly
+R15    both        1394f3e    final        n/a       n/a        n/a          n/a       n/a    v1.2 rebuilt from its tag: MS4's final DEFs
+S19    rps_bank    bbd64ef    sign-off     +15.5     0          +10.6 (FF)   0         0      1 GHz: SIGNOFF PASS, recorded (MS6)
+S20    rps_top     bbd64ef    sign-off     +47.2     0          +10.2 (FF)   0         0      1 GHz: SIGNOFF PASS, recorded (MS6)
+T16    both        bbd64ef    flat timing  +31.5     0          +10.2 (FF)   n/a       n/a    1 GHz: skew 47.8 SS, 35.7 FF, insertion 439.6 (MS6)
+MS6    both        bbd64ef    sign-off     +47.2     0          +10.2 (FF)   0         0      make signoff GRADE=1ghz: both PASS, all pass, 80 min
 =====  ==========  =========  ===========  ========  =========  ===========  ========  =====  ============================
 
 Function runs
@@ -201,6 +211,11 @@ BT14   both        8e0aaee    partition budgets           make budget_table on M
                                                           least +18.7 ps (scan inputs, inside hold at FF)
 BV1    rps_bank    5222582    budget view, bad input      an invented input and a removed pin block: no view is
                                                           written, exit 1; 1.2's inputs give the same view as before
+SX5    both        c561e71    scan exception proof        MS5's proof at SS and FF: passes, as SX1
+BT15   both        c561e71    partition budgets           MS5's split: the tables of BT14, every side within budget
+SX6    both        bbd64ef    scan exception proof        MS6's proof at SS and FF, 1 GHz: passes, as SX1
+BT16   both        bbd64ef    partition budgets           MS6's split, 1 GHz: every side within budget, least +13.1 ps
+                                                          (response outputs, outside hold at FF)
 =====  ==========  =========  ==========================  ============================================================
 
 Records
@@ -229,7 +244,10 @@ partition budgets". The runs of ``make signoff`` on release 1.2's layouts (MS4, 
 the release runs on it (RL5, RL6, H5, BT14 and R13) are in "Release 1.2". Release 1.2's
 layouts timed at 1 GHz (SV1), with the 1 GHz grade's budget split, are in "Release 1.2 timed at 1 GHz",
 the grade's first builds (G1A and G1B) in "The 1 GHz grade built at its own period", and the budget
-view's check on a bad input (BV1) in "Budget view on a bad input".
+view's check on a bad input (BV1) in "Budget view on a bad input". The runs of ``make signoff`` for
+both grades of release 1.3 (MS5, S17, S18, T15, SX5, BT15, MS6, S19, S20, T16, SX6 and BT16), the
+release runs (RL7 and RL8), the hand-offs (H6 and H7) and release 1.2 rebuilt from its tag (R15) are in
+"Release 1.3".
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
 (runs S2, S4, S6, S7, S8, S11, S12, S13, S14, S15 and S16), not by hand; the record check compares later runs with

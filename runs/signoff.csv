@@ -49,3 +49,21 @@ rps_top,setup_slack_ns,0.025878
 rps_top,synth_cells,22530
 rps_top,timed_endpoints,36348
 rps_top,wire_length_um,520089
+rps_top_1ghz,bench_bank_lookups_per_cycle,0.992
+rps_top_1ghz,bench_latency_max_cycles,9
+rps_top_1ghz,bench_latency_min_cycles,9
+rps_top_1ghz,bench_lookups_per_cycle,3.95
+rps_top_1ghz,cell_area_um2,5398.65
+rps_top_1ghz,core_area_um2,113857
+rps_top_1ghz,die_area_um2,114685
+rps_top_1ghz,excepted_endpoints,20
+rps_top_1ghz,exceptions,6
+rps_top_1ghz,hold_slack_ns,0.010193
+rps_top_1ghz,latency_spread,0
+rps_top_1ghz,max_delays_ns,11
+rps_top_1ghz,period_ns,1
+rps_top_1ghz,power_mw,484.507
+rps_top_1ghz,setup_slack_ns,0.047218
+rps_top_1ghz,synth_cells,22574
+rps_top_1ghz,timed_endpoints,36348
+rps_top_1ghz,wire_length_um,518256
