@@ -110,3 +110,33 @@ its partition less, because the partition's period shrank by 66.6 ps.
 The budget table of the 1 GHz grade in the partition budgets document is
 BT16's, the split of MS6's layouts: every side within budget, least +13.1 ps
 (the response outputs' outside hold at FF).
+
+Release runs of the 1 GHz grade
+-------------------------------
+
+On MS6's build, ``signoff run signoff/rps_bank_1ghz.toml --release -j 8``
+gave SIGNOFF PASS (run RL7, 28 checks, its record compared with S19's rows
+of ``runs/signoff.csv``), and ``signoff run signoff/rps_top_1ghz.toml
+--release -j 8`` gave SIGNOFF PASS (run RL8, 29 checks, compared with
+S20's). ``make handoff GRADE=1ghz`` built the grade's views and read them
+back at S19's and S20's figures in every mode and corner (run H7).
+
+.. code-block:: none
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rps_bank_1ghz: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS rps_top_1ghz: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   PASS rps_bank func setup SS: +15.5 ps read back, +15.5 ps at sign-off, +0.0 ps apart (tolerance 2.0 ps)
+   PASS rps_top func setup SS: +47.2 ps read back, +47.2 ps at sign-off, +0.0 ps apart (tolerance 2.0 ps)
+   PASS rps_top func hold FF: +10.2 ps read back, +10.2 ps at sign-off, -0.0 ps apart (tolerance 2.0 ps)
+   handoff: every read-back passed
+
+The top's record of the grade was first taken by a partial run (``--only``
+with ``--record``) on G1B's layouts. Its power read 12.0 mW, because a
+partial run counts no partition power, so those rows were dropped and the
+record is MS6's. The partition's rows from that partial run equal MS6's.
+
+Not run: the typical corner beyond what the sign-off reads, and the lock
+check in the clones, where the lock folder is absent (``signoff lock`` in the
+project passes).

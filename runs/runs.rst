@@ -118,6 +118,9 @@ S19    rps_bank    bbd64ef    sign-off     +15.5     0          +10.6 (FF)   0  
 S20    rps_top     bbd64ef    sign-off     +47.2     0          +10.2 (FF)   0         0      1 GHz: SIGNOFF PASS, recorded (MS6)
 T16    both        bbd64ef    flat timing  +31.5     0          +10.2 (FF)   n/a       n/a    1 GHz: skew 47.8 SS, 35.7 FF, insertion 439.6 (MS6)
 MS6    both        bbd64ef    sign-off     +47.2     0          +10.2 (FF)   0         0      make signoff GRADE=1ghz: both PASS, all pass, 80 min
+RL7    rps_bank    bbd64ef    release      +15.5     0          +10.6 (FF)   0         0      1 GHz: SIGNOFF PASS with --release
+RL8    rps_top     bbd64ef    release      +47.2     0          +10.2 (FF)   0         0      1 GHz: SIGNOFF PASS with --release
+H7     both        bbd64ef    hand-off     +47.2     0          +10.2 (FF)   n/a       n/a    1 GHz: views read back, S19 and S20 exactly
 =====  ==========  =========  ===========  ========  =========  ===========  ========  =====  ============================
 
 Function runs

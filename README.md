@@ -3,8 +3,9 @@
 Kahala-RPS is the multicast replication-point selector of a VOQ fabric-interface chip. For each of 4,096
 multicast groups it chooses ingress, fabric or egress replication from the group's fanout, its traffic
 over a measurement window and the fabric's load, and moves a group between modes without reordering its
-packets. It is built in ASAP7 at 937.5 MHz as a top level, `rps_top`, around eight copies of one hardened
-partition, `rps_bank`, each holding 512 groups and seven SRAMs.
+packets. It is built in ASAP7 as a top level, `rps_top`, around eight copies of one hardened partition,
+`rps_bank`, each holding 512 groups and seven SRAMs, in two speed grades from the same RTL, outline and
+floorplan: 937.5 MHz and 1 GHz (`GRADE=1ghz`).
 
 <img src="doc/images/rps_top_final.png" alt="rps_top routed" height="400"> <img src="doc/images/rps_bank_final.png" alt="rps_bank routed" height="200">
 
@@ -33,16 +34,29 @@ proof, flat timing with skew at both corners and the clock plan's shares, the sc
 partition budgets, the scan shift, the four-state run, the latency table, the SLVT share, the floorplan
 targets and the drop sum across both levels. `signoff/pending` is empty.
 
-Release 1.2 is commit 1394f3e, tagged `v1.2`. Its changes after 8e0aaee touch only documents and run records, so MS4's
-layouts stand for it. On MS4's build, `signoff run signoff/NAME.toml --release` gave SIGNOFF PASS on both
-levels (runs RL5 and RL6), and `make handoff` read every handed-off view back at the sign-off's figures
-(run H5). Releases 1.0 and 1.1 are tagged `v1.0` and `v1.1`, and the top of 1.1 rebuilt from its tag
-gives its released final DEF byte for byte (run R13).
+The 1 GHz grade is the same design closed at a 1.000 ns period, with port budgets of 0.9375 times the
+937.5 MHz grade's (Kahala-RPS plan, section Speed grades). Release 1.2's layouts timed at the new period
+missed setup by 23.6 ps flat, in 43 endpoints of the top, most behind hold cells that the ECO had placed at
+937.5 MHz (run SV1). Built from its RTL at its own period, with the partition budgets split again, the
+grade closed without an RTL change (runs G1A and G1B): flat setup +31.5 ps at SS and hold +10.2 ps at FF,
+skew 47.8 and 35.7 ps. Its targets are in their own table below.
 
-## Targets
+Release 1.3 holds both grades. The 937.5 MHz grade's commands are as before: `make signoff
+SIGNOFF_OPTIONS=--release` on a clean checkout (run MS5, commit c561e71, 88 minutes at 8 threads) rebuilt
+its final DEFs byte for byte as release 1.2's, read SIGNOFF PASS with the release bars at both levels
+(runs S17 and S18) and passed every project check with 1.2's figures. `make signoff GRADE=1ghz` on a clean
+checkout of commit bbd64ef, whose layout inputs are those of c561e71 (run MS6), read SIGNOFF PASS at both levels of the 1 GHz grade (runs S19 and
+S20), every project check passed, and `--release` passed on its build (runs RL7 and RL8). `make handoff`
+read every view of both grades back at the sign-off's figures (runs H6 and H7). `signoff/pending` is
+empty. 1.2's own commit, tag `v1.2`, still builds its released final DEFs byte for byte (run R15).
+Releases 1.0, 1.1 and 1.2 are tagged `v1.0`, `v1.1` and `v1.2`.
+
+## Targets, 937.5 MHz grade
 
 Figures name the run in `runs/` and the commit they come from. Runs S15 and S16 are the sign-off runs of
 MS4, and T14, SX4 and BT14 its flat timing, scan exception proof and budget split, all on commit 8e0aaee.
+Release 1.3's run MS5 (commit c561e71) rebuilt these layouts byte for byte and repeated every figure
+(runs S17, S18, T15, SX5 and BT15).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -73,6 +87,41 @@ The partition is half its planned size because its logic came out smaller than e
 largest in-flight table the record memory allows (32 entries); nothing was added to reach a size.
 Figures that rest on the SRAMs' typical-only views are estimates.
 
+## Targets, 1 GHz grade
+
+The grade's limits are the 937.5 MHz grade's with a 1.000 ns period, port budgets of 0.9375 times theirs
+and the macro power scaled with the clock. Runs S19 and S20 are the sign-off runs of `make signoff
+GRADE=1ghz` (run MS6, commit bbd64ef), T16, SX6 and BT16 its flat timing, scan exception proof and budget
+split, and RL7 and RL8 the release runs on its build.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | partition +15.5 ps, top +47.2 ps, both levels flat +31.5 ps | S19, S20, T16 |
+| hold at FF, 10 ps uncertainty | slack >= 0 | partition +10.6 ps, top +10.2 ps, flat +10.2 ps | S19, S20, T16 |
+| insertion delay, clock port to every flop and SRAM | <= 600 ps at SS | 439.6 ps at SS | T16 |
+| skew across both levels | <= 100 ps | 47.8 ps at SS and 35.7 ps at FF under one derate | T16 |
+| clock plan's shares | trunk 335 ps; spreads 70 and 50 ps, middles within 20 ps | trunk 300.7 ps; partitions 42.6 and 31.5 ps, top 38.1 and 25.6 ps, middles 7.4 and 7.2 ps apart (SS and FF) | T16 |
+| port budgets of the top | lookup 399 ps, marker, ack and mode 502 ps, fabric load 549 ps | met in the sign-off's port timing | S20 |
+| partition budgets | both sides met at every position | every side of every group in both modes at SS and FF; least +13.6 ps inside setup (marker outputs at SS), +33.9 ps outside setup (mode outputs at SS), +16.7 ps inside hold (scan inputs at FF) and +13.1 ps outside hold (response outputs at FF) | BT16 |
+| lookup latency, every bank | <= 11 cycles, equal | 9 cycles on every bank and port | S20 |
+| lookups per cycle, groups spread | >= 3.9 | 3.95 | S20 |
+| lookups per cycle, one bank | >= 0.9 | 0.992 | S20 |
+| SLVT share of cells | <= 35% | partition 4.2%, top 12.4% | MS6 |
+| partition outline | about 3:2 at 53% | 76.68 x 114.48 um, 1.49 at 53.7% (the 937.5 MHz grade's) | S19 |
+| partition pins and channels | on the spine-facing edge; channels <= 12 um | 171 of 171 on the east edge; 11.856 um | MS6 floorplan check |
+| routing layers | M1-M6 partition; M1-M7 top, M8/M9 power | as required | S19; S20 |
+| scan and reset | 18 chains shift; no control output unknown after reset | both pass | MS6 |
+| static IR drop per rail, with 4.27, 3.2 and 1.07 mW macros | <= 3%: 1% partition, 2% top | partition 0.59% and 0.60%, top 1.22% and 1.57%, sum 1.81% and 2.17% | S19; S20; MS6 |
+| DRC, router and LVS | no class beyond a stock block's | 0 router violations, DRC and LVS clean at both levels | S19; S20 |
+| mutants caught | 26 of 30, 14 of 20 control | top 29 and 19, partition 28 and 18 (the same RTL and bench) | S20; S19 |
+| coverage, lines and branches | 90% | top 100% and 98.5%, partition 100% and 97.7% | S20; S19 |
+| cells | 22,000 per partition, 16,000 top (estimates) | 10,595 and 22,574 synthesized; 12,446 and 35,204 after the ECO | S19; S20 |
+| power on the workload, TT | (estimate 310 mW) | partition 59.1 mW, block 484.5 mW (937.5 MHz grade: 55.2 and 452.5 mW) | S19; S20 |
+
+The 1 GHz grade needed no RTL change, and its constraints differ from the 937.5 MHz grade's only in the
+period, the port budgets and the partition's setup budgets. The figures rest on the same typical-only
+SRAM views and are estimates where they touch the SRAMs.
+
 ## Building
 
 The project needs the installed sign-off command `signoff`, the synthesis, layout, simulation and
@@ -81,8 +130,9 @@ equivalence tools named in `tools/README.rst`, Verilator, OpenROAD, KLayout and 
 
 ```
 make ci                          # the test command: what CI runs
-make signoff SIGNOFF_RUN=MS4     # both levels to GDS, the sign-off command on each, the project's checks;
+make signoff SIGNOFF_RUN=MS5     # both levels to GDS, the sign-off command on each, the project's checks;
                                  # SIGNOFF_RUN names the run in its budget table
+make signoff GRADE=1ghz          # the same for the 1 GHz grade; GRADE=1ghz works on every target below
 make gds abstract BLOCK=rps_bank # the partition to GDS, its LEF and timing views for the top, and the
                                  # fast view with its input hold budgets for the top's ECO
 make gds BLOCK=rps_top
@@ -102,8 +152,9 @@ make model                       # the Murphi protocol models (outside CI)
 
 `make ci` runs the macro model test, the partition pin bench, the sign-off command's lock, design, bench, mutant and coverage
 checks at both levels, the partition through placement with its equivalence proof, the early
-constraint checks of both levels on their placed layouts, and the floorplan and scan targets. Only
-`SIGNOFF PASS` from `signoff run signoff/NAME.toml` is a sign-off.
+constraint checks of both levels on their placed layouts, and the floorplan and scan targets. For the
+1 GHz grade it runs the lock and design checks, and places both levels for the floorplan targets and the
+early constraint checks. Only `SIGNOFF PASS` from `signoff run signoff/NAME.toml` is a sign-off.
 
 ## Layout of the repository
 
@@ -113,7 +164,7 @@ constraint checks of both levels on their placed layouts, and the floorplan and 
 | `models/` | the project's own models of the three SRAM macros |
 | `tb/` | the reference model and the self-checking testbench |
 | `model/` | the Murphi protocol models |
-| `constraints/` | SDC by level and mode |
+| `constraints/` | SDC by level, speed grade and mode |
 | `flow/` | the layout scripts, common and per level |
 | `tools/` | everything that names a particular tool, with its versions |
 | `signoff/` | the sign-off configurations, the locked limits and the pending list |
@@ -149,6 +200,10 @@ constraint checks of both levels on their placed layouts, and the floorplan and 
   at both corners"). The specification's skew and insertion limits are unchanged.
 - Setup at SS keeps less margin than in release 1.1: the worst path is `marker_ready` into the marker
   merge, which the ECO padded for its hold at FF (run T13).
+- At 1 GHz the top's own timing read release 1.2's `marker_ready` paths 15.9 ps better than flat timing
+  did (run SV1), and the cause was not traced. The top's ECO keeps 20 ps of setup margin, and the grade
+  is judged on flat timing (design review, row R41). Hold cells still pad those paths in the 1 GHz
+  layouts, an HB2 and an HB1, with +39.3 ps of setup left (run G1B).
 - The SRAM figures rest on typical-only views and are estimates.
 - The sign-off's proof of the partition against the RTL leaves 43 of its 9,137 compare points to random
   cycles (runs S1 and S6): bits 44:40 of a group's fanout in `u_lookup.last_word` and in the state
