@@ -41,7 +41,8 @@ missed setup by 23.6 ps flat, in 43 endpoints of the top, most behind hold cells
 grade closed without an RTL change (runs G1A and G1B): flat setup +31.5 ps at SS and hold +10.2 ps at FF,
 skew 47.8 and 35.7 ps. Its targets are in their own table below.
 
-Release 1.3 holds both grades. The 937.5 MHz grade's commands are as before: `make signoff
+Release 1.3 is commit 06e23b8, tagged `v1.3`, and holds both grades. The 937.5 MHz grade's commands are
+as before: `make signoff
 SIGNOFF_OPTIONS=--release` on a clean checkout (run MS5, commit c561e71, 88 minutes at 8 threads) rebuilt
 its final DEFs byte for byte as release 1.2's, read SIGNOFF PASS with the release bars at both levels
 (runs S17 and S18) and passed every project check with 1.2's figures. `make signoff GRADE=1ghz` on a clean
