@@ -269,16 +269,13 @@ test: ci
 # DOCUMENT PICTURES
 # Small copies of the placed and routed layouts for the README, made from each level's pictures.
 doc_pictures:
+	mkdir -p doc/images
 	for block in rps_bank rps_top; do \
+	  case $$block in rps_bank) width=240 ;; *) width=200 ;; esac; \
 	  for stage in place final; do \
 	    $(MAKE) picture BLOCK=$$block PICTURE_FROM=$$stage || exit 1; \
-	  done; \
-	done
-	mkdir -p doc/images
-	for level in rps_bank$(GRADE_SUFFIX) rps_top$(GRADE_SUFFIX); do \
-	  for stage in place final; do \
-	    case $$level in rps_bank*) width=240 ;; *) width=200 ;; esac; \
-	    convert build/$$level/$$stage.png -resize $${width}x doc/images/$${level}_$$stage.png || exit 1; \
+	    convert build/$${block}$(GRADE_SUFFIX)/$$stage.png -resize $${width}x \
+	      doc/images/$${block}$(GRADE_SUFFIX)_$$stage.png || exit 1; \
 	  done; \
 	done
 
