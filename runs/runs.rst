@@ -105,6 +105,7 @@ SV1    both        c0b101f    flat timing  -23.6     -458.7     +10.2 (FF)   n/a
 G1A    rps_bank    566c699    sign-off t.  +19.9     0          +10.5 (FF)   0         0      1 GHz: timing groups pass
 G1A    rps_top     0d6cfd1    ECO          +36.3     0          +8.3 (FF)    n/a       0      1 GHz: first ECO stopped on its own check
 G1A    both        0d6cfd1    flat timing  +22.1     0          +10.1 (FF)   n/a       n/a    1 GHz: skew 53.1/37.8, scan outputs over
+G1A    rps_top     0d6cfd1    timing only  n/a       n/a        n/a          n/a       n/a    1 GHz: slack group passed; stopped unfinished
 G1B    rps_bank    c561e71    ECO          +15.1     0          +10.6 (FF)   n/a       0      1 GHz: 12,446 cells, nothing to repair
 G1B    rps_top     c561e71    ECO          +49.5     0          +10.0 (FF)   n/a       0      1 GHz: 35,204 cells, from -37.7 ps hold
 G1B    both        c561e71    flat timing  +31.5     0          +10.2 (FF)   n/a       n/a    1 GHz: skew 47.8/35.7, every side met
@@ -121,6 +122,8 @@ MS6    both        bbd64ef    sign-off     +47.2     0          +10.2 (FF)   0  
 RL7    rps_bank    bbd64ef    release      +15.5     0          +10.6 (FF)   0         0      1 GHz: SIGNOFF PASS with --release
 RL8    rps_top     bbd64ef    release      +47.2     0          +10.2 (FF)   0         0      1 GHz: SIGNOFF PASS with --release
 H7     both        bbd64ef    hand-off     +47.2     0          +10.2 (FF)   n/a       n/a    1 GHz: views read back, S19 and S20 exactly
+RC1    rps_bank    49d277f    partial      +15.5     0          +10.6 (FF)   0         n/a    1 GHz: --record on G1B, rows equal MS6's
+RC1    rps_top     49d277f    partial      +47.2     0          +10.2 (FF)   0         n/a    1 GHz: --record on G1B, power 12.0 mW: dropped
 =====  ==========  =========  ===========  ========  =========  ===========  ========  =====  ============================
 
 Function runs
@@ -219,6 +222,9 @@ BT15   both        c561e71    partition budgets           MS5's split: the table
 SX6    both        bbd64ef    scan exception proof        MS6's proof at SS and FF, 1 GHz: passes, as SX1
 BT16   both        bbd64ef    partition budgets           MS6's split, 1 GHz: every side within budget, least +13.1 ps
                                                           (response outputs, outside hold at FF)
+CI1    both        5c8e624    CI trial, 4 threads         every step of make ci passed to the 1 GHz grade's lock
+                                                          check, which judged nothing and failed; with 286e194
+                                                          the grade's steps passed alone in 405 s
 =====  ==========  =========  ==========================  ============================================================
 
 Records

@@ -42,15 +42,15 @@ grade closed without an RTL change (runs G1A and G1B): flat setup +31.5 ps at SS
 skew 47.8 and 35.7 ps. Its targets are in their own table below.
 
 Release 1.3 is commit 06e23b8, tagged `v1.3`, and holds both grades. The 937.5 MHz grade's commands are
-as before: `make signoff
-SIGNOFF_OPTIONS=--release` on a clean checkout (run MS5, commit c561e71, 88 minutes at 8 threads) rebuilt
-its final DEFs byte for byte as release 1.2's, read SIGNOFF PASS with the release bars at both levels
-(runs S17 and S18) and passed every project check with 1.2's figures. `make signoff GRADE=1ghz` on a clean
-checkout of commit bbd64ef, whose layout inputs are those of c561e71 (run MS6), read SIGNOFF PASS at both levels of the 1 GHz grade (runs S19 and
-S20), every project check passed, and `--release` passed on its build (runs RL7 and RL8). `make handoff`
-read every view of both grades back at the sign-off's figures (runs H6 and H7). `signoff/pending` is
-empty. 1.2's own commit, tag `v1.2`, still builds its released final DEFs byte for byte (run R15).
-Releases 1.0, 1.1 and 1.2 are tagged `v1.0`, `v1.1` and `v1.2`.
+as before: `make signoff SIGNOFF_OPTIONS=--release` on a clean checkout (run MS5, commit c561e71, 88
+minutes at 8 threads) rebuilt its final DEFs byte for byte as release 1.2's, read SIGNOFF PASS with the
+release bars at both levels (runs S17 and S18) and passed every project check with 1.2's figures.
+`make signoff GRADE=1ghz` on a clean checkout of commit bbd64ef, whose layout inputs are those of c561e71
+(run MS6), read SIGNOFF PASS at both levels of the 1 GHz grade (runs S19 and S20), every project check
+passed, and `--release` passed on its build (runs RL7 and RL8). `make handoff` read every view of both
+grades back at the sign-off's figures (runs H6 and H7). `signoff/pending` is empty. 1.2's own commit, tag
+`v1.2`, still builds its released final DEFs byte for byte (run R15). Releases 1.0, 1.1 and 1.2 are
+tagged `v1.0`, `v1.1` and `v1.2`.
 
 ## Targets, 937.5 MHz grade
 
