@@ -47,20 +47,21 @@ run_simulation = $(SIMULATOR_TOOL) sim -f $(1) --top $(2) --seed $(3)
 # TESTBENCH RUNS IN THE SIMULATOR
 # Four-state runs and runs from random start states, each with its own log under build/sim. A run passes
 # only when the simulator exits 0, its log ends in BENCH PASS and no error or failed assertion is reported.
-SIM_DIR := build/sim
+SIM_DIR := build/sim$(ECO_SUFFIX)
 SIM_THREADS ?= 4
 SIM_PERIOD_NS := 1.0666
-SIM_RTL_DIR ?= rtl
+SIM_RTL_DIR ?= $(if $(ECO),$(ECO_SOURCES)/rtl,rtl)
+SIM_TB_DIR ?= $(if $(ECO),$(ECO_SOURCES)/tb,tb)
 SIM_CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 FOUR_STATE_TESTS := reset latency
 RANDOM_START_TESTS := reset config
 RANDOM_START_SEEDS := 11 23 37
 
 # The clock gate's cell model is read from the kit at run time.
-$(SIM_DIR)/files.f: FORCE
+$(SIM_DIR)/files.f: FORCE $(if $(ECO),$(ECO_SOURCES)/applied)
 	@mkdir -p $(SIM_DIR)
-	@printf '%s\n' '-I tb' '-v $(SIM_CELL_MODELS)' $(wildcard models/*.sv) $(wildcard $(SIM_RTL_DIR)/*.sv) \
-	  tb/rps_model.sv tb/rps_tb.sv > $@
+	@printf '%s\n' '-I $(SIM_TB_DIR)' '-v $(SIM_CELL_MODELS)' $(wildcard models/*.sv) $(wildcard $(SIM_RTL_DIR)/*.sv) \
+	  $(SIM_TB_DIR)/rps_model.sv $(SIM_TB_DIR)/rps_tb.sv > $@
 
 # One run: $(1) test, $(2) log, $(3) options
 run_bench = $(SIMULATOR_TOOL) sim -f $(SIM_DIR)/files.f --top rps_tb --timescale 1ns/1ps --threads $(SIM_THREADS) \
