@@ -11,7 +11,20 @@ LEVEL := $(BLOCK)$(GRADE_SUFFIX)
 GRADE_NAME_1ghz := 1 GHz
 GRADE_NAME := $(if $(GRADE),$(GRADE_NAME_$(GRADE)),937.5 MHz)
 $(if $(GRADE_NAME),,$(error GRADE=$(GRADE) is not a speed grade of this design))
+
+# METAL-ONLY ECO
+# ECO=1 builds the grade's change made in metal only: each level's routed base, from the base RTL in rtl/,
+# edited in its spare cells and wiring by eco/BLOCK.tcl. The changed RTL and testbench are the patches in
+# eco/, applied to a copy in ECO_SOURCES. Constraints and limits are the grade's.
+ECO ?=
+ECO_SUFFIX := $(if $(ECO),_eco)
+GRADE_LEVEL := $(LEVEL)
+BASE_BUILD := build/$(GRADE_LEVEL)
+LEVEL := $(GRADE_LEVEL)$(ECO_SUFFIX)
+ECO_SOURCES := build/eco_sources
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 BUILD := build/$(LEVEL)
+VARIANT_SUFFIX := $(GRADE_SUFFIX)$(ECO_SUFFIX)
 SYNTH_DIR := $(BUILD)
 STAMPS := $(BUILD)/stamps
 
@@ -31,11 +44,15 @@ CLOCK_INPUTS :=
 PARTITION_VIEWS := $(PARTITION_LEFS) $(PARTITION_SLOW_LIBS) $(PARTITION_FAST_LIBS)
 
 RTL_FILES ?= $(wildcard rtl/*.sv)
-SDC_FUNC := constraints/$(LEVEL).func.sdc
-SDC_SHIFT := constraints/$(LEVEL).shift.sdc
-SDC_SOURCED := $(wildcard constraints/$(BLOCK).hold.sdc)   # hold budgets, the same at every grade
+ifneq ($(ECO),)
+RTL_FILES := $(RTL_FILES:rtl/%=$(ECO_SOURCES)/rtl/%)
+endif
+SDC_FUNC := constraints/$(GRADE_LEVEL).func.sdc
+SDC_SHIFT := constraints/$(GRADE_LEVEL).shift.sdc
+# The hold budgets, the same at every grade
+SDC_SOURCED := $(wildcard constraints/$(BLOCK).hold.sdc)
 
-export BLOCK THREADS BUILD SYNTH_DIR SDC_FUNC SDC_SHIFT GRADE_SUFFIX
+export BLOCK THREADS BUILD SYNTH_DIR SDC_FUNC SDC_SHIFT GRADE_SUFFIX ECO_SUFFIX
 export PARTITION_LEFS PARTITION_SLOW_LIBS PARTITION_FAST_LIBS PARTITION_TYPICAL_LIBS
 export SYNTH_RTL = $(RTL_FILES)
 export SYNTH_SDC = $(SDC_FUNC)
@@ -66,6 +83,7 @@ $(BUILD)/synth.v: $(STAMPS)/synth
 	@mkdir -p $(BUILD)/logs
 	$(call run_synthesis,$(BUILD)/logs/synth.log) || (tail -20 $(BUILD)/logs/synth.log; exit 1)
 
+ifeq ($(ECO),)
 # LAYOUT
 # Each stage starts from the database that the stage before saved.
 floorplan: $(BUILD)/floorplan.odb
@@ -91,9 +109,6 @@ $(BUILD)/cts.odb: $(STAMPS)/cts
 	$(call run_layout,flow/cts.tcl,$(BUILD)/logs/cts.log) || (tail -20 $(BUILD)/logs/cts.log; exit 1)
 
 route: $(BUILD)/route.odb
-eco: $(BUILD)/eco.odb
-final: $(BUILD)/final.odb
-gds: $(BUILD)/final.gds
 
 $(STAMPS)/route: $(BUILD)/cts.odb FORCE
 	$(call stamp_inputs,$(BUILD)/cts.odb $(SDC_FUNC) flow/route.tcl $(FLOW_COMMON),$(KIT_SETTINGS))
@@ -114,6 +129,40 @@ $(STAMPS)/eco: $(BUILD)/route.odb $(BUILD)/route.spef FORCE
 $(BUILD)/eco.odb: $(STAMPS)/eco
 	PARTITION_FAST_LIBS="$(or $(PARTITION_BUDGET_LIBS),$(PARTITION_FAST_LIBS))" \
 	  $(call run_layout,flow/eco.tcl,$(BUILD)/logs/eco.log) || (tail -20 $(BUILD)/logs/eco.log; exit 1)
+
+else
+# METAL-ONLY CHANGE
+# The base's final database, edited by the level's ECO script, when it has one, and routed again on the
+# nets that the edit touched. Every cell keeps its master and place. The final stage then reads it as it
+# reads a base's ECO database.
+$(STAMPS)/eco: FORCE
+	@$(MAKE) --no-print-directory final BLOCK=$(BLOCK) ECO=
+	$(call stamp_inputs,$(BASE_BUILD)/final.def $(SDC_FUNC) flow/metal_eco.tcl $(wildcard eco/$(BLOCK).tcl) $(FLOW_COMMON),$(KIT_SETTINGS))
+
+$(BUILD)/eco.odb: $(STAMPS)/eco
+	@mkdir -p $(BUILD)/logs
+	ECO_BASE=$(BASE_BUILD) $(call run_layout,flow/metal_eco.tcl,$(BUILD)/logs/eco.log) || (tail -20 $(BUILD)/logs/eco.log; exit 1)
+
+# The changed RTL and testbench: the base's sources with every patch of eco/ applied, in a copy.
+eco_sources: $(ECO_SOURCES)/applied
+
+$(ECO_SOURCES)/stamp: FORCE
+	$(call stamp_inputs,$(ECO_PATCHES) $(wildcard rtl/*.sv tb/* tests/cases/*.sv),)
+
+$(ECO_SOURCES)/applied: $(ECO_SOURCES)/stamp
+	rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(ECO_SOURCES)/tests
+	cp -r rtl tb tests $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCES) < $$patch || exit 1; done
+	touch $@
+
+$(STAMPS)/synth: $(ECO_SOURCES)/applied
+
+.PHONY: eco_sources
+endif
+
+eco: $(BUILD)/eco.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 
 # The final database is saved as DEF for the sign-off, with its netlist, before it is extracted.
 $(STAMPS)/final: $(BUILD)/eco.odb FORCE
@@ -182,10 +231,56 @@ $(BUILD)/$(PICTURE_FROM).png: $(STAMPS)/picture_$(PICTURE_FROM)
 	  || (tail -20 $(BUILD)/logs/picture_$(PICTURE_FROM).log; exit 1)
 
 # FLOORPLAN AND SCAN TARGETS
-check_floorplan: $(BUILD)/place.odb
-	$(PYTHON) scripts/check_floorplan.py --block $(BLOCK) --def $(BUILD)/place.def \
-	  --settings flow/$(BLOCK)/setup.tcl --limits signoff/$(LEVEL).limits.toml \
+# A change in metal only keeps its base's placement, which these targets hold.
+check_floorplan: $(BASE_BUILD)/place.odb
+	$(PYTHON) scripts/check_floorplan.py --block $(BLOCK) --def $(BASE_BUILD)/place.def \
+	  --settings flow/$(BLOCK)/setup.tcl --limits signoff/$(GRADE_LEVEL).limits.toml \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PARTITION_LEFS) --pending signoff/pending
+
+# SPARE CELLS
+# The spare clusters of the level's final layout, or of SPARES_FROM: their mix and tie-offs, the reach from
+# every register to its nearest cluster, the utilization with and without them, and the spares that a change
+# used.
+SPARES_FROM ?= final
+
+check_spares: $(BUILD)/$(SPARES_FROM).odb
+	$(PYTHON) scripts/check_spares.py --block $(LEVEL) --def $(BUILD)/$(SPARES_FROM).def --settings flow/$(BLOCK)/setup.tcl \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PARTITION_LEFS)
+
+# METAL-ONLY CHECK
+# The change's final DEF and GDS against its base's: every cell of the same master in the same place and
+# orientation, none added or removed, the pins unchanged, and every GDS layer below the first metal equal
+# shape for shape. A partition's inside is compared at its own level.
+check_metal_only: $(BUILD)/final.gds
+	$(PYTHON) scripts/check_metal_only.py --block $(LEVEL) --base-def $(BASE_BUILD)/final.def --def $(BUILD)/final.def \
+	  --base-gds $(BASE_BUILD)/final.gds --gds $(BUILD)/final.gds --layer-properties $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  $(if $(PARTITION),--skip-cell $(PARTITION))
+
+# The same check on copies of the change with one cell moved by a site, and with one cell of another master
+# of the same size, in both the DEF and the GDS. Each copy must fail on its cells and on the base layers.
+METAL_BAD := $(BUILD)/metal_only_bad
+METAL_BAD_CELL ?= spare_c00_xor2x1_0
+METAL_BAD_SWAP ?= spare_c00_nand2x1_0 NOR2x1_ASAP7_75t_L
+
+check_metal_only_bad: $(BUILD)/final.gds
+	@mkdir -p $(METAL_BAD)
+	@status=0; for fault in moved swapped; do \
+	  case $$fault in \
+	    moved) options="--cell $(METAL_BAD_CELL) --move 54"; expected=places ;; \
+	    swapped) options="--cell $(word 1,$(METAL_BAD_SWAP)) --master $(word 2,$(METAL_BAD_SWAP))"; expected=masters ;; \
+	  esac; \
+	  $(PYTHON) scripts/break_layout.py --def $(BUILD)/final.def --gds $(BUILD)/final.gds $$options \
+	    --out-def $(METAL_BAD)/$$fault.def --out-gds $(METAL_BAD)/$$fault.gds || exit 1; \
+	  $(PYTHON) scripts/check_metal_only.py --block $(LEVEL)-$$fault --base-def $(BASE_BUILD)/final.def --def $(METAL_BAD)/$$fault.def \
+	    --base-gds $(BASE_BUILD)/final.gds --gds $(METAL_BAD)/$$fault.gds --layer-properties $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	    $(if $(PARTITION),--skip-cell $(PARTITION)) > $(METAL_BAD)/$$fault.log 2>&1; code=$$?; \
+	  grep -E '^(PASS|FAIL) ' $(METAL_BAD)/$$fault.log; \
+	  if [ $$code -eq 1 ] && grep -q "^FAIL $$expected:" $(METAL_BAD)/$$fault.log && grep -q '^FAIL base layers:' $(METAL_BAD)/$$fault.log; then \
+	    echo "check_metal_only_bad: the $$fault cell was found"; \
+	  else echo "check_metal_only_bad: FAIL, exit $$code on the $$fault cell"; status=1; fi; \
+	done; exit $$status
+
+.PHONY: check_spares check_metal_only check_metal_only_bad
 
 FORCE:
 
@@ -241,10 +336,10 @@ ci:
 	$(MAKE) bank_pins
 	signoff run signoff/rps_top.toml --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out $(CI_OUT)/rps_top
 	signoff run signoff/rps_bank.toml --only $(SIGNOFF_CI_CHECKS) -j $(THREADS) --out $(CI_OUT)/rps_bank
-	$(MAKE) place equivalence check_floorplan BLOCK=rps_bank
+	$(MAKE) place equivalence check_floorplan check_spares BLOCK=rps_bank SPARES_FROM=place
 	signoff run signoff/rps_bank.toml --early build/rps_bank/place.def -j $(THREADS) --out $(CI_OUT)/rps_bank.early
 	$(MAKE) abstract BLOCK=rps_bank ABSTRACT_FROM=place
-	$(MAKE) place check_floorplan BLOCK=rps_top
+	$(MAKE) place check_floorplan check_spares BLOCK=rps_top SPARES_FROM=place
 	signoff run signoff/rps_top.toml --early build/rps_top/place.def -j $(THREADS) --out $(CI_OUT)/rps_top.early
 	$(MAKE) ci_grade GRADE=1ghz
 
@@ -274,8 +369,8 @@ doc_pictures:
 	  case $$block in rps_bank) width=240 ;; *) width=200 ;; esac; \
 	  for stage in place final; do \
 	    $(MAKE) picture BLOCK=$$block PICTURE_FROM=$$stage || exit 1; \
-	    convert build/$${block}$(GRADE_SUFFIX)/$$stage.png -resize $${width}x \
-	      doc/images/$${block}$(GRADE_SUFFIX)_$$stage.png || exit 1; \
+	    convert build/$${block}$(VARIANT_SUFFIX)/$$stage.png -resize $${width}x \
+	      doc/images/$${block}$(VARIANT_SUFFIX)_$$stage.png || exit 1; \
 	  done; \
 	done
 
@@ -284,7 +379,7 @@ doc_pictures:
 # VT MIX
 # The share of SLVT cells in each level's final layout.
 check_vt_share:
-	$(PYTHON) scripts/check_vt_share.py build/rps_bank$(GRADE_SUFFIX)/final.def build/rps_top$(GRADE_SUFFIX)/final.def
+	$(PYTHON) scripts/check_vt_share.py build/rps_bank$(VARIANT_SUFFIX)/final.def build/rps_top$(VARIANT_SUFFIX)/final.def
 
 .PHONY: check_vt_share
 
@@ -292,12 +387,12 @@ check_vt_share:
 # Both levels' final netlists and the sign-off's extractions of them linked flat, each mode at the slow and
 # the fast corner in a session of its own. Every session runs to its end, so one failure leaves the other
 # reports in place.
-FLAT_OUT := build/flat$(GRADE_SUFFIX)
+FLAT_OUT := build/flat$(VARIANT_SUFFIX)
 FLAT_RUNS := SS_func SS_shift FF_func FF_shift
-FLAT_TOP_NETLIST ?= build/rps_top$(GRADE_SUFFIX)/final.v
-FLAT_TOP_SPEF ?= build/rps_top$(GRADE_SUFFIX)/final_signoff.spef
-FLAT_BANK_NETLIST ?= build/rps_bank$(GRADE_SUFFIX)/final.v
-FLAT_BANK_SPEF ?= build/rps_bank$(GRADE_SUFFIX)/final_signoff.spef
+FLAT_TOP_NETLIST ?= build/rps_top$(VARIANT_SUFFIX)/final.v
+FLAT_TOP_SPEF ?= build/rps_top$(VARIANT_SUFFIX)/final_signoff.spef
+FLAT_BANK_NETLIST ?= build/rps_bank$(VARIANT_SUFFIX)/final.v
+FLAT_BANK_SPEF ?= build/rps_bank$(VARIANT_SUFFIX)/final_signoff.spef
 
 flat_extraction:
 	$(MAKE) --no-print-directory extraction BLOCK=rps_bank
@@ -346,7 +441,7 @@ scan_exception: flat_extraction
 # partition pin in flat timing, each corner and mode in a session of its own. The table is written only
 # when every session has run to its end, and the target fails when a side is over its budget. make signoff
 # writes the table under build/ instead of into doc/.
-BUDGET_OUT := build/budget$(GRADE_SUFFIX)
+BUDGET_OUT := build/budget$(VARIANT_SUFFIX)
 COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)
 BUDGET_RUN ?= BT-$(COMMIT)
 BUDGET_DOC ?= doc/budgets.rst
@@ -371,9 +466,9 @@ budget_table: flat_extraction
 # SCAN SHIFT
 # Both levels' final netlists shifted together through all 18 chains at the shift period, from an unknown
 # state and without reset. The lengths and polarities come from each level's chain report.
-SCAN_OUT := build/scan$(GRADE_SUFFIX)
-SCAN_TOP_NETLIST ?= build/rps_top$(GRADE_SUFFIX)/final.v
-SCAN_BANK_NETLIST ?= build/rps_bank$(GRADE_SUFFIX)/final.v
+SCAN_OUT := build/scan$(VARIANT_SUFFIX)
+SCAN_TOP_NETLIST ?= build/rps_top$(VARIANT_SUFFIX)/final.v
+SCAN_BANK_NETLIST ?= build/rps_bank$(VARIANT_SUFFIX)/final.v
 SCAN_TOP_REPORT ?= build/rps_top$(GRADE_SUFFIX)/reports/place_scan_chains.rpt
 SCAN_BANK_REPORT ?= build/rps_bank$(GRADE_SUFFIX)/reports/place_scan_chains.rpt
 SCAN_PATTERN_SEED ?= 1
@@ -459,24 +554,35 @@ bank_pins:
 # Every level from its RTL to GDS, the sign-off command on each, partition first with the equivalence proof
 # of its routed netlist, then the project's own checks across the levels. Every step runs to its end, so
 # one failure leaves the others' reports, and the target fails when any step failed. The command exits 0
-# on OPEN, whose items stand in signoff/pending.
+# on OPEN, whose items stand in signoff/pending. Where eco/ holds a change, make signoff signs off the
+# grade's change made in metal only, after building its base, and BASE=1 signs off the base alone.
 # SIGNOFF_OPTIONS=--record writes both levels' figures into runs/signoff.csv. SIGNOFF_RUN names the run in
 # the budget table that it writes.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_OPTIONS ?=
 SIGNOFF_RUN ?= MS-$(COMMIT)
 IR_LIMIT := 3.0
+BASE ?=
+
+ECO_CHANGE := $(if $(wildcard eco/*.patch eco/*.tcl),1)
 
 signoff:
+	@$(MAKE) --no-print-directory signoff_level ECO=$(if $(BASE),,$(ECO_CHANGE))
+
+signoff_level:
 	@failed=""; \
 	run() { echo "== $$*"; "$$@" || failed="$$failed\n  $$*"; }; \
+	$(if $(ECO),run $(MAKE) gds abstract BLOCK=rps_bank ECO=; run $(MAKE) gds BLOCK=rps_top ECO=;) \
 	run $(MAKE) gds abstract BLOCK=rps_bank; \
 	run $(MAKE) equivalence BLOCK=rps_bank EQUIVALENCE_FROM=final; \
-	run signoff run signoff/rps_bank$(GRADE_SUFFIX).toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/rps_bank$(GRADE_SUFFIX); \
+	run signoff run signoff/rps_bank$(VARIANT_SUFFIX).toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/rps_bank$(VARIANT_SUFFIX); \
 	run $(MAKE) gds BLOCK=rps_top; \
-	run signoff run signoff/rps_top$(GRADE_SUFFIX).toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/rps_top$(GRADE_SUFFIX); \
+	run signoff run signoff/rps_top$(VARIANT_SUFFIX).toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/rps_top$(VARIANT_SUFFIX); \
 	run $(MAKE) check_floorplan BLOCK=rps_bank; \
 	run $(MAKE) check_floorplan BLOCK=rps_top; \
+	run $(MAKE) check_spares BLOCK=rps_bank; \
+	run $(MAKE) check_spares BLOCK=rps_top; \
+	$(if $(ECO),run $(MAKE) check_metal_only BLOCK=rps_bank; run $(MAKE) check_metal_only BLOCK=rps_top;) \
 	run $(MAKE) check_vt_share; \
 	run $(MAKE) flat_timing; \
 	run $(MAKE) scan_exception; \
@@ -484,7 +590,7 @@ signoff:
 	run $(MAKE) scan_shift; \
 	run $(MAKE) four_state; \
 	run $(MAKE) latency_table; \
-	run $(PYTHON) scripts/ir_sum.py $(SIGNOFF_OUT)/rps_bank$(GRADE_SUFFIX)/report.json $(SIGNOFF_OUT)/rps_top$(GRADE_SUFFIX)/report.json --limit $(IR_LIMIT); \
+	run $(PYTHON) scripts/ir_sum.py $(SIGNOFF_OUT)/rps_bank$(VARIANT_SUFFIX)/report.json $(SIGNOFF_OUT)/rps_top$(VARIANT_SUFFIX)/report.json --limit $(IR_LIMIT); \
 	if [ -n "$$failed" ]; then printf "signoff: failed steps:$$failed\n"; exit 1; fi; echo "signoff: every step passed"
 
 # HAND-OFF VIEWS
@@ -558,4 +664,4 @@ handoff_check:
 	  if [ $$code -ne 0 ] || ! grep -q '^PASS ' $$log; then status=1; fi; \
 	done; exit $$status
 
-.PHONY: signoff handoff handoff_views handoff_check
+.PHONY: signoff signoff_level handoff handoff_views handoff_check

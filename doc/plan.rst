@@ -872,6 +872,62 @@ were in run EC1. The final database, the GDS, the abstract and the sign-off's
 files follow the ECO's database. In run EC2 the stage mended a partition that
 had been routed with too small a hold margin.
 
+Spare cells and changes in metal only
+-------------------------------------
+
+Both levels carry spare cells, so that a late functional change can be made
+in the wiring alone, as it would be after tape-out. The placement stage adds
+them after the timing-driven global placement and before the first repair. It
+cuts the core into squares of the spare pitch and gives each square that holds
+at least 20 placed cells one cluster, at the cell nearest the middle of that
+square's logic. Squares over macros and partitions hold no logic and get none.
+The clusters are legalized with the rest of the cells, and the outline,
+floorplan, pins and clock plan do not change.
+
+==========  ========  ========  =====================================================  ========
+level       pitch     clusters  mix per cluster                                        reach
+==========  ========  ========  =====================================================  ========
+rps_bank    15 um     22        2 INVx2, 1 BUFx2, 2 NAND2x1, 2 NOR2x1, 2 AND2x2,        20 um
+                                1 OR2x2, 1 AOI21x1, 1 OAI21x1, 1 AOI22x1, 1 OAI22x1,
+                                1 XOR2x1, 1 XNOR2x1, 1 SDFHx1
+rps_top     30 um     61        2 INVx2, 1 BUFx2, 1 NAND2x1, 1 NOR2x1, 1 AND2x2,        40 um
+                                1 OR2x2, 1 AOI21x1, 1 OAI21x1, 1 XOR2x1, 1 SDFHx1
+==========  ========  ========  =====================================================  ========
+
+The mix covers the usual late changes: gating or inverting a signal, a small
+decode, a multiplexer built from AOI and OAI gates, a parity bit and a
+register. The partition gets the richer mix, because its registers hold the
+state that such changes touch. The reach is the largest Manhattan distance
+allowed from any register of the level to the middle of its nearest cluster.
+The spares are LVT, the flavour that is not limited.
+
+Every gate input is tied low by the cluster's own TIELOx1, and gates, ties and
+tie nets are marked so that no repair resizes, moves or buffers them. The
+spare flops stay on ``clk``, so the clock tree takes them as sinks. Their
+data, scan input and scan enable are tied low, and they are on no scan chain.
+A change that uses one therefore needs no clock wiring, and its register is
+outside the chains, as for any flop added after the chains were stitched.
+``make check_spares`` holds each level's final layout to the mix, the
+tie-offs and the reach, and reports the utilization with and without the
+spares and the spares that a change used.
+
+A change in metal only starts from the base's routed database and may only
+connect pins. Its script, ``eco/BLOCK.tcl``, takes the nearest unused spare
+of each kind that it needs, frees the spare's inputs from the tie net, and
+wires it in. The stage then checks that every cell keeps its master, place
+and orientation and that none is added, destroys the wires of every net whose
+pins changed, and routes those nets again. The RTL and testbench of the change
+are patches in ``eco/``, which make applies to a copy of the sources. The
+base's RTL and scripts stay as they are, so make still rebuilds the base.
+``make check_metal_only`` compares each level's changed DEF and GDS with its
+base's: every cell with the same master, place and orientation, the pins
+unchanged, and every GDS layer below the first metal equal shape for shape.
+
+The first such change clears the dropped-acknowledgment count on a group read
+of field 3 (the interface specification, section Migration). It uses about
+30 spares of one partition, near the count's registers. The top has no edit.
+It keeps its base layout and takes the changed partition's abstract and GDS.
+
 Verification
 ------------
 

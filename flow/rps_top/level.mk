@@ -1,6 +1,6 @@
 # The banks are one hardened partition. Synthesis and layout read its abstract, never its RTL.
 PARTITION := rps_bank
-PARTITION_BUILD ?= build/$(PARTITION)$(GRADE_SUFFIX)
+PARTITION_BUILD ?= build/$(PARTITION)$(GRADE_SUFFIX)$(ECO_SUFFIX)
 PARTITION_LEFS := $(PARTITION_BUILD)/abstract/$(PARTITION).lef
 PARTITION_SLOW_LIBS := $(PARTITION_BUILD)/abstract/$(PARTITION)_slow.lib
 PARTITION_FAST_LIBS := $(PARTITION_BUILD)/abstract/$(PARTITION)_fast.lib

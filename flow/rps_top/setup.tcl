@@ -86,6 +86,17 @@ set scan_excluded {*first_stage*}   ;# synchronizer first stages stay out of the
 set place_setup_margin 40      ;# ps, kept after placement for the tree and routing
 set place_density 0.60
 
+# SPARE CELLS
+# One cluster in each square of the spare pitch that holds logic. The mix covers the usual late changes:
+# gating or inverting a signal, a small decode, a mux built of AOI and OAI, a parity bit, and a register.
+set spare_pitch 30.0           ;# um
+set spare_min_cells 20         ;# placed cells that make a square hold logic
+set spare_mix {INVx2 2 BUFx2 1 NAND2x1 1 NOR2x1 1 AND2x2 1 OR2x2 1 AOI21x1 1 OAI21x1 1 XOR2x1 1 SDFHx1 1}
+set spare_flavour L            ;# Vt of the spare cells
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_tie_pin L
+set spare_reach 40.0           ;# um, Manhattan, from every register to its nearest cluster
+
 # CLOCK TREE
 # Every clock cell is SLVT, as in the partition's tree, so that the top's branches and the partitions'
 # trees scale alike between the corners.
