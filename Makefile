@@ -247,6 +247,20 @@ check_spares: $(BUILD)/$(SPARES_FROM).odb
 	$(PYTHON) scripts/check_spares.py --block $(LEVEL) --def $(BUILD)/$(SPARES_FROM).def --settings flow/$(BLOCK)/setup.tcl \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PARTITION_LEFS)
 
+# The same check on a copy of the layout in which one spare input is taken off its tie net. It must fail on
+# the tie-offs alone.
+SPARES_BAD_PIN ?= spare_c00_xor2x1_0 A
+
+check_spares_bad: $(BUILD)/$(SPARES_FROM).odb
+	@mkdir -p $(BUILD)/spares_bad
+	@sed 's/ ( $(word 1,$(SPARES_BAD_PIN)) $(word 2,$(SPARES_BAD_PIN)) )//' $(BUILD)/$(SPARES_FROM).def > $(BUILD)/spares_bad/loose.def
+	@cmp -s $(BUILD)/$(SPARES_FROM).def $(BUILD)/spares_bad/loose.def && { echo "check_spares_bad: $(SPARES_BAD_PIN) not found"; exit 1; }; \
+	  $(PYTHON) scripts/check_spares.py --block $(LEVEL)-loose --def $(BUILD)/spares_bad/loose.def --settings flow/$(BLOCK)/setup.tcl \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(PARTITION_LEFS) > $(BUILD)/spares_bad/loose.log 2>&1; code=$$?; \
+	  grep -E '^(PASS|FAIL) ' $(BUILD)/spares_bad/loose.log; \
+	  if [ $$code -eq 1 ] && [ "$$(grep -c '^FAIL ' $(BUILD)/spares_bad/loose.log)" -eq 1 ] && grep -q '^FAIL tie-offs:' $(BUILD)/spares_bad/loose.log; then \
+	    echo "check_spares_bad: the loose spare input was found"; else echo "check_spares_bad: FAIL, exit $$code"; exit 1; fi
+
 # METAL-ONLY CHECK
 # The change's final DEF and GDS against its base's: every cell of the same master in the same place and
 # orientation, none added or removed, the pins unchanged, and every GDS layer below the first metal equal
@@ -280,7 +294,7 @@ check_metal_only_bad: $(BUILD)/final.gds
 	  else echo "check_metal_only_bad: FAIL, exit $$code on the $$fault cell"; status=1; fi; \
 	done; exit $$status
 
-.PHONY: check_spares check_metal_only check_metal_only_bad
+.PHONY: check_spares check_spares_bad check_metal_only check_metal_only_bad
 
 FORCE:
 
@@ -298,7 +312,8 @@ clean:
 # through a link, so the folder is resolved.
 EQUIVALENCE_FROM ?= place
 
-equivalence: $(BUILD)/$(EQUIVALENCE_FROM).odb
+# A change's proof takes its hints from the synthesis of the changed RTL.
+equivalence: $(BUILD)/$(EQUIVALENCE_FROM).odb $(if $(ECO),$(BUILD)/synth.v)
 	@mkdir -p $(BUILD)/equivalence
 	$(call run_equivalence,$(realpath $(BUILD))/$(EQUIVALENCE_FROM).v,$(realpath $(BUILD))/stages,$(realpath $(BUILD))/equivalence/$(EQUIVALENCE_FROM),$(abspath $(RTL_FILES)))
 
@@ -573,7 +588,7 @@ signoff_level:
 	@failed=""; \
 	run() { echo "== $$*"; "$$@" || failed="$$failed\n  $$*"; }; \
 	$(if $(ECO),run $(MAKE) gds abstract BLOCK=rps_bank ECO=; run $(MAKE) gds BLOCK=rps_top ECO=;) \
-	run $(MAKE) gds abstract BLOCK=rps_bank; \
+	run $(MAKE) $(if $(ECO),synth) gds abstract BLOCK=rps_bank; \
 	run $(MAKE) equivalence BLOCK=rps_bank EQUIVALENCE_FROM=final; \
 	run signoff run signoff/rps_bank$(VARIANT_SUFFIX).toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/rps_bank$(VARIANT_SUFFIX); \
 	run $(MAKE) gds BLOCK=rps_top; \

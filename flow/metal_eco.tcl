@@ -30,9 +30,24 @@ proc wire_length {nets} {
 }
 set length_before [wire_length [$block_db getNets]]
 
+# BASE TIMING
+# The base's own extraction, read at each corner, gives the figures that the change is held to.
+proc read_extraction {spef} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    foreach corner [sta::corners] {
+        read_spef -corner [$corner name] $spef
+    }
+    read_mode func
+}
+read_extraction $build/base.spef
+report_timing_summary eco_base
+set before [eco_figures]
+
 # SPARE CELLS
 # A change takes the nearest unused spare of a kind, by the Manhattan distance from the middle of its
-# cluster to a point that the change names. Each spare leaves its tie net and is freed for the edit.
+# cluster to a point that the change names. The inputs that the change wires leave the tie net, and any
+# other input stays on it.
 set spare_clusters [dict create]
 foreach inst [$block_db getInsts] {
     if {[regexp {^(spare_c\d+)_(\w+)_\d+$} [$inst getName] -> cluster kind]} {
@@ -56,11 +71,11 @@ proc cluster_middle {cluster} {
 proc spare_free {inst} {
     set low [[ord::get_db_block] findNet [regsub {_[a-z0-9]+_\d+$} [$inst getName] {}]_low]
     foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] eq $low} {
-            return 1
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm isInputSignal] && [$iterm getNet] ne $low} {
+            return 0
         }
     }
-    return 0
+    return 1
 }
 
 # The nearest unused spare of a kind and its distance in database units, or nothing.
@@ -86,7 +101,7 @@ proc spare_distance {kind x y} {
     return $distance
 }
 
-proc take_spare {kind x y} {
+proc take_spare {kind x y pins} {
     lassign [nearest_spare $kind $x $y] best best_distance
     if {$best eq ""} {
         error "metal ECO: no unused $kind spare is left"
@@ -94,10 +109,8 @@ proc take_spare {kind x y} {
     set low [[ord::get_db_block] findNet [regsub {_[a-z0-9]+_\d+$} [$best getName] {}]_low]
     $best setDoNotTouch 0
     $low setDoNotTouch 0
-    foreach iterm [$best getITerms] {
-        if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
-            $iterm disconnect
-        }
+    foreach pin $pins {
+        [$best findITerm $pin] disconnect
     }
     $low setDoNotTouch 1
     lappend ::spares_used [$best getName]
@@ -109,7 +122,7 @@ proc take_spare {kind x y} {
 # drives, near the place given in um.
 proc spare_gate {kind inputs output net_name x y} {
     set block_db [ord::get_db_block]
-    set inst [take_spare $kind [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]]
+    set inst [take_spare $kind [ord::microns_to_dbu $x] [ord::microns_to_dbu $y] [dict keys $inputs]]
     foreach {pin net} $inputs {
         [$inst findITerm $pin] connect $net
     }
@@ -193,14 +206,9 @@ check_antennas -report_file $build/reports/eco_antennas.rpt
 save_stage eco
 
 # REPORTS
-extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/eco.spef
-foreach corner [sta::corners] {
-    read_spef -corner [$corner name] $build/eco.spef
-}
-read_mode func
+read_extraction $build/eco.spef
 report_timing_summary eco
-set figures [eco_figures]
+set after [eco_figures]
 set channel [open $build/reports/eco_drc.rpt r]
 set drc [regexp -all -line {^violation type} [read $channel]]
 close $channel
@@ -213,11 +221,33 @@ puts $summary [format "%-40s %12.1f" "wire before, um" $length_before]
 puts $summary [format "%-40s %12.1f" "wire after, um" $length_after]
 puts $summary [format "%-40s %12.1f" "wire added, um" [expr {$length_after - $length_before}]]
 puts $summary [format "%-40s %12d" "router violations" $drc]
-dict for {figure value} $figures {
-    puts $summary [format "%-40s %12s" $figure $value]
+puts $summary [format "\n%-40s %12s %12s" figure base change]
+dict for {figure value} $before {
+    puts $summary [format "%-40s %12s %12s" $figure $value [dict get $after $figure]]
 }
 puts $summary [format "%-40s %12.1f" "run time, s" [expr {([clock milliseconds] - $start) / 1000.0}]]
+puts $summary [format "\n%-40s %12s" "worst setup slack through each changed net" ps]
+foreach name [lsort $touched] {
+    set paths [find_timing_paths -through [get_nets -quiet $name] -path_delay max]
+    if {[llength $paths]} {
+        puts $summary [format "%-40s %12s" $name [sta::format_time [[lindex $paths 0] slack] 1]]
+    }
+}
 puts $summary "\nspares used: [join [lsort $spares_used] { }]"
 puts $summary "nets changed: [join [lsort $touched] { }]"
 close $summary
 run_checks eco 0
+
+# MARGINS
+# The change may not take setup or hold below the level's ECO margins, or below the base's own slack
+# where that is lower already. Any repair must then be made in metal too.
+set misses {}
+foreach {figure margin} [list "setup WNS, ps" $eco_setup_margin "hold WNS, ps" $eco_hold_margin "shift hold WNS, ps" $eco_hold_margin] {
+    set floor [expr {min($margin, [dict get $before $figure])}]
+    if {[dict get $after $figure] < $floor} {
+        lappend misses "$figure [dict get $after $figure] under [format %.1f $floor]"
+    }
+}
+if {[llength $misses]} {
+    error "metal ECO: [join $misses {; }]"
+}

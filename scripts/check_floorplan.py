@@ -371,7 +371,9 @@ def check_scan(design, settings, report):
     for net, terminals in design["nets"].items():
         for terminal in terminals:
             net_of[terminal] = net
-    flops = {name for name, item in components.items() if item["master"].startswith("SDFH")}
+    # Spare flops stand outside the chains, with data, scan input and scan enable on their cluster's tie net.
+    spares = {name for name, item in components.items() if item["master"].startswith("SDFH") and name.startswith("spare_c")}
+    flops = {name for name, item in components.items() if item["master"].startswith("SDFH")} - spares
     partitions = {name for name, item in components.items() if item["master"] == settings.get("partition_master")}
     excluded = settings["scan_excluded"].split()
 
@@ -437,6 +439,10 @@ def check_scan(design, settings, report):
                  f"{len(lengths)} chains of {lengths} flops against {chains}" + (f"; {faults[0]}" if faults else ""))
     report.check("scan coverage", chained == flops and lengths and max(lengths) - min(lengths) <= 1,
                  f"{len(chained)} of {len(flops)} scan flops in chains")
+    untied = sorted(name for name in spares
+                    if any(net_of.get((name, pin)) != re.sub(r"_sdfh\w+$", "_low", name) for pin in ("D", "SI", "SE")))
+    report.check("spare flops", not untied, f"{len(spares)} spare flops outside the chains, {len(untied)} with data or scan "
+                 f"pins off their tie net" + (f", first {untied[0]}" if untied else ""))
 
     # The ports after the own chains pass the partitions' chains through, two to each partition in the
     # order of its number: scan_in[N] reaches the partition's scan_in and its scan_out returns to scan_out[N].

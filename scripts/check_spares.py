@@ -11,6 +11,25 @@ from check_floorplan import read_def, read_lef_sizes, read_settings
 REGISTER_PREFIXES = ("SDFH", "DFFH", "DFFL", "ICG", "DHL", "DLL")
 
 
+# Signal input pins of each master, from the LEFs.
+def read_lef_inputs(paths):
+    inputs = {}
+    for path in paths:
+        master = pin = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                master = words[1]
+                inputs[master] = set()
+            elif words[:1] == ["PIN"] and master:
+                pin = words[1]
+            elif words[:2] == ["DIRECTION", "INPUT"] and master and pin:
+                inputs[master].add(pin)
+            elif words[:1] == ["END"] and len(words) > 1 and words[1] == pin:
+                pin = None
+    return inputs
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--block", required=True)
@@ -21,6 +40,7 @@ def main():
 
     settings = read_settings(arguments.settings)
     sizes = read_lef_sizes(arguments.lef)
+    lef_inputs = read_lef_inputs(arguments.lef)
     design = read_def(arguments.def_file)
     components = design["components"]
     failures = 0
@@ -50,7 +70,7 @@ def main():
 
     # TIE-OFFS AND USE
     # A spare is unused while every input but a flop's clock is on its cluster's tie net and no output is
-    # connected. A used one may take any net.
+    # connected. A used one may take any net, and no input of any spare may be left on none.
     pin_nets = {}
     for net, pins in design["nets"].items():
         for instance, pin in pins:
@@ -67,15 +87,14 @@ def main():
                     loose.append(f"{name}/{settings['spare_tie_pin']}")
                 continue
             connected = {pin: net for (instance, pin), net in pin_nets.items() if instance == name}
+            loose.extend(f"{name}/{pin}" for pin in sorted(lef_inputs.get(item["master"], set()) - set(connected)))
             off_tie = {pin: net for pin, net in connected.items() if net != low and not (pin == "CLK" and kind.startswith("sdf"))}
             if off_tie:
                 used[kind] += 1
                 used_names.append(f"{name} ({', '.join(f'{pin} {net}' for pin, net in sorted(off_tie.items()))})")
             else:
                 left[kind] += 1
-                if kind.startswith("sdf") and "CLK" not in connected:
-                    loose.append(f"{name}/CLK")
-    check("tie-offs", not loose, f"{len(loose)} spare pins off their tie or clock" + (f", first {loose[0]}" if loose else ""))
+    check("tie-offs", not loose, f"{len(loose)} spare inputs on no net or tie outputs off their net" + (f", first {loose[0]}" if loose else ""))
     print(f"spares used: {sum(used.values())} ({', '.join(f'{count} {kind}' for kind, count in sorted(used.items())) or 'none'})")
     print(f"spares left: {sum(left.values())} ({', '.join(f'{count} {kind}' for kind, count in sorted(left.items()))})")
     for name in used_names:
