@@ -97,7 +97,7 @@ field  group write                             group read data
 0      destinations ``[15:0]`` = data          destinations ``[15:0]``
 1      destinations ``[31:16]`` = data         destinations ``[31:16]``
 2      forced mode = data ``[1:0]``            status word, see below
-3      none, status error                      the bank's dropped-acknowledgment count
+3      none, status error                      the bank's dropped-acknowledgment count, which the read clears
 =====  ======================================  ======================================
 
 The forced-mode codes are 0 (none, the sweep decides), 1 (ingress), 2 (fabric)
@@ -361,9 +361,8 @@ parameter from 16 to 32. A migration of group G goes through these steps:
 3. Acknowledgments: each acknowledgment whose group, marker sequence and
    destination match a held entry with that destination still outstanding
    clears that destination. Every other acknowledgment is dropped and counted
-   (the bank's dropped-acknowledgment count, 16 bits, saturating, cleared only
-   by reset). Acknowledgments on consecutive cycles for one entry are each
-   applied; none is lost.
+   (see Dropped acknowledgments). Acknowledgments on consecutive cycles for
+   one entry are each applied; none is lost.
 4. Flip: when the outstanding set becomes empty the entry enters the done
    phase, and the state word gets mode = pending mode = new mode and the new
    epoch. If the set is empty when the migration starts, the entry enters the
@@ -387,6 +386,35 @@ The block relies on two promises from the destinations:
   repeated later;
 * a late or repeated acknowledgment arrives before its group has started 32
   further migrations, because the marker sequence has 5 bits and wraps.
+
+Dropped acknowledgments
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank counts the acknowledgments that it drops in a 16-bit count. These
+are the acknowledgments that step 3 of a migration does not apply, and every
+acknowledgment in the quiet period after reset. A group read of field 3 on
+port 0 returns the count of the group's bank and clears it. Only the bank bits
+of the group matter.
+
+The read takes the count, and clears it, in the cycle in which the read is in
+its bank's read stage. The answers of successive reads of one bank therefore
+add up to the number of acknowledgments that the bank dropped, and no dropped
+acknowledgment is lost or counted twice.
+
+* An acknowledgment dropped in the cycle in which a read takes the count is
+  not in that read's answer. The count is 1 after the clear, so the next read
+  counts it.
+* Between two reads the count saturates at 65,535. A read of a saturated
+  count returns 65,535 and clears it, and the next read returns only the
+  acknowledgments dropped after it.
+* Reset clears the count.
+* A group write of field 3 is answered with status error and clears nothing.
+  A group read on ports 1 to 3 is answered with status error before it
+  reaches a bank, so it clears nothing either.
+
+Clear-on-read is made as a metal-only change on the release's base layout,
+whose base function (release 1.3) saturates the count and clears it only at
+reset.
 
 State updates
 ~~~~~~~~~~~~~
