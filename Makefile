@@ -339,10 +339,11 @@ equivalence_bad: $(BUILD)/$(EQUIVALENCE_FROM).odb
 
 # CONTINUOUS INTEGRATION
 # The memory models' test and the partition pin bench, then the testbench, mutants, coverage and the
-# function checks at both levels. Both levels are then placed and held to their floorplan targets and early
-# constraint checks. The partition's placed netlist is proved equal to its RTL, and its placement gives the
-# top its abstract. The 1 GHz grade follows with its lock, placement and early checks. Each step fails the
-# run; the sign-off command exits 0 only on PASS, OPEN or PARTIAL.
+# function checks at both levels. Both levels are then placed and held to their floorplan targets, their
+# spare cells and the early constraint checks. The partition's placed netlist is proved equal to its RTL,
+# and its placement gives the top its abstract. The testbench then runs on the change's patched sources,
+# and the 1 GHz grade follows with its lock, placement and early checks. Each step fails the run; the
+# sign-off command exits 0 only on PASS, OPEN or PARTIAL.
 CI_OUT := build/signoff/ci
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 
@@ -356,6 +357,8 @@ ci:
 	$(MAKE) abstract BLOCK=rps_bank ABSTRACT_FROM=place
 	$(MAKE) place check_floorplan check_spares BLOCK=rps_top SPARES_FROM=place
 	signoff run signoff/rps_top.toml --early build/rps_top/place.def -j $(THREADS) --out $(CI_OUT)/rps_top.early
+	$(MAKE) eco_sources ECO=1
+	signoff run signoff/rps_top_eco.toml --only design,bench -j $(THREADS) --out $(CI_OUT)/rps_top_eco
 	$(MAKE) ci_grade GRADE=1ghz
 
 # The other speed grade: its locked limits and design description, and both levels placed and held to the
@@ -364,11 +367,11 @@ ci:
 ci_grade:
 	signoff run signoff/rps_bank$(GRADE_SUFFIX).toml --only lock,design -j $(THREADS) --out $(CI_OUT)/rps_bank$(GRADE_SUFFIX).lock
 	signoff run signoff/rps_top$(GRADE_SUFFIX).toml --only lock,design -j $(THREADS) --out $(CI_OUT)/rps_top$(GRADE_SUFFIX).lock
-	$(MAKE) place check_floorplan BLOCK=rps_bank
+	$(MAKE) place check_floorplan check_spares BLOCK=rps_bank SPARES_FROM=place
 	signoff run signoff/rps_bank$(GRADE_SUFFIX).toml --early build/rps_bank$(GRADE_SUFFIX)/place.def -j $(THREADS) \
 	  --out $(CI_OUT)/rps_bank$(GRADE_SUFFIX).early
 	$(MAKE) abstract BLOCK=rps_bank ABSTRACT_FROM=place
-	$(MAKE) place check_floorplan BLOCK=rps_top
+	$(MAKE) place check_floorplan check_spares BLOCK=rps_top SPARES_FROM=place
 	signoff run signoff/rps_top$(GRADE_SUFFIX).toml --early build/rps_top$(GRADE_SUFFIX)/place.def -j $(THREADS) \
 	  --out $(CI_OUT)/rps_top$(GRADE_SUFFIX).early
 
