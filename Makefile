@@ -230,6 +230,18 @@ $(BUILD)/$(PICTURE_FROM).png: $(STAMPS)/picture_$(PICTURE_FROM)
 	DEF=$(BUILD)/$(PICTURE_FROM).def PICTURE=$@ $(call run_picture,flow/picture.tcl,$(BUILD)/logs/picture_$(PICTURE_FROM).log) \
 	  || (tail -20 $(BUILD)/logs/picture_$(PICTURE_FROM).log; exit 1)
 
+# The routed layout of a change with the nets that its edit touched drawn over it, from the stage's report.
+ECO_PICTURE := $(BUILD)/eco_nets.png
+
+eco_picture: $(BUILD)/final.odb
+	DEF=$(BUILD)/final.def PICTURE=$(BUILD)/eco_plain.png PICTURE_DIE=1 \
+	  $(call run_picture,flow/picture.tcl,$(BUILD)/logs/picture_eco.log) || (tail -20 $(BUILD)/logs/picture_eco.log; exit 1)
+	$(PYTHON) scripts/mark_nets.py --def $(BUILD)/final.def --resolution 0.25 \
+	  --nets $$(sed -n 's/^nets changed: //p' $(BUILD)/reports/eco_summary.rpt) > $(BUILD)/eco_nets.draw
+	convert $(BUILD)/eco_plain.png -fill none -stroke '#ff1010' -strokewidth 1.5 -draw "$$(cat $(BUILD)/eco_nets.draw)" $(ECO_PICTURE)
+
+.PHONY: eco_picture
+
 # FLOORPLAN AND SCAN TARGETS
 # A change in metal only keeps its base's placement, which these targets hold.
 check_floorplan: $(BASE_BUILD)/place.odb

@@ -15,8 +15,9 @@ side. Rows R33 to R40 come from a fifth pass over the clock plan of release
 the way the top's hold repair is held to the partition budgets. Rows R41 to
 R44 come from a sixth pass over the 1 GHz speed grade: its constraints, the
 partition budgets split at the new period, the clock shares and the levers
-chosen from the survey of release 1.2's layouts. Later changes to the
-architecture get the same check.
+chosen from the survey of release 1.2's layouts. Rows R45 to R50 come from a
+seventh pass over the spare cells, the clear-on-read change and the stage that
+makes it in metal only. Later changes to the architecture get the same check.
 
 The bench runs are named by their ``+test`` argument. A row whose run has not
 been made says so under status.
@@ -510,11 +511,18 @@ been made says so under status.
        timing read -23.6 ps. A repair guarded by setup can stop at zero in
        the top's view and leave flat timing 15.9 ps short.
      - serious
-     - The ECO keeps its setup margin of 20 ps, and the grade is judged on
-       flat timing, which ``make signoff`` runs. The cause of the gap was not
-       traced.
-     - ``make flat_timing GRADE=1ghz`` (runs G1A and G1B)
-     - flat setup +22.1 and +31.5 ps at SS; the gap is a listed limit
+     - Traced on release 1.3's 1 GHz layouts (run TR1), where the gap on
+       ``marker_ready`` to ``u_marker_merge.u_buffer.count[1]`` is 10.2 ps
+       (49.5 ps in the ECO's session, 39.3 ps flat). The port budgets count
+       from the register nearest the mean clock arrival. The top alone sees
+       only its own 6,850 registers, whose mean is 8.3 ps earlier than the
+       mean over both levels, so inputs read 7.8 ps better and outputs 7.8 ps
+       worse than flat. The router's own extraction adds 1.9 ps and the
+       second corner loaded in the ECO 0.5 ps. The partition's timing view
+       adds nothing, so it is not mended. The ECO keeps its setup margin of
+       20 ps, and the grade is judged on flat timing.
+     - run TR1; ``make flat_timing GRADE=1ghz`` (runs G1A, G1B, MS6)
+     - cause traced; the gap is a listed limit
    * - R42
      - Nothing in the survey showed that the hold lever reaches the 28
        ``marker_ready`` endpoints: ``marker_ready`` drives the enable of the
@@ -545,6 +553,74 @@ been made says so under status.
      - The line names its rule.
      - none needed
      - constraints corrected
+   * - R45
+     - The change's testbench and specification were first left unpatched.
+       On the changed RTL, ``random +seed=2`` failed with 12 errors such as
+       "bank 3 dropped count 0, expected 4 to 4" on two back-to-back reads of
+       field 3, and the other runs passed on both RTLs, so nothing tested the
+       clear.
+     - serious
+     - The specification states clear-on-read, and the patch in ``eco/``
+       changes the model and adds the run ``dropped_count``: sums over
+       successive reads, a drop in every cycle from 12 before to 11 after a
+       clearing read, saturation, back-to-back reads on several banks and
+       ports, and a group write of field 3.
+     - ``dropped_count``; the change's bench in CI; mutants (run M7)
+     - passes on the change, fails on the base RTL with 293 errors (M7)
+   * - R46
+     - The spare flops are scan flops outside the chains, so the floorplan
+       check's scan coverage read 2,737 of 2,759 flops in the partition and
+       6,849 of 6,910 at the top, and failed in CI and in ``make signoff``.
+     - serious
+     - The check leaves the spare flops out of the coverage and fails any
+       spare flop whose data, scan input or scan enable is off its tie net.
+     - ``make check_floorplan`` on both levels (run SP1); seen to fail on a
+       placement with one spare scan enable taken off its tie net
+     - fixed; MS7 ran the check before the fix and failed it
+   * - R47
+     - In a change, nothing built the synthesis of the changed RTL before the
+       equivalence proof and the sign-off, so the proof had no hints (it
+       ends undecided after 11 minutes with the base's) and the sign-off's
+       ``files.synth`` was missing on a clean checkout.
+     - serious
+     - ``make signoff`` synthesizes the changed RTL first, and the proof of a
+       change depends on that synthesis.
+     - ``make equivalence ECO=1`` at both grades (runs ME1, ME2)
+     - fixed; proved 1,055 of 1,055 points at both grades
+   * - R48
+     - The spares change every layout, so release 1.3 no longer rebuilds
+       from the current scripts, and a base with spares had not been timed
+       at 1 GHz, where the partition has about 15 ps of setup slack.
+     - moderate
+     - The base with spares is this release's own build, signed off on its
+       own commit at both grades. Release 1.3 still rebuilds from its own
+       commit.
+     - runs SP1, MS7 and the 1 GHz base sign-off; run R16
+     - 937.5 MHz base signed off (MS7); the 1 GHz base's sign-off is listed
+       in the README until it has run
+   * - R49
+     - The edit ignored timing. With the decode placed at the middle of the
+       ``read_kind`` registers, 28 to 34 um of wire hung on the
+       ``read_operand`` outputs, and a scratch run timed at 1 GHz on the
+       937.5 MHz layout took ``read_operand[17]`` to ``u_sweep.busy_updated``
+       from +18.0 to -2.1 ps. The stage had no timing gate.
+     - moderate
+     - Each decode gate stands between the registers that it reads. The
+       stage times the base on its own extraction and fails when the change
+       takes setup or hold below the ECO margins or the base's figure, and
+       it reports the worst slack through every changed net.
+     - runs ME1 and ME2
+     - worst WNS unchanged at both grades; least slack through a changed net
+       +74.4 ps at 1 GHz
+   * - R50
+     - Taking a spare disconnected all of its inputs, so an edit that uses
+       only some of them leaves the rest floating, and the spare check still
+       passed.
+     - moderate
+     - A change frees only the inputs that it wires, and the spare check
+       fails any spare input on no net.
+     - ``make check_spares_bad``
+     - fixed; the loose input is found
 
 A marker drain count that fell in every cycle instead of on each release
 survived run M4, because the old answers in the review run's R14 case waited
@@ -606,3 +682,19 @@ partition's 1 GHz configuration against its constraint line, the clock
 shares' sums against insertion and skew at both corners, and the partition's
 and the top's IR drop scaled by the grade's macro power. It ran no sign-off
 and read no layout of the grade.
+
+The seventh pass also checked these and found them sound: the edit's logic
+against the RTL patch cycle by cycle (the decode of kind 2 with operand bits
+17 and 16 set, the registers' inverted outputs, reset winning over a
+clearing read, saturation between reads, a drop in the clearing cycle at
+saturation, and a group write of field 3, which becomes an error kind in the
+slot), scan shift, which the edit does not touch, the register and net
+lookups in the 1 GHz netlist, hold on the new paths (43 ps or more), the
+base with spares against its RTL, the metal-only check on a scratch change,
+and the top's use of the changed abstract. A lockstep simulation of the
+edited netlist against the patched RTL ran 82,642 cycles with 704 clearing
+reads, 394 of them with a drop in the same cycle, and no mismatch, while the
+base netlist gave 685 mismatches on the same bench. That simulation ran in
+the pass's own scratch folder and is not part of the project. The pass also
+reported that ``random +seed=1`` failed on the base RTL in the project's
+simulator, while the sign-off's bench passes it. That was not traced.

@@ -124,6 +124,12 @@ RL8    rps_top     bbd64ef    release      +47.2     0          +10.2 (FF)   0  
 H7     both        bbd64ef    hand-off     +47.2     0          +10.2 (FF)   n/a       n/a    1 GHz: views read back, S19 and S20 exactly
 RC1    rps_bank    49d277f    partial      +15.5     0          +10.6 (FF)   0         n/a    1 GHz: --record on G1B, rows equal MS6's
 RC1    rps_top     49d277f    partial      +47.2     0          +10.2 (FF)   0         n/a    1 GHz: --record on G1B, power 12.0 mW: dropped
+SP1    both        f796f6e    final        +39.3     0          +10.2 (FF)   n/a       0      spares: 396 and 732 cells, reach 15.2 and 27.0 um
+S21    rps_bank    f796f6e    sign-off     +39.1     0          +8.6 (FF)    0         0      base with spares: SIGNOFF PASS, recorded (MS7)
+S22    rps_top     f796f6e    sign-off     +31.2     0          +10.1 (FF)   0         0      base with spares: SIGNOFF PASS, recorded (MS7)
+MS7    both        f796f6e    sign-off     +31.2     0          +8.6 (FF)    0         0      both PASS; floorplan, flat spread 77.9, budget failed
+ME1    rps_bank    579a1bc    metal ECO    +39.2     0          +10.2 (FF)   n/a       0      clear-on-read: 31 spares, 62 nets, 754.2 um wire
+ME2    rps_bank    579a1bc    metal ECO    +15.8     0          +10.5 (FF)   n/a       0      1 GHz: 30 spares, 60 nets, 670.8 um wire
 =====  ==========  =========  ===========  ========  =========  ===========  ========  =====  ============================
 
 Function runs
@@ -225,6 +231,13 @@ BT16   both        bbd64ef    partition budgets           MS6's split, 1 GHz: ev
 CI1    both        5c8e624    CI trial, 4 threads         every step of make ci passed to the 1 GHz grade's lock
                                                           check, which judged nothing and failed; with 286e194
                                                           the grade's steps passed alone in 405 s
+MO1    both        579a1bc    metal-only check            both levels, both grades: same cells and places, 17 base
+                                                          layers equal; fails on a moved and on a swapped cell
+M7     both        579a1bc    bench, mutants              patched sources: bench passes, top 29/30 and 19/20,
+                                                          partition 28/30 and 18/20; dropped_count fails on base RTL
+TR1    both        1394f3e    gap traced                  R41: 7.8 ps reference register, 1.9 ps extraction, 0.5 ps
+                                                          second corner, 0 ps view
+R16    both        f1fefdf    final                       release 1.3's flow rebuilt its four final DEFs byte for byte
 =====  ==========  =========  ==========================  ============================================================
 
 Records
@@ -256,7 +269,9 @@ the grade's first builds (G1A and G1B) in "The 1 GHz grade built at its own peri
 view's check on a bad input (BV1) in "Budget view on a bad input". The runs of ``make signoff`` for
 both grades of release 1.3 (MS5, S17, S18, T15, SX5, BT15, MS6, S19, S20, T16, SX6 and BT16), the
 release runs (RL7 and RL8), the hand-offs (H6 and H7) and release 1.2 rebuilt from its tag (R15) are in
-"Release 1.3".
+"Release 1.3". The spare cells, the base's sign-off at 937.5 MHz and the clear-on-read change in metal
+only (SP1, MS7, S21, S22, ME1, ME2, MO1, M7, TR1 and R16) are in "Spare cells and clear-on-read in metal
+only".
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
 (runs S2, S4, S6, S7, S8, S11, S12, S13, S14, S15 and S16), not by hand; the record check compares later runs with

@@ -123,6 +123,29 @@ The 1 GHz grade needed no RTL change, and its constraints differ from the 937.5 
 period, the port budgets and the partition's setup budgets. The figures rest on the same typical-only
 SRAM views and are estimates where they touch the SRAMs.
 
+## Release 1.4, in progress
+
+Release 1.4 adds spare cells to both levels and clears the dropped-acknowledgment count on a group read
+of field 3 (interface specification, section Dropped acknowledgments) as a change in metal only. It is
+not signed off yet. Runs are in `runs/sp1-spare-cells.rst`.
+
+- Base with spares, commit f796f6e: partition 22 clusters (396 cells), top 61 clusters (732 cells);
+  reach 15.2 um and 27.0 um against 20 and 40 um; partition utilization 55.02% without and 55.56%
+  with the spares (final layout, no fill). At 937.5 MHz both levels gave SIGNOFF PASS (S21 setup
+  +39.1 ps, hold +8.6 ps; S22 +31.2 ps, +10.1 ps; run MS7). MS7's own checks failed on flat timing
+  (the partitions' clock spread 77.9 ps against the plan's 70 ps) and on the budget table (scan outputs
+  4.5 ps over their outside setup budget); both stand in `signoff/pending`. The 1 GHz base has not had
+  its sign-off run.
+- The change, commit 579a1bc: 31 spares used and 343 left in the 937.5 MHz partition (run ME1), 30 used
+  and 361 left at 1 GHz (ME2), none at the top (671 left). Both partitions are proved equal to the
+  changed RTL, and the metal-only check passes at both levels of both grades (MO1). The top's layout
+  is its base's byte for byte. The change has not had a whole sign-off run, the hand-off was not read
+  back, and no release was tagged.
+- `make signoff` builds each grade's base from `rtl/`, applies the change from `eco/` and signs off the
+  change; `make signoff BASE=1` signs off the base.
+
+![The changed partition, with the nets of the change in red](doc/images/rps_bank_eco_nets.png)
+
 ## Building
 
 The project needs the installed sign-off command `signoff`, the synthesis, layout, simulation and
