@@ -359,6 +359,22 @@ proc eco_figures {} {
     return $figures
 }
 
+# One extraction serves every corner loaded, and each corner reads it on its own, as sign-off does. The
+# port delays count from the register nearest the mean clock arrival, which the constraints pick when
+# they are read, so they are read again on the extracted arrivals.
+proc read_parasitics {spef} {
+    foreach corner [sta::corners] {
+        read_spef -corner [$corner name] $spef
+    }
+    read_mode func
+}
+
+proc read_extraction {spef} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    read_parasitics $spef
+}
+
 # Master, location and orientation of every movable standard cell other than fill, by instance name.
 proc cell_place {inst} {
     list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]

@@ -5,23 +5,6 @@ source flow/$block/setup.tcl
 set start [clock milliseconds]
 open_stage route 1 $repair_corners
 
-# EXTRACTION
-# One extraction serves every corner loaded, and each corner reads it on its own, as sign-off does. The
-# port delays count from the register nearest the mean clock arrival, which the constraints pick when
-# they are read, so they are read again on the extracted arrivals.
-proc read_parasitics {spef} {
-    foreach corner [sta::corners] {
-        read_spef -corner [$corner name] $spef
-    }
-    read_mode func
-}
-
-proc read_extraction {spef} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $spef
-    read_parasitics $spef
-}
-
 # The repair works on the sign-off's extraction of the routed DEF (route.spef). The router's own extraction
 # read the clock trunk at FF 10 ps faster at the partitions' pins and 15 ps faster at the north end, so
 # hold repaired on it fell short of the margin there in the sign-off.

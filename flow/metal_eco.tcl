@@ -32,14 +32,6 @@ set length_before [wire_length [$block_db getNets]]
 
 # BASE TIMING
 # The base's own extraction, read at each corner, gives the figures that the change is held to.
-proc read_extraction {spef} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $spef
-    foreach corner [sta::corners] {
-        read_spef -corner [$corner name] $spef
-    }
-    read_mode func
-}
 read_extraction $build/base.spef
 report_timing_summary eco_base
 set before [eco_figures]
@@ -68,8 +60,12 @@ proc cluster_middle {cluster} {
     list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}]
 }
 
+proc tie_net {inst} {
+    [ord::get_db_block] findNet [regsub {_[a-z0-9]+_\d+$} [$inst getName] {}]_low
+}
+
 proc spare_free {inst} {
-    set low [[ord::get_db_block] findNet [regsub {_[a-z0-9]+_\d+$} [$inst getName] {}]_low]
+    set low [tie_net $inst]
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm isInputSignal] && [$iterm getNet] ne $low} {
             return 0
@@ -106,7 +102,7 @@ proc take_spare {kind x y pins} {
     if {$best eq ""} {
         error "metal ECO: no unused $kind spare is left"
     }
-    set low [[ord::get_db_block] findNet [regsub {_[a-z0-9]+_\d+$} [$best getName] {}]_low]
+    set low [tie_net $best]
     $best setDoNotTouch 0
     $low setDoNotTouch 0
     foreach pin $pins {
