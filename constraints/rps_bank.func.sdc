@@ -50,7 +50,7 @@ set_output_delay {*}$outside -max 775 [get_ports {marker_valid marker_data[*]}] 
 
 # Marker acknowledgment
 set_input_delay {*}$outside -max 690 [get_ports {ack_valid ack_data[*]}]          ;# BT6
-set_output_delay {*}$outside -max 765 [get_ports ack_ready]                       ;# BT6
+set_output_delay {*}$outside -max 845 [get_ports ack_ready]                       ;# SP3
 
 # Mode change
 # mode_ready drives the enable of the mode output register inside the partition.
@@ -61,7 +61,7 @@ set_output_delay {*}$outside -max 740 [get_ports {mode_valid mode_data[*]}]     
 # The top declares the setup paths into the scan inputs false in this mode, and the partition still times
 # them against the ordinary budget, so no endpoint is left open.
 set_input_delay {*}$outside -max 590 [get_ports {scan_in[*]}]                     ;# BT6
-set_output_delay {*}$outside -max 830 [get_ports {scan_out[*]}]                   ;# BT6
+set_output_delay {*}$outside -max 865 [get_ports {scan_out[*]}]                   ;# TR2
 
 # Hold budgets
 source [file join [file dirname [info script]] rps_bank.hold.sdc]

@@ -17,7 +17,9 @@ R44 come from a sixth pass over the 1 GHz speed grade: its constraints, the
 partition budgets split at the new period, the clock shares and the levers
 chosen from the survey of release 1.2's layouts. Rows R45 to R50 come from a
 seventh pass over the spare cells, the clear-on-read change and the stage that
-makes it in metal only. Later changes to the architecture get the same check.
+makes it in metal only. Rows R51 to R53 come from tracing the faults that the
+base's own checks and the seventh pass reported. Later changes to the
+architecture get the same check.
 
 The bench runs are named by their ``+test`` argument. A row whose run has not
 been made says so under status.
@@ -621,6 +623,57 @@ been made says so under status.
        fails any spare input on no net.
      - ``make check_spares_bad``
      - fixed; the loose input is found
+   * - R51
+     - The spare flops were sinks of each level's tree builder. They have no
+       paths, yet they moved its clusters: the partition's own skew rose
+       from 61.0 to 73.5 ps at SS and its latest flop from 445.1 to 470.3 ps,
+       so flat timing read the partitions' spread at 77.9 ps against the
+       plan's 70 ps share (run MS7).
+     - moderate
+     - The partition builds its tree without the spare flops and then
+       connects each one to the leaf net whose buffer stands nearest. At the
+       top that put nine of them on one leaf of a 17-register branch, 8 ps
+       past the rest, and the top's own spread read 58.7 ps against 50 ps
+       (run SP2), so the top gives them branches of their own at the taps,
+       delayed to the registers' aim.
+     - ``make flat_timing`` at both grades (runs TR2 and SP2)
+     - fixed; partitions' spread 35.5 ps and top's own 42.5 ps at 937.5 MHz
+       (SP4), 51.8 and 44.8 ps at 1 GHz (SP3)
+   * - R52
+     - The far banks' scan outputs fell 4.5 ps short of their 830 ps outside
+       setup share at 937.5 MHz (run MS7), with the partition's side +40 ps
+       or more. The top's own timing met those paths by more than 100 ps.
+       The budget split read the top's port delays as the layout tool's
+       timer does, with the reference register's early arrival under an
+       output's ``-max`` delay, where the sign-off and flat timing take the
+       late one. That read every path into a top port about 40 ps short at
+       SS, and the spare cells had moved the top's repair of the far banks'
+       scan wires from eight SLVT buffers (229 ps) to six LVT ones (259 ps).
+     - moderate
+     - The split resolves the top's port delays as flat timing does. Before
+       that was found, run TR2 moved the scan outputs' share from 830 to
+       865 ps by half the difference of the two sides' slacks (-4.7 and
+       +63.3 ps), as the integration notes derive the budgets, and it stays.
+       On SP3's layout bank 0's ``ack_ready`` fell 12.1 ps short outside on
+       its 700 ps path to the spine's acknowledgment count, with +147.3 ps
+       inside, and its share moved from 765 to 845 ps by the same rule.
+     - ``make budget_table`` at both grades (runs TR2, SP3, SP4)
+     - fixed; every side met at both grades (SP4, SP3)
+   * - R53
+     - ``+test=random +seed=1`` fails in the project's simulator with 437
+       errors on the base sources. The reference model takes the
+       destination set of a migration as the last value written before the
+       marker whose bit count equals the marker's count. A group write
+       accepted six cycles before the marker, which can't have reached the
+       migration, had the same count, so the model acknowledged the wrong
+       set, and the group stayed held to the end of the run. The sign-off's
+       bench draws another sequence from the same seed and passes.
+     - moderate
+     - Not fixed in release 1.4, whose testbench changes the model only
+       where the specification changed. The model's window must end at the
+       latest write that can reach the migration before its marker.
+     - run SD1 (seeds 1 to 3 on the base and the changed sources)
+     - open; listed in the README
 
 A marker drain count that fell in every cycle instead of on each release
 survived run M4, because the old answers in the review run's R14 case waited
@@ -697,4 +750,4 @@ reads, 394 of them with a drop in the same cycle, and no mismatch, while the
 base netlist gave 685 mismatches on the same bench. That simulation ran in
 the pass's own scratch folder and is not part of the project. The pass also
 reported that ``random +seed=1`` failed on the base RTL in the project's
-simulator, while the sign-off's bench passes it. That was not traced.
+simulator, while the sign-off's bench passes it. Row R53 traces it.

@@ -903,10 +903,17 @@ The spares are LVT, the flavour that is not limited.
 
 Every gate input is tied low by the cluster's own TIELOx1, and gates, ties and
 tie nets are marked so that no repair resizes, moves or buffers them. The
-spare flops stay on ``clk``, so the clock tree takes them as sinks. Their
-data, scan input and scan enable are tied low, and they are on no scan chain.
-A change that uses one therefore needs no clock wiring, and its register is
-outside the chains, as for any flop added after the chains were stitched.
+spare flops are clocked, with data, scan input and scan enable tied low, and
+they are on no scan chain. A spare flop has no timing path until a change
+uses it, but as a sink of the tree builder it moved the clusters and widened
+the partition's own skew from 61.0 to 73.5 ps at SS (runs MS5 and MS7). The
+partition therefore builds its tree without them and then connects each one
+to the leaf net whose buffer stands nearest. At the top, where a tap's few
+spine registers may be the nearest leaf to nine clusters, the spare flops
+get branches of their own at the taps, delayed to the same aim as the
+registers' branches (section Clock). A change that uses a spare flop needs
+no clock wiring, and the flop is clocked with the registers around it. Its register is outside the chains, as for any flop added
+after the chains were stitched.
 ``make check_spares`` holds each level's final layout to the mix, the
 tie-offs and the reach, and reports the utilization with and without the
 spares and the spares that a change used.

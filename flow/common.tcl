@@ -179,6 +179,19 @@ proc placed_macros {pattern} {
     return $found
 }
 
+# SPARE FLOPS
+# Clock pins of the spare flops that placement adds, named spare_cNN_sdfhx1_N. A spare flop has no path
+# until a change uses it, so no level lets them shape its tree.
+proc spare_flop_clock_pins {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^spare_c\d+_sdf\w+_\d+$} [$inst getName]]} {
+            lappend found [$inst findITerm CLK]
+        }
+    }
+    return $found
+}
+
 proc compare_names {first second} {
     string compare -nocase [$first getName] [$second getName]
 }

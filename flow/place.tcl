@@ -19,8 +19,9 @@ global_placement -timing_driven -incremental -density $place_density
 # Clusters of unused gates and scan flops for later changes in metal only. The level is cut into squares
 # of the spare pitch, and each square that holds logic gets one cluster at the cell nearest the middle of
 # its logic. Squares without logic, over macros or partitions, get none. Gate inputs are tied low by a tie
-# cell of the cluster, and gates and ties are kept from repairs. The flops stay on the clock, so that the
-# tree builder takes them as sinks, with data, scan input and scan enable tied low, outside every chain.
+# cell of the cluster, and gates and ties are kept from repairs. The flops take the clock, with data, scan
+# input and scan enable tied low, outside every chain. The clock stage keeps them from shaping the
+# registers' tree.
 set block_db [ord::get_db_block]
 set core [$block_db getCoreArea]
 set pitch [ord::microns_to_dbu $spare_pitch]

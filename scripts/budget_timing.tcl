@@ -115,6 +115,12 @@ if {$unannotated} { fail "$unannotated driven nets without parasitics" }
 set ::clock_tree_built 1
 read_sdc constraints/rps_top$env(GRADE_SUFFIX).$mode.sdc
 set_propagated_clock [all_clocks]
+
+# The top's port delays count from a reference register. They are resolved with its arrival as the sign-off
+# reads them, as flat timing does: unresolved, this timer takes the early arrival for an output's -max
+# delay, which read the paths to the top's outputs about 40 ps short at SS.
+source flow/port_delays.tcl
+resolve_port_references $out/port_delays_${corner}_$mode.sdc {max min}
 set period [get_property [get_clocks clk] period]
 if {abs($period - $budget_period) > 0.05} {
     fail "clock period $period ps against $budget_period ps in $budget_sdc"

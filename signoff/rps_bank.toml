@@ -111,7 +111,7 @@ input_ns = [-0.020, 0.69]
 [[timing.port]]
 name = "ack_ready"
 modes = ["func"]
-output_ns = [0.000, 0.765]
+output_ns = [0.000, 0.845]
 
 [[timing.port]]
 name = "mode_ready"
@@ -136,7 +136,7 @@ input_ns = [0.015, 0.59]
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [-0.015, 0.83]
+output_ns = [-0.015, 0.865]
 
 [[timing.port]]
 name = "*"

@@ -16,6 +16,14 @@ foreach inst [placed_macros *] {
     }
 }
 
+# SPARE FLOPS
+# The tree is built without the spare flops. Each is hung afterwards on the leaf whose buffer stands
+# nearest, and arrives with that leaf's registers.
+set spare_flop_pins [spare_flop_clock_pins]
+foreach iterm $spare_flop_pins {
+    $iterm disconnect
+}
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
 # The leaves that a memory may join are driven by a tree buffer that the clock pin reaches through
@@ -44,6 +52,7 @@ set block_db [ord::get_db_block]
 set leaves {}
 foreach inst [$block_db getInsts] {
     if {![string match {SDFH*} [[$inst getMaster] getName]]} continue
+    if {[$inst findITerm CLK] in $spare_flop_pins} continue
     set net [[$inst findITerm CLK] getNet]
     if {$net in $leaves} continue
     set driver [$net getFirstOutput]
@@ -86,6 +95,21 @@ foreach {iterm root} $memory_clock_pins {
     $buffer setLocation [expr {$x + [ord::microns_to_dbu $memory_buffer_offset]}] $y
     $buffer setPlacementStatus PLACED
     puts [format "clock: %s on the feed of %s, %.1f um away" [$buffer getName] [$best getName] \
+        [ord::dbu_to_microns $best_distance]]
+}
+foreach iterm $spare_flop_pins {
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    foreach net $leaves {
+        lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+    puts [format "clock: %s on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] \
         [ord::dbu_to_microns $best_distance]]
 }
 global_connect

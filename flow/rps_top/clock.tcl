@@ -164,7 +164,9 @@ proc master_kind {master} {
 # The top's own sinks take the clock where the partitions do, at a tap's input, so that both share the
 # whole trunk. Each branch stands beside the tap nearest to its sinks, clock gates and the registers that no
 # gate drives on separate branches. The trees below are left to the tree builder, and each branch is
-# delayed afterwards to meet the partitions' internal flops.
+# delayed afterwards to meet the partitions' internal flops. The spare flops get branches of their own: on
+# the nearest register leaf, a tap's few spine registers took up to nine and arrived 15 ps past the rest.
+set spare_flop_pins [spare_flop_clock_pins]
 set sites [lsort -real -index 0 [lmap tap $taps {list [lindex $tap 0] [[lindex $tap 1] getNet]}]]
 set groups [dict create]
 foreach iterm $own_sinks {
@@ -175,14 +177,21 @@ foreach iterm $own_sinks {
             set nearest $index
         }
     }
-    set kind [expr {[master_kind [[$iterm getInst] getMaster]] eq "gate" ? "gates" : "registers"}]
+    if {$iterm in $spare_flop_pins} {
+        set kind spares
+    } elseif {[master_kind [[$iterm getInst] getMaster]] eq "gate"} {
+        set kind gates
+    } else {
+        set kind registers
+    }
     dict lappend groups [list $nearest $kind] $iterm
 }
 set branches {}
 dict for {key pins} [lsort -stride 2 -index 0 $groups] {
     lassign $key index kind
     lassign [lindex $sites $index] site_y site_net
-    set offset [expr {$kind eq "gates" ? -$clock_branch_offset : $clock_branch_offset}]
+    set offset [dict get [list gates -$clock_branch_offset registers $clock_branch_offset \
+        spares [expr {2 * $clock_branch_offset}]] $kind]
     set inst [add_buffer $clock_branch_buffer clock_branch${index}_$kind $pins $spine_middle [expr {$site_y + $offset}]]
     set input [input_pin $inst]
     $input disconnect

@@ -225,9 +225,14 @@ early constraint checks. Only `SIGNOFF PASS` from `signoff run signoff/NAME.toml
 - Setup at SS keeps less margin than in release 1.1: the worst path is `marker_ready` into the marker
   merge, which the ECO padded for its hold at FF (run T13).
 - At 1 GHz the top's own timing read release 1.2's `marker_ready` paths 15.9 ps better than flat timing
-  did (run SV1), and the cause was not traced. The top's ECO keeps 20 ps of setup margin, and the grade
-  is judged on flat timing (design review, row R41). Hold cells still pad those paths in the 1 GHz
+  did (run SV1). Run TR1 traced the gap to the reference register of the port budgets (7.8 ps), the
+  router's extraction (1.9 ps) and the second corner (0.5 ps), and none to the partition's view. The
+  top's ECO keeps 20 ps of setup margin, and the grade is judged on flat timing (design review, row R41). Hold cells still pad those paths in the 1 GHz
   layouts, an HB2 and an HB1, with +39.3 ps of setup left (run G1B).
+- `+test=random +seed=1` fails in the project's simulator (437 errors on the base sources, run SD1): the
+  reference model picks the wrong one of two destination sets with the same count for a migration. The
+  sign-off's bench passes the same seed, because it draws another sequence from it. The model is not
+  mended in release 1.4 (design review, row R53).
 - The SRAM figures rest on typical-only views and are estimates.
 - The sign-off's proof of the partition against the RTL leaves 43 of its 9,137 compare points to random
   cycles (runs S1 and S6): bits 44:40 of a group's fanout in `u_lookup.last_word` and in the state
