@@ -239,6 +239,7 @@ eco_picture: $(BUILD)/final.odb
 	$(PYTHON) scripts/mark_nets.py --def $(BUILD)/final.def --resolution 0.25 \
 	  --nets $$(sed -n 's/^nets changed: //p' $(BUILD)/reports/eco_summary.rpt) > $(BUILD)/eco_nets.draw
 	convert $(BUILD)/eco_plain.png -fill none -stroke '#ff1010' -strokewidth 1.5 -draw "$$(cat $(BUILD)/eco_nets.draw)" $(ECO_PICTURE)
+	convert $(ECO_PICTURE) -resize 240x doc/images/$(LEVEL)_nets.png
 
 .PHONY: eco_picture
 

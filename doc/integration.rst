@@ -12,12 +12,12 @@ specification. The floorplan, clocking and power grid are derived in the
 Kahala-RPS plan. These notes give what the block needs from the chip and what
 the chip gets from us. The partition stands at its 3:2 outline and the top
 around it. The layout figures come from the layouts of release 1.2, which
-``make signoff`` built on a clean checkout (run MS4): the budget and clock
-arrival tables from their budget split (run BT14), the clock figures from
+``make signoff`` built on a clean checkout (run MS4): the clock figures from
 their flat timing (run T14) and the rest from their sign-off runs (S15 and
 S16). Release 1.3 rebuilt those layouts byte for byte (run MS5). The 1 GHz
-grade's figures come from its own ``make signoff`` (run MS6) and its budget
-split (run BT16).
+grade's figures come from its own ``make signoff`` (run MS6). The budget and
+clock arrival tables of both grades are the splits of release 1.4's changed
+layouts (runs BT17 and BT18).
 
 Outline and pins
 ----------------
@@ -255,8 +255,24 @@ each input to its share as the split counts it, and no further. With the top's
 branches at the taps (section Clock) and the split's reconvergence credit,
 run BT13 found every side met with no budget moved. The least margins were
 +16.9 ps of outside setup on the far banks' scan outputs and +18.3 ps of
-outside hold on the scan inputs. The budget table below is run BT14, the split
-of release 1.2's layouts.
+outside hold on the scan inputs. Release 1.2's split (run BT14) met every side
+with +18.7 ps or more.
+
+Release 1.4 moved two shares of the 937.5 MHz grade. Its spare cells changed
+the top's repairs, and the far banks' scan outputs fell 4.5 ps short outside
+(run MS7). Part of that was the split's own reading. It took the top's port
+delays as the layout tool's timer does, with the reference register's early
+arrival under an output's ``-max`` delay, and read every path into a top
+port about 40 ps short of the sign-off at SS. The split now resolves the port
+delays as flat timing does. Before that was found, run TR2 had moved the scan
+outputs' share from 830 to 865 ps by the rule above (-4.7 ps outside, +63.3 ps
+inside), and it stays there. On the next layout bank 0's ``ack_ready`` fell
+12.1 ps short outside, on its 700 ps path to the spine's acknowledgment count,
+with +147.3 ps inside (run SP3), and its share moved from 765 to 845 ps. Note
+that the top's repair sees the partition's real timing views and not these
+shares, so an outside share is met only by the margin that the top's layout
+happens to leave. Bank 0's ``ack_ready`` read between -12.1 and +149.2 ps
+outside over five layouts of the same RTL and budgets.
 
 * The migration outputs need 660 to 710 ps outside. ``marker_valid``
   feeds the north end's count of markers on the way, which counts at the

@@ -563,7 +563,8 @@ between the two sides by port group. We began with 590 ps outside for every
 group and moved each budget, in two steps on two layouts, until both sides
 kept equal margins. That gave 615 to 775 ps outside for the functional ports
 and 830 ps for the scan outputs, and hold budgets of -35 to +15 ps, with
-lower ones for some outputs at the slow corner. The derivation and the table
+lower ones for some outputs at the slow corner. Release 1.4 moved the scan
+outputs to 865 ps and ``ack_ready`` to 845 ps. The derivation and the table
 of budgets are in the integration notes, section Partition budgets.
 
 Clock

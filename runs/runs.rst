@@ -130,6 +130,12 @@ S22    rps_top     f796f6e    sign-off     +31.2     0          +10.1 (FF)   0  
 MS7    both        f796f6e    sign-off     +31.2     0          +8.6 (FF)    0         0      both PASS; floorplan, flat spread 77.9, budget failed
 ME1    rps_bank    579a1bc    metal ECO    +39.2     0          +10.2 (FF)   n/a       0      clear-on-read: 31 spares, 62 nets, 754.2 um wire
 ME2    rps_bank    579a1bc    metal ECO    +15.8     0          +10.5 (FF)   n/a       0      1 GHz: 30 spares, 60 nets, 670.8 um wire
+TR2    both        45a8b75+   final        +40.7     0          +10.1 (FF)   n/a       0      spare flops off both trees: spread 36.0 ps; scan out -4.7
+SP2    both        45a8b75+   final        +54.5     0          +10.2 (FF)   n/a       0      top's spare flops on a leaf: top's own spread 58.7 ps
+SP3    both        45a8b75+   final        +57.7     0          +10.2 (FF)   n/a       0      spare flops on own top branches; ack_ready -12.1 ps out
+SP4    both        85cbe2e    final        +42.0     0          +10.0 (FF)   n/a       0      937.5 MHz base: every flat and budget figure met
+ME3    rps_bank    85cbe2e    metal ECO    +36.1     0          +10.5 (FF)   n/a       0      clear-on-read on SP4: 31 spares, 61 nets, 902.5 um wire
+ME4    rps_bank    85cbe2e    metal ECO    +16.7     0          +10.6 (FF)   n/a       0      1 GHz on SP3: 30 spares, 60 nets, 665.1 um wire
 =====  ==========  =========  ===========  ========  =========  ===========  ========  =====  ============================
 
 Function runs
@@ -238,6 +244,17 @@ M7     both        579a1bc    bench, mutants              patched sources: bench
 TR1    both        1394f3e    gap traced                  R41: 7.8 ps reference register, 1.9 ps extraction, 0.5 ps
                                                           second corner, 0 ps view
 R16    both        f1fefdf    final                       release 1.3's flow rebuilt its four final DEFs byte for byte
+SD1    rps_top     45a8b75    bench, seeds 1 to 3         random seed 1 fails in the simulator (437 errors, base;
+                                                          432, change): the model acknowledges the wrong set
+CI2    both        45a8b75    CI trial, 4 threads         every step of make ci passed with an empty HOME, 47.5 min
+MO2    both        85cbe2e    metal-only check            ME3 and ME4 against their bases, both levels: same cells
+                                                          and places, pins, 17 base layers equal
+T17    both        85cbe2e    flat timing                 ME3's change at 937.5 MHz: setup +41.9 ps SS, hold +10.0 ps
+                                                          FF, spreads 35.5 and 42.5 ps, every share met
+BT17   both        85cbe2e    partition budgets           ME3's change at 937.5 MHz: every side within budget
+T18    both        85cbe2e    flat timing                 ME4's change at 1 GHz: setup +13.6 ps SS, hold +10.1 ps FF,
+                                                          spreads 51.8 and 44.8 ps, every share met
+BT18   both        85cbe2e    partition budgets           ME4's change at 1 GHz: every side within budget
 =====  ==========  =========  ==========================  ============================================================
 
 Records
@@ -271,7 +288,8 @@ both grades of release 1.3 (MS5, S17, S18, T15, SX5, BT15, MS6, S19, S20, T16, S
 release runs (RL7 and RL8), the hand-offs (H6 and H7) and release 1.2 rebuilt from its tag (R15) are in
 "Release 1.3". The spare cells, the base's sign-off at 937.5 MHz and the clear-on-read change in metal
 only (SP1, MS7, S21, S22, ME1, ME2, MO1, M7, TR1 and R16) are in "Spare cells and clear-on-read in metal
-only".
+only", and the spare flops' clock, the budget split's reading, the rebuilt base and the change on it (TR2,
+SP2 to SP4, ME3, ME4, MO2, T17, T18, BT17, BT18, SD1 and CI2) in "Spare flops off the clock trees, and the budget split read as the sign-off reads".
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
 (runs S2, S4, S6, S7, S8, S11, S12, S13, S14, S15 and S16), not by hand; the record check compares later runs with

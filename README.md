@@ -127,22 +127,31 @@ SRAM views and are estimates where they touch the SRAMs.
 
 Release 1.4 adds spare cells to both levels and clears the dropped-acknowledgment count on a group read
 of field 3 (interface specification, section Dropped acknowledgments) as a change in metal only. It is
-not signed off yet. Runs are in `runs/sp1-spare-cells.rst`.
+not signed off yet. Runs are in `runs/sp1-spare-cells.rst` and `runs/sp2-spare-flop-clock.rst`.
 
-- Base with spares, commit f796f6e: partition 22 clusters (396 cells), top 61 clusters (732 cells);
-  reach 15.2 um and 27.0 um against 20 and 40 um; partition utilization 55.02% without and 55.56%
-  with the spares (final layout, no fill). At 937.5 MHz both levels gave SIGNOFF PASS (S21 setup
-  +39.1 ps, hold +8.6 ps; S22 +31.2 ps, +10.1 ps; run MS7). MS7's own checks failed on flat timing
-  (the partitions' clock spread 77.9 ps against the plan's 70 ps) and on the budget table (scan outputs
-  4.5 ps over their outside setup budget); both stand in `signoff/pending`. The 1 GHz base has not had
-  its sign-off run.
-- The change, commit 579a1bc: 31 spares used and 343 left in the 937.5 MHz partition (run ME1), 30 used
-  and 361 left at 1 GHz (ME2), none at the top (671 left). Both partitions are proved equal to the
-  changed RTL, and the metal-only check passes at both levels of both grades (MO1). The top's layout
-  is its base's byte for byte. The change has not had a whole sign-off run, the hand-off was not read
-  back, and no release was tagged.
-- `make signoff` builds each grade's base from `rtl/`, applies the change from `eco/` and signs off the
-  change; `make signoff BASE=1` signs off the base.
+The base is commit 85cbe2e. The spare flops no longer shape either level's clock tree, and the budget
+split reads the top's port delays as the sign-off does. Two partition shares of the 937.5 MHz grade moved
+(scan outputs 865 ps, `ack_ready` 845 ps). The figures of the base and the change:
+
+| figure | 937.5 MHz | 1 GHz | runs |
+|---|---|---|---|
+| partition spares: clusters, cells, reach (limit 20 um) | 26, 468, 15.6 um | 23, 414, 15.3 um | SP4; SP3 |
+| top spares: clusters, cells, reach (limit 40 um) | 60, 720, 29.4 um | 60, 720, 27.3 um | SP4; SP3 |
+| partition utilization with / without spares | 55.67% / 55.04% | 55.32% / 54.76% | SP4; SP3 |
+| base, flat timing at SS: setup, partitions' and top's own spread | +42.0 ps, 35.5 ps, 42.5 ps | +13.6 ps, 51.8 ps, 44.8 ps | SP4; SP3 |
+| base, budget split | every side met | every side met | SP4; SP3 |
+| base sign-off | MS8_RESULT | not run yet | MS8 |
+| change: partition spares used, left | 31, 411 | 30, 361 | ME3; ME4 |
+| change: nets, wire added, WNS base to change | 61, 902.5 um, 36.1 to 36.1 ps | 60, 665.1 um, 16.7 to 16.7 ps | ME3; ME4 |
+| change: top spares used, left | 0, 660 | 0, 660 | ME3; ME4 |
+| change: own proof against the changed RTL | 1,055 of 1,055 points | 1,055 of 1,055 points | ME3; ME4 |
+| change: metal-only check, both levels | passed | passed | MO2 |
+| change: flat timing and budget split | every figure met | every figure met | T17, BT17; T18, BT18 |
+
+The top keeps its base layout at both grades: its changed DEF is the base's byte for byte. The change
+has not had a whole sign-off run at either grade, the hand-off was not read back, and no release was
+tagged. `make signoff` builds each grade's base from `rtl/`, applies the change from `eco/` and signs
+off the change; `make signoff BASE=1` signs off the base.
 
 ![The changed partition, with the nets of the change in red](doc/images/rps_bank_eco_nets.png)
 
