@@ -597,9 +597,10 @@ been made says so under status.
      - The base with spares is this release's own build, signed off on its
        own commit at both grades. Release 1.3 still rebuilds from its own
        commit.
-     - runs SP1, MS7 and the 1 GHz base sign-off; run R16
-     - 937.5 MHz base signed off (MS7); the 1 GHz base's sign-off is listed
-       in the README until it has run
+     - runs SP1, MS7, MS8 and MS9; run R16
+     - 937.5 MHz base signed off with every own check (MS8, commit 85cbe2e);
+       the 1 GHz base's sign-off (MS9) is listed in the README until it has
+       passed
    * - R49
      - The edit ignored timing. With the decode placed at the middle of the
        ``read_kind`` registers, 28 to 34 um of wire hung on the

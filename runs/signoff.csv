@@ -3,18 +3,18 @@ rps_bank,bench_bank_lookups_per_cycle,0.992
 rps_bank,bench_latency_max_cycles,9
 rps_bank,bench_latency_min_cycles,9
 rps_bank,bench_lookups_per_cycle,3.95
-rps_bank,cell_area_um2,2067.74
+rps_bank,cell_area_um2,2077.84
 rps_bank,core_area_um2,6674.72
 rps_bank,die_area_um2,8778.33
 rps_bank,excepted_endpoints,0
 rps_bank,exceptions,1
-rps_bank,hold_slack_ns,0.008596
+rps_bank,hold_slack_ns,0.0103
 rps_bank,period_ns,1.0666
-rps_bank,power_mw,55.1529
-rps_bank,setup_slack_ns,0.039147
-rps_bank,synth_cells,10537
+rps_bank,power_mw,55.2282
+rps_bank,setup_slack_ns,0.038572
+rps_bank,synth_cells,10561
 rps_bank,timed_endpoints,15132
-rps_bank,wire_length_um,109357
+rps_bank,wire_length_um,112082
 rps_bank_1ghz,bench_bank_lookups_per_cycle,0.992
 rps_bank_1ghz,bench_latency_max_cycles,9
 rps_bank_1ghz,bench_latency_min_cycles,9
@@ -35,20 +35,20 @@ rps_top,bench_bank_lookups_per_cycle,0.992
 rps_top,bench_latency_max_cycles,9
 rps_top,bench_latency_min_cycles,9
 rps_top,bench_lookups_per_cycle,3.95
-rps_top,cell_area_um2,5614.03
+rps_top,cell_area_um2,5614.1
 rps_top,core_area_um2,113857
 rps_top,die_area_um2,114685
 rps_top,excepted_endpoints,20
 rps_top,exceptions,6
-rps_top,hold_slack_ns,0.010081
+rps_top,hold_slack_ns,0.00998
 rps_top,latency_spread,0
 rps_top,max_delays_ns,11.0666
 rps_top,period_ns,1.0666
-rps_top,power_mw,453.194
-rps_top,setup_slack_ns,0.031217
-rps_top,synth_cells,22344
+rps_top,power_mw,453.944
+rps_top,setup_slack_ns,0.053336
+rps_top,synth_cells,22560
 rps_top,timed_endpoints,36348
-rps_top,wire_length_um,517063
+rps_top,wire_length_um,532150
 rps_top_1ghz,bench_bank_lookups_per_cycle,0.992
 rps_top_1ghz,bench_latency_max_cycles,9
 rps_top_1ghz,bench_latency_min_cycles,9

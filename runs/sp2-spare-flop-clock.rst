@@ -132,6 +132,26 @@ budget split                           every side met        every side met
                                        (BT17)                (BT18)
 =====================================  ====================  ====================
 
+Base sign-off at 937.5 MHz (MS8, S23, S24)
+------------------------------------------
+
+``make signoff BASE=1 SIGNOFF_OPTIONS=--record`` on a clean clone of 85cbe2e
+took 86 minutes. It rebuilt both final DEFs byte for byte as SP4's
+(bfc96dcf, ac2841e5) and signed off the base:
+
+* S23, the partition: SIGNOFF PASS, 27 checks, setup +38.6 ps, hold +10.3 ps,
+  55.2 mW.
+* S24, the top: SIGNOFF PASS, 28 checks, setup +53.3 ps, hold +10.0 ps,
+  453.9 mW.
+* Every own step passed: the proof against the RTL, the floorplan and spare
+  checks of both levels, the SLVT share (4.8% and 19.1%), flat timing, the
+  scan exception proof, the budget split (every side met), scan shift of 18
+  chains, the four-state runs, the latency table and the IR sum (1.70% and
+  2.03% against 3%).
+
+Their records replace MS7's rows in ``runs/signoff.csv``. The lock check is
+not applicable in a clone outside the project folder.
+
 Random run with seed 1 (SD1)
 ----------------------------
 
