@@ -258,6 +258,10 @@ BT17   both        85cbe2e    partition budgets           ME3's change at 937.5 
 T18    both        85cbe2e    flat timing                 ME4's change at 1 GHz: setup +13.6 ps SS, hold +10.1 ps FF,
                                                           spreads 51.8 and 44.8 ps, every share met
 BT18   both        85cbe2e    partition budgets           ME4's change at 1 GHz: every side within budget
+PF1    rps_bank    85cbe2e    sign-off, frozen and proof  ME3: signoff --only frozen,structure,equiv: PARTIAL with 3
+                                                          passed; 0 cells added, removed, resized or moved, 63 nets
+                                                          rerouted
+PF2    rps_bank    85cbe2e    sign-off, frozen and proof  ME4, 1 GHz: the same, 3 passed; 61 nets rerouted
 =====  ==========  =========  ==========================  ============================================================
 
 Records
@@ -292,7 +296,7 @@ release runs (RL7 and RL8), the hand-offs (H6 and H7) and release 1.2 rebuilt fr
 "Release 1.3". The spare cells, the base's sign-off at 937.5 MHz and the clear-on-read change in metal
 only (SP1, MS7, S21, S22, ME1, ME2, MO1, M7, TR1 and R16) are in "Spare cells and clear-on-read in metal
 only", and the spare flops' clock, the budget split's reading, the rebuilt base and the change on it (TR2,
-SP2 to SP4, ME3, ME4, MO2, T17, T18, BT17, BT18, MS8, S23, S24, SD1 and CI2) in "Spare flops off the clock trees, and the budget split read as the sign-off reads".
+SP2 to SP4, ME3, ME4, MO2, T17, T18, BT17, BT18, PF1, PF2, MS8, S23, S24, SD1 and CI2) in "Spare flops off the clock trees, and the budget split read as the sign-off reads".
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
 (runs S2, S4, S6, S7, S8, S11, S12, S13, S14, S15 and S16), not by hand; the record check compares later runs with

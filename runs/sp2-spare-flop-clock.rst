@@ -116,6 +116,12 @@ changed DEFs are 7a8d5cf9 and 60a8f036. ``make check_metal_only`` passed at
 both levels of both grades (MO2): no cell added, removed, moved or of another
 master, the pins unchanged, and 17 layers below the first metal equal.
 
+The sign-off's frozen, structure and proof checks alone (``signoff run
+--only frozen,structure,equiv``) passed on both grades' changed partitions
+(PF1, PF2): no cell added, removed, resized or moved, 63 and 61 nets
+rerouted, and the partition proved against the changed RTL. A partial run
+signs nothing off. The change's whole sign-off is still to run.
+
 Flat timing and the budget split of both levels with the change, in the
 project's build (``make flat_timing budget_table ECO=1``), met every figure at
 both grades:

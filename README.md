@@ -214,6 +214,11 @@ early constraint checks. Only `SIGNOFF PASS` from `signoff run signoff/NAME.toml
   (design review, row R29; 6.5 ps on the request inputs at FF on run R6's layouts). The split credits
   each pin's outside with the reconvergence of the least shared clock path behind it, none at the scan
   pins, and the typical corner is not split.
+- The top's repairs time the partitions on their own timing views, not on their setup shares, so an
+  outside setup share is met only by the margin that the top's layout leaves. Over five layouts of the
+  same RTL and budgets, bank 0's `ack_ready` read between -12.1 and +149.2 ps outside, and two shares of
+  the 937.5 MHz grade moved in release 1.4 (integration notes, section Partition budgets). `make
+  budget_table` judges every side on each final layout.
 - The top's ECO holds each partition input to its hold budget through the partition's budget view,
   but the partition outputs' hold is repaired against the partition's own view, and the budget view
   stands only for the fast corner. The budget split checks the top's share of every group on the final
