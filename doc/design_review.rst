@@ -598,9 +598,8 @@ been made says so under status.
        own commit at both grades. Release 1.3 still rebuilds from its own
        commit.
      - runs SP1, MS7, MS8 and MS9; run R16
-     - 937.5 MHz base signed off with every own check (MS8, commit 85cbe2e);
-       the 1 GHz base's sign-off (MS9) is listed in the README until it has
-       passed
+     - both grades' bases signed off with every own check (MS8 on 85cbe2e,
+       MS9 on 500abee, whose flow is 85cbe2e's)
    * - R49
      - The edit ignored timing. With the decode placed at the middle of the
        ``read_kind`` registers, 28 to 34 um of wire hung on the

@@ -19,18 +19,18 @@ rps_bank_1ghz,bench_bank_lookups_per_cycle,0.992
 rps_bank_1ghz,bench_latency_max_cycles,9
 rps_bank_1ghz,bench_latency_min_cycles,9
 rps_bank_1ghz,bench_lookups_per_cycle,3.95
-rps_bank_1ghz,cell_area_um2,2014.93
+rps_bank_1ghz,cell_area_um2,2047.22
 rps_bank_1ghz,core_area_um2,6674.72
 rps_bank_1ghz,die_area_um2,8778.33
 rps_bank_1ghz,excepted_endpoints,0
 rps_bank_1ghz,exceptions,1
-rps_bank_1ghz,hold_slack_ns,0.010617
+rps_bank_1ghz,hold_slack_ns,0.009806
 rps_bank_1ghz,period_ns,1
-rps_bank_1ghz,power_mw,59.0619
-rps_bank_1ghz,setup_slack_ns,0.015533
+rps_bank_1ghz,power_mw,58.7907
+rps_bank_1ghz,setup_slack_ns,0.016657
 rps_bank_1ghz,synth_cells,10595
 rps_bank_1ghz,timed_endpoints,15132
-rps_bank_1ghz,wire_length_um,106048
+rps_bank_1ghz,wire_length_um,107948
 rps_top,bench_bank_lookups_per_cycle,0.992
 rps_top,bench_latency_max_cycles,9
 rps_top,bench_latency_min_cycles,9
@@ -53,17 +53,17 @@ rps_top_1ghz,bench_bank_lookups_per_cycle,0.992
 rps_top_1ghz,bench_latency_max_cycles,9
 rps_top_1ghz,bench_latency_min_cycles,9
 rps_top_1ghz,bench_lookups_per_cycle,3.95
-rps_top_1ghz,cell_area_um2,5398.65
+rps_top_1ghz,cell_area_um2,5610.11
 rps_top_1ghz,core_area_um2,113857
 rps_top_1ghz,die_area_um2,114685
 rps_top_1ghz,excepted_endpoints,20
 rps_top_1ghz,exceptions,6
-rps_top_1ghz,hold_slack_ns,0.010193
+rps_top_1ghz,hold_slack_ns,0.010079
 rps_top_1ghz,latency_spread,0
 rps_top_1ghz,max_delays_ns,11
 rps_top_1ghz,period_ns,1
-rps_top_1ghz,power_mw,484.507
-rps_top_1ghz,setup_slack_ns,0.047218
-rps_top_1ghz,synth_cells,22574
+rps_top_1ghz,power_mw,482.934
+rps_top_1ghz,setup_slack_ns,0.024474
+rps_top_1ghz,synth_cells,22549
 rps_top_1ghz,timed_endpoints,36348
-rps_top_1ghz,wire_length_um,518256
+rps_top_1ghz,wire_length_um,522715

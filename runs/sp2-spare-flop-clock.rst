@@ -158,6 +158,31 @@ took 86 minutes. It rebuilt both final DEFs byte for byte as SP4's
 Their records replace MS7's rows in ``runs/signoff.csv``. The lock check is
 not applicable in a clone outside the project folder.
 
+Base sign-off at 1 GHz (MS9, S25, S26)
+--------------------------------------
+
+``make signoff BASE=1 GRADE=1ghz SIGNOFF_OPTIONS=--record`` on a clean clone
+of 500abee, whose flow and constraints are 85cbe2e's, took 89 minutes. It
+rebuilt both final DEFs byte for byte as SP3's (3b850115, 9ae84e8c):
+
+* S25, the partition: SIGNOFF PASS, 27 checks, setup +16.7 ps, hold +9.8 ps,
+  58.8 mW.
+* S26, the top: SIGNOFF PASS, 28 checks, setup +24.5 ps, hold +10.1 ps,
+  482.9 mW.
+* Every own step passed, as in MS8: SLVT 3.8% and 14.2%, every side of the
+  budget split met, scan shift of 18 chains, and an IR sum of 1.80% and
+  2.16% against 3%.
+
+Their records replace release 1.3's 1 GHz rows in ``runs/signoff.csv``. The
+verdicts of MS8 and MS9, as the sign-off printed them::
+
+    SIGNOFF PASS rps_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rps_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS rps_bank_1ghz: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rps_top_1ghz: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    budget table: build/budget_1ghz/budgets.rst written for run MS9, 0 sides over budget
+    signoff: every step passed
+
 Random run with seed 1 (SD1)
 ----------------------------
 

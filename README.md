@@ -140,7 +140,7 @@ split reads the top's port delays as the sign-off does. Two partition shares of 
 | partition utilization with / without spares | 55.67% / 55.04% | 55.32% / 54.76% | SP4; SP3 |
 | base, flat timing at SS: setup, partitions' and top's own spread | +42.0 ps, 35.5 ps, 42.5 ps | +13.6 ps, 51.8 ps, 44.8 ps | SP4; SP3 |
 | base, budget split | every side met | every side met | SP4; SP3 |
-| base sign-off, `make signoff BASE=1` on a clean clone | SIGNOFF PASS at both levels: partition setup +38.6 ps, hold +10.3 ps; top +53.3 ps, +10.0 ps; every own check passed | not signed off yet | S23, S24, MS8 |
+| base sign-off, `make signoff BASE=1` on a clean clone | SIGNOFF PASS at both levels: partition setup +38.6 ps, hold +10.3 ps; top +53.3 ps, +10.0 ps; every own check passed | SIGNOFF PASS at both levels: partition setup +16.7 ps, hold +9.8 ps; top +24.5 ps, +10.1 ps; every own check passed | S23, S24, MS8; S25, S26, MS9 |
 | change: partition spares used, left | 31, 411 | 30, 361 | ME3; ME4 |
 | change: nets, wire added, WNS base to change | 61, 902.5 um, 36.1 to 36.1 ps | 60, 665.1 um, 16.7 to 16.7 ps | ME3; ME4 |
 | change: top spares used, left | 0, 660 | 0, 660 | ME3; ME4 |
