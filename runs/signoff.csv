@@ -31,6 +31,22 @@ rps_bank_1ghz,setup_slack_ns,0.016657
 rps_bank_1ghz,synth_cells,10595
 rps_bank_1ghz,timed_endpoints,15132
 rps_bank_1ghz,wire_length_um,107948
+rps_bank_eco,bench_bank_lookups_per_cycle,0.992
+rps_bank_eco,bench_latency_max_cycles,9
+rps_bank_eco,bench_latency_min_cycles,9
+rps_bank_eco,bench_lookups_per_cycle,3.95
+rps_bank_eco,cell_area_um2,2077.84
+rps_bank_eco,core_area_um2,6674.72
+rps_bank_eco,die_area_um2,8778.33
+rps_bank_eco,excepted_endpoints,0
+rps_bank_eco,exceptions,1
+rps_bank_eco,hold_slack_ns,0.01031
+rps_bank_eco,period_ns,1.0666
+rps_bank_eco,power_mw,55.2293
+rps_bank_eco,setup_slack_ns,0.03725
+rps_bank_eco,synth_cells,10544
+rps_bank_eco,timed_endpoints,15132
+rps_bank_eco,wire_length_um,112983
 rps_top,bench_bank_lookups_per_cycle,0.992
 rps_top,bench_latency_max_cycles,9
 rps_top,bench_latency_min_cycles,9

@@ -183,6 +183,24 @@ verdicts of MS8 and MS9, as the sign-off printed them::
     budget table: build/budget_1ghz/budgets.rst written for run MS9, 0 sides over budget
     signoff: every step passed
 
+The change's sign-off at 937.5 MHz, stopped (MS10, S27)
+-------------------------------------------------------
+
+``make signoff SIGNOFF_OPTIONS=--record`` on a clean clone of 814a2c0 rebuilt
+the base and applied the change. The partition's base and changed final DEFs
+came out byte for byte as the project build's (bfc96dcf, 7a8d5cf9), and so
+did the top's (ac2841e5). The changed partition then read SIGNOFF PASS
+(S27, 28 checks, the frozen check among them: setup +37.3 ps, hold +10.3 ps,
+55.2 mW)::
+
+    PASS  frozen       7 of 7 items passed, 100 s
+    SIGNOFF PASS rps_bank_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The top's sign-off run was stopped 20 minutes in, at the end of the working
+session, with every check that had finished passed. The top's verdict and
+the own steps of ``make signoff`` were not reached, so the change is not
+signed off at either grade. S27's record is in ``runs/signoff.csv``.
+
 Random run with seed 1 (SD1)
 ----------------------------
 
@@ -200,8 +218,9 @@ seed (148 markers against 161) and passes. No project target runs
 ``random`` in the simulator. The model is not mended in release 1.4 (design
 review, row R53).
 
-CI trial (CI2)
---------------
+CI trials (CI2, CI3)
+--------------------
 
 ``make tool_check`` and ``make ci THREADS=4`` with an empty HOME on a clean
-clone of 45a8b75 passed every step in 47.5 minutes.
+clone passed every step: in 47.5 minutes on 45a8b75 (CI2) and in 49.5 minutes
+on 07610df, after the clock, budget and constraint changes (CI3).

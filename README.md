@@ -148,9 +148,10 @@ split reads the top's port delays as the sign-off does. Two partition shares of 
 | change: metal-only check, both levels | passed | passed | MO2 |
 | change: flat timing and budget split | every figure met | every figure met | T17, BT17; T18, BT18 |
 
-The top keeps its base layout at both grades: its changed DEF is the base's byte for byte. The change
-has not had a whole sign-off run at either grade, the hand-off was not read back, and no release was
-tagged. `make signoff` builds each grade's base from `rtl/`, applies the change from `eco/` and signs
+The top keeps its base layout at both grades: its changed DEF is the base's byte for byte. The changed
+partition at 937.5 MHz read SIGNOFF PASS (S27: setup +37.3 ps, hold +10.3 ps) in a `make signoff` on a
+clean clone that was stopped during the top's run (MS10). The change has not had a whole sign-off run at
+either grade, the hand-off was not read back, and no release was tagged. `make signoff` builds each grade's base from `rtl/`, applies the change from `eco/` and signs
 off the change; `make signoff BASE=1` signs off the base.
 
 ![The changed partition, with the nets of the change in red](doc/images/rps_bank_eco_nets.png)
