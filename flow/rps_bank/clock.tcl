@@ -64,6 +64,20 @@ if {[llength $leaves] == 0} {
     error "clock: no leaf of the register tree for the memory clock pins"
 }
 
+# The leaf net whose driver stands nearest to a point, and that distance in database units.
+proc nearest_leaf {x y} {
+    set best ""
+    foreach net $::leaves {
+        lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    list $best $best_distance
+}
+
 # Each memory clock pin gets a buffer of its own beside it. A memory clock pin loads 25 fF, as much as a
 # whole leaf of flops, so it can't share a leaf buffer, or even a buffer with its twin, without arriving
 # late. The buffer hangs on the tree some levels above the nearest leaf, so that the memory is clocked a
@@ -71,16 +85,8 @@ if {[llength $leaves] == 0} {
 set memory_buffer [[ord::get_db] findMaster $memory_clock_buffer]
 foreach {iterm root} $memory_clock_pins {
     lassign [$iterm getAvgXY] found x y
-    set best ""
-    foreach net $leaves {
-        set driver [[$net getFirstOutput] getInst]
-        lassign [$driver getLocation] driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $driver
-            set best_distance $distance
-        }
-    }
+    lassign [nearest_leaf $x $y] leaf best_distance
+    set best [[$leaf getFirstOutput] getInst]
     set feed [[$best findITerm A] getNet]
     for {set level 1} {$level < $memory_feed_levels} {incr level} {
         set feed [[[[$feed getFirstOutput] getInst] findITerm A] getNet]
@@ -98,16 +104,7 @@ foreach {iterm root} $memory_clock_pins {
         [ord::dbu_to_microns $best_distance]]
 }
 foreach iterm $spare_flop_pins {
-    lassign [[$iterm getInst] getLocation] x y
-    set best ""
-    foreach net $leaves {
-        lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
+    lassign [nearest_leaf {*}[[$iterm getInst] getLocation]] best best_distance
     $iterm connect $best
     puts [format "clock: %s on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] \
         [ord::dbu_to_microns $best_distance]]

@@ -165,7 +165,7 @@ proc master_kind {master} {
 # whole trunk. Each branch stands beside the tap nearest to its sinks, clock gates and the registers that no
 # gate drives on separate branches. The trees below are left to the tree builder, and each branch is
 # delayed afterwards to meet the partitions' internal flops. The spare flops get branches of their own: on
-# the nearest register leaf, a tap's few spine registers took up to nine and arrived 15 ps past the rest.
+# the nearest register leaf, a tap's few spine registers took up to nine and arrived 8 ps past the rest.
 set spare_flop_pins [spare_flop_clock_pins]
 set sites [lsort -real -index 0 [lmap tap $taps {list [lindex $tap 0] [[lindex $tap 1] getNet]}]]
 set groups [dict create]
