@@ -133,26 +133,27 @@ The base is commit 85cbe2e. The spare flops no longer shape either level's clock
 split reads the top's port delays as the sign-off does. Two partition shares of the 937.5 MHz grade moved
 (scan outputs 865 ps, `ack_ready` 845 ps). The figures of the base and the change:
 
-| figure | 937.5 MHz | 1 GHz | runs |
+| figure | 937.5 MHz | 1 GHz | runs, commit |
 |---|---|---|---|
-| partition spares: clusters, cells, reach (limit 20 um) | 26, 468, 15.6 um | 23, 414, 15.3 um | SP4; SP3 |
-| top spares: clusters, cells, reach (limit 40 um) | 60, 720, 29.4 um | 60, 720, 27.3 um | SP4; SP3 |
-| partition utilization with / without spares | 55.67% / 55.04% | 55.32% / 54.76% | SP4; SP3 |
-| base, flat timing at SS: setup, partitions' and top's own spread | +42.0 ps, 35.5 ps, 42.5 ps | +13.6 ps, 51.8 ps, 44.8 ps | SP4; SP3 |
-| base, budget split | every side met | every side met | SP4; SP3 |
-| base sign-off, `make signoff BASE=1` on a clean clone | SIGNOFF PASS at both levels: partition setup +38.6 ps, hold +10.3 ps; top +53.3 ps, +10.0 ps; every own check passed | SIGNOFF PASS at both levels: partition setup +16.7 ps, hold +9.8 ps; top +24.5 ps, +10.1 ps; every own check passed | S23, S24, MS8; S25, S26, MS9 |
-| change: partition spares used, left | 31, 411 | 30, 361 | ME3; ME4 |
-| change: nets, wire added, WNS base to change | 61, 902.5 um, 36.1 to 36.1 ps | 60, 665.1 um, 16.7 to 16.7 ps | ME3; ME4 |
-| change: top spares used, left | 0, 660 | 0, 660 | ME3; ME4 |
-| change: own proof against the changed RTL | 1,055 of 1,055 points | 1,055 of 1,055 points | ME3; ME4 |
-| change: metal-only check, both levels | passed | passed | MO2 |
-| change: flat timing and budget split | every figure met | every figure met | T17, BT17; T18, BT18 |
+| partition spares: clusters, cells, reach (limit 20 um) | 26, 468, 15.6 um | 23, 414, 15.3 um | SP4; SP3; 85cbe2e |
+| top spares: clusters, cells, reach (limit 40 um) | 60, 720, 29.4 um | 60, 720, 27.3 um | SP4; SP3; 85cbe2e |
+| partition utilization with / without spares | 55.67% / 55.04% | 55.32% / 54.76% | SP4; SP3; 85cbe2e |
+| base, flat timing at SS: setup, partitions' and top's own spread | +42.0 ps, 35.5 ps, 42.5 ps | +13.6 ps, 51.8 ps, 44.8 ps | SP4; SP3; 85cbe2e |
+| base, budget split | every side met | every side met | SP4; SP3; 85cbe2e |
+| base sign-off, `make signoff BASE=1` on a clean clone | SIGNOFF PASS at both levels: partition setup +38.6 ps, hold +10.3 ps; top +53.3 ps, +10.0 ps; every own check passed | SIGNOFF PASS at both levels: partition setup +16.7 ps, hold +9.8 ps; top +24.5 ps, +10.1 ps; every own check passed | S23, S24, MS8, 85cbe2e; S25, S26, MS9, 500abee (85cbe2e's flow) |
+| change: partition spares used, left | 31, 411 | 30, 361 | ME3; ME4; 85cbe2e |
+| change: nets, wire added, WNS base to change | 61, 902.5 um, 36.1 to 36.1 ps | 60, 665.1 um, 16.7 to 16.7 ps | ME3; ME4; 85cbe2e |
+| change: top spares used, left | 0, 660 | 0, 660 | ME3; ME4; 85cbe2e |
+| change: own proof against the changed RTL | 1,055 of 1,055 points | 1,055 of 1,055 points | ME3; ME4; 85cbe2e |
+| change: metal-only check, both levels | passed | passed | MO2, 85cbe2e |
+| change: flat timing and budget split | every figure met | every figure met | T17, BT17; T18, BT18; 85cbe2e |
 
 The top keeps its base layout at both grades: its changed DEF is the base's byte for byte. The changed
 partition at 937.5 MHz read SIGNOFF PASS (S27: setup +37.3 ps, hold +10.3 ps) in a `make signoff` on a
-clean clone that was stopped during the top's run (MS10). The change has not had a whole sign-off run at
-either grade, the hand-off was not read back, and no release was tagged. `make signoff` builds each grade's base from `rtl/`, applies the change from `eco/` and signs
-off the change; `make signoff BASE=1` signs off the base.
+clean clone of 814a2c0 that was stopped during the top's run (MS10). The change has not had a whole
+sign-off run at either grade, the hand-off was not read back, and no release was tagged. `make signoff`
+builds each grade's base from `rtl/`, applies the change from `eco/` and signs off the change; `make
+signoff BASE=1` signs off the base.
 
 ![The changed partition, with the nets of the change in red](doc/images/rps_bank_eco_nets.png)
 
