@@ -256,6 +256,8 @@ SD1    rps_top     45a8b75    bench, seeds 1 to 3         random seed 1 fails in
                                                           432, change): the model acknowledges the wrong set
 CI2    both        45a8b75    CI trial, 4 threads         every step of make ci passed with an empty HOME, 47.5 min
 CI3    both        07610df    CI trial, 4 threads         every step of make ci passed with an empty HOME, 49.5 min
+RF1    both        ba4b548    final                       the partition's shared nearest-leaf search: both grades'
+                                                          clock databases and final DEFs as SP4's and SP3's
 MO2    both        85cbe2e    metal-only check            ME3 and ME4 against their bases, both levels: same cells
                                                           and places, pins, 17 base layers equal
 T17    both        85cbe2e    flat timing                 ME3's change at 937.5 MHz: setup +41.9 ps SS, hold +10.0 ps
@@ -302,7 +304,7 @@ release runs (RL7 and RL8), the hand-offs (H6 and H7) and release 1.2 rebuilt fr
 "Release 1.3". The spare cells, the base's sign-off at 937.5 MHz and the clear-on-read change in metal
 only (SP1, MS7, S21, S22, ME1, ME2, MO1, M7, TR1 and R16) are in "Spare cells and clear-on-read in metal
 only", and the spare flops' clock, the budget split's reading, the rebuilt base and the change on it (TR2,
-SP2 to SP4, ME3, ME4, MO2, T17, T18, BT17, BT18, PF1, PF2, MS8, S23, S24, MS9, S25, S26, MS10, S27, SD1, CI2 and CI3) in "Spare flops off the clock trees, and the budget split read as the sign-off reads".
+SP2 to SP4, ME3, ME4, MO2, T17, T18, BT17, BT18, PF1, PF2, MS8, S23, S24, MS9, S25, S26, MS10, S27, SD1, CI2, CI3 and RF1) in "Spare flops off the clock trees, and the budget split read as the sign-off reads".
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
 (runs S2, S4, S6, S7, S8, S11, S12, S13, S14, S15 and S16), not by hand; the record check compares later runs with

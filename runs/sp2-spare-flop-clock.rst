@@ -224,3 +224,7 @@ CI trials (CI2, CI3)
 ``make tool_check`` and ``make ci THREADS=4`` with an empty HOME on a clean
 clone passed every step: in 47.5 minutes on 45a8b75 (CI2) and in 49.5 minutes
 on 07610df, after the clock, budget and constraint changes (CI3).
+
+Commit ba4b548 lets the partition's memory clock pins and spare flops share
+one search for the nearest leaf. Both grades rebuilt from it to the same
+clock databases and final DEFs (RF1), so MS8's and MS9's figures stand.
