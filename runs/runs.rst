@@ -144,6 +144,7 @@ S26    rps_top     500abee    sign-off     +24.5     0          +10.1 (FF)   0  
 MS9    both        500abee    sign-off     +16.7     0          +9.8 (FF)    0         0      1 GHz base: both PASS, every own step passed
 S27    rps_bank    814a2c0    sign-off     +37.3     0          +10.3 (FF)   0         0      change at 937.5 MHz: SIGNOFF PASS, recorded (MS10)
 MS10   both        814a2c0    sign-off     n/a       n/a        n/a          n/a       n/a    change at 937.5 MHz: stopped during the top's run
+S28    rps_top     31e4538    sign-off     +53.3     0          +10.0 (FF)   0         0      change alone, project build: FAIL (frozen, levels)
 =====  ==========  =========  ===========  ========  =========  ===========  ========  =====  ============================
 
 Function runs

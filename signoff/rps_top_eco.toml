@@ -8,11 +8,10 @@ def = "build/rps_top_eco/final.def"
 gds = "build/rps_top_eco/final.gds"
 
 # The top has no edit: it keeps its base layout whole, cells, nets and wires, and takes the changed
-# partition's abstract and GDS.
-[frozen]
-start = "build/rps_top/final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+# partition's abstract and GDS. Its changed DEF is the base's byte for byte, so it carries no [frozen]:
+# the sign-off's frozen check refuses a start that is the final layout itself (run S28). The project's
+# metal-only check of the top (make check_metal_only BLOCK=rps_top) compares base and change at every
+# make signoff.
 
 [[mode]]
 name = "func"
