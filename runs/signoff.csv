@@ -31,6 +31,22 @@ rps_bank_1ghz,setup_slack_ns,0.016657
 rps_bank_1ghz,synth_cells,10595
 rps_bank_1ghz,timed_endpoints,15132
 rps_bank_1ghz,wire_length_um,107948
+rps_bank_1ghz_eco,bench_bank_lookups_per_cycle,0.992
+rps_bank_1ghz_eco,bench_latency_max_cycles,9
+rps_bank_1ghz_eco,bench_latency_min_cycles,9
+rps_bank_1ghz_eco,bench_lookups_per_cycle,3.95
+rps_bank_1ghz_eco,cell_area_um2,2047.22
+rps_bank_1ghz_eco,core_area_um2,6674.72
+rps_bank_1ghz_eco,die_area_um2,8778.33
+rps_bank_1ghz_eco,excepted_endpoints,0
+rps_bank_1ghz_eco,exceptions,1
+rps_bank_1ghz_eco,hold_slack_ns,0.009988
+rps_bank_1ghz_eco,period_ns,1
+rps_bank_1ghz_eco,power_mw,58.7922
+rps_bank_1ghz_eco,setup_slack_ns,0.018304
+rps_bank_1ghz_eco,synth_cells,10578
+rps_bank_1ghz_eco,timed_endpoints,15132
+rps_bank_1ghz_eco,wire_length_um,108612
 rps_bank_eco,bench_bank_lookups_per_cycle,0.992
 rps_bank_eco,bench_latency_max_cycles,9
 rps_bank_eco,bench_latency_min_cycles,9
@@ -83,3 +99,21 @@ rps_top_1ghz,setup_slack_ns,0.024474
 rps_top_1ghz,synth_cells,22549
 rps_top_1ghz,timed_endpoints,36348
 rps_top_1ghz,wire_length_um,522715
+rps_top_1ghz_eco,bench_bank_lookups_per_cycle,0.992
+rps_top_1ghz_eco,bench_latency_max_cycles,9
+rps_top_1ghz_eco,bench_latency_min_cycles,9
+rps_top_1ghz_eco,bench_lookups_per_cycle,3.95
+rps_top_1ghz_eco,cell_area_um2,5610.11
+rps_top_1ghz_eco,core_area_um2,113857
+rps_top_1ghz_eco,die_area_um2,114685
+rps_top_1ghz_eco,excepted_endpoints,20
+rps_top_1ghz_eco,exceptions,6
+rps_top_1ghz_eco,hold_slack_ns,0.010079
+rps_top_1ghz_eco,latency_spread,0
+rps_top_1ghz_eco,max_delays_ns,11
+rps_top_1ghz_eco,period_ns,1
+rps_top_1ghz_eco,power_mw,482.945
+rps_top_1ghz_eco,setup_slack_ns,0.024474
+rps_top_1ghz_eco,synth_cells,22549
+rps_top_1ghz_eco,timed_endpoints,36348
+rps_top_1ghz_eco,wire_length_um,522715

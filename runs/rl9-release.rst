@@ -1,0 +1,111 @@
+Release 1.4: the change signed off
+==================================
+
+These runs sign off the change of release 1.4, the dropped-acknowledgment
+count cleared by a group read of field 3 (interface specification, section
+Dropped acknowledgments), made in metal only on each grade's base (runs ME3
+and ME4, record "Spare flops off the clock trees, and the budget split read
+as the sign-off reads"). Every run was made at 8 threads.
+
+The top's frozen check (S28)
+----------------------------
+
+``signoff run signoff/rps_top_eco.toml --record`` on the project's build of
+31e4538 read SIGNOFF FAIL with two failed checks:
+
+* frozen: the sign-off refuses a start that is the final layout itself. The
+  top's changed DEF is its base's byte for byte (run MO2), so the check has no
+  pair of layouts to compare.
+* levels: the partition had no sign-off run of its own in that build, so the
+  top's run could not take the partition's GDS as judged. Its power then
+  counted no partition (12.1 mW), so its record rows were dropped.
+
+::
+
+    ERROR frozen       0 of 1 items passed, 16 s
+            error run: frozen.start is the final layout itself
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail rps_bank: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL rps_top_eco (not signed off): 28 passed; failed: frozen, levels; not applicable: antenna, rebuilt, faults, record
+
+Every other check passed, with setup +53.3 ps and hold +10.0 ps, the base's
+figures (S24). Commit 5d7209a takes the ``[frozen]`` section off both
+grades' top configurations of the change. The top's frozen check is
+therefore not applicable in the runs below; the project's metal-only check
+of the top (``make check_metal_only BLOCK=rps_top``), which every ``make
+signoff`` of the change runs, compares the two layouts instead, and the
+partition, where the change is, keeps its frozen check.
+
+The change's sign-off at 1 GHz (MS12, S29, S30)
+-----------------------------------------------
+
+``make signoff GRADE=1ghz SIGNOFF_OPTIONS=--record SIGNOFF_RUN=MS12`` ran on a
+clean clone of 31e4538. The clone was moved on to 5d7209a while the
+partition's sign-off ran, before the top's began, so the top's run read the
+configuration without ``[frozen]``. The two commits differ only in the top's
+sign-off configurations and the run table. The make took 113.5 minutes, part
+of them beside S28.
+
+* It rebuilt the base from ``rtl/`` and the change from ``eco/``, and every
+  final DEF came out byte for byte as the project build's: partition base
+  3b850115, partition change 60a8f036, top base and change 9ae84e8c.
+* The routed, changed partition was proved against the changed RTL: 1,055 of
+  1,055 compare points, none open.
+* S29, the changed partition: SIGNOFF PASS, 28 checks, the frozen check
+  among them; setup +18.3 ps, hold +10.0 ps, 58.8 mW.
+* S30, the top with the changed partitions: SIGNOFF PASS, 28 checks; setup
+  +24.5 ps, hold +10.1 ps, 482.9 mW. Its frozen check is not applicable.
+* Every own step passed: both levels' floorplan and spare checks, the
+  metal-only check of both levels, the SLVT share (3.8% and 14.2%), flat
+  timing (T19), the scan exception proof, the budget split (BT19, 0 sides
+  over budget), scan shift through 18 chains, the four-state runs, the
+  latency table (9 cycles) and the IR sum (1.80% and 2.16% against 3%).
+
+Flat timing and the budget split repeat T18's and BT18's figures, since the
+layouts are the same: setup +13.6 ps at SS and hold +10.1 ps at FF, skew 54.4
+and 39.4 ps, partitions' spread 51.8 ps and the top's own 44.8 ps at SS
+(limits 70 and 50 ps), insertion 446.0 ps and trunk 298.2 ps. The budget
+tables of ``doc/budgets.rst`` equal MS12's line for line but for the run's
+name.
+
+Spares of the change, as ``make check_spares`` printed them:
+
+=================================  ======================  ==================
+1 GHz                              partition               top
+=================================  ======================  ==================
+clusters, cells                    23, 414                 60, 720
+reach (limit 20 and 40 um)         15.3 um                 27.3 um
+spares used                        30                      0
+spares left                        361                     660
+utilization with / without spares  55.32% / 54.76%         66.76% / 66.69%
+=================================  ======================  ==================
+
+The metal-only check of both levels, from MS12's log::
+
+    PASS cells: 33789 in the base, 0 added, 0 removed
+    PASS masters: 0 cells of another master
+    PASS places: 0 cells moved, turned or of another status
+    PASS pins: 173 pins, 0 changed
+    PASS base layers: 17 layers below the first metal, 3078558 shapes in the base, 0 layers differ
+    rps_bank_1ghz_eco: 0 failed
+    PASS cells: 173680 in the base, 0 added, 0 removed
+    PASS masters: 0 cells of another master
+    PASS places: 0 cells moved, turned or of another status
+    PASS pins: 713 pins, 0 changed
+    PASS base layers: 17 layers below the first metal, 19272690 shapes in the base, 0 layers differ; inside rps_bank not compared
+    rps_top_1ghz_eco: 0 failed
+
+The sign-off's verdicts and the end of the make::
+
+    PASS  frozen       7 of 7 items passed, 127 s
+    SIGNOFF PASS rps_bank_1ghz_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    N/A   frozen       the configuration freezes nothing
+    SIGNOFF PASS rps_top_1ghz_eco: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    budget table: build/budget_1ghz_eco/budgets.rst written for run MS12, 0 sides over budget
+    PASS ir sum VDD: 1.80% (0.59% rps_bank_1ghz_eco + 1.21% rps_top_1ghz_eco), limit 3.0%
+    PASS ir sum VSS: 2.16% (0.60% rps_bank_1ghz_eco + 1.56% rps_top_1ghz_eco), limit 3.0%
+    signoff: every step passed
+
+The records of S29 and S30 are in ``runs/signoff.csv`` under
+``rps_bank_1ghz_eco`` and ``rps_top_1ghz_eco``. The lock check is not
+applicable in a clone outside the project folder.
