@@ -57,7 +57,7 @@ of them beside S28.
   +24.5 ps, hold +10.1 ps, 482.9 mW. Its frozen check is not applicable.
 * Every own step passed: both levels' floorplan and spare checks, the
   metal-only check of both levels, the SLVT share (3.8% and 14.2%), flat
-  timing (T19), the scan exception proof, the budget split (BT19, 0 sides
+  timing (T19), the scan exception proof (SX7), the budget split (BT19, 0 sides
   over budget), scan shift through 18 chains, the four-state runs, the
   latency table (9 cycles) and the IR sum (1.80% and 2.16% against 3%).
 
@@ -109,3 +109,21 @@ The sign-off's verdicts and the end of the make::
 The records of S29 and S30 are in ``runs/signoff.csv`` under
 ``rps_bank_1ghz_eco`` and ``rps_top_1ghz_eco``. The lock check is not
 applicable in a clone outside the project folder.
+
+Hand-off of the 1 GHz change (H8)
+---------------------------------
+
+``make handoff ECO=1 GRADE=1ghz THREADS=4`` on MS12's build wrote each
+level's GDS, LEF, timing views, netlist, extraction and constraints by mode
+and corner, and read them back in a fresh timing session for each mode and
+corner, in 22 minutes. Every figure came back at S29's and S30's::
+
+    PASS rps_bank func setup SS: +18.3 ps read back, +18.3 ps at sign-off, +0.0 ps apart (tolerance 2.0 ps)
+    PASS rps_bank func hold FF: +10.0 ps read back, +10.0 ps at sign-off, -0.0 ps apart (tolerance 2.0 ps)
+    PASS rps_bank shift setup SS: +1627.7 ps read back, +1627.7 ps at sign-off, -0.0 ps apart (tolerance 2.0 ps)
+    PASS rps_bank shift hold FF: +10.0 ps read back, +10.0 ps at sign-off, -0.0 ps apart (tolerance 2.0 ps)
+    PASS rps_top func setup SS: +24.5 ps read back, +24.5 ps at sign-off, +0.0 ps apart (tolerance 2.0 ps)
+    PASS rps_top func hold FF: +10.1 ps read back, +10.1 ps at sign-off, +0.0 ps apart (tolerance 2.0 ps)
+    PASS rps_top shift setup SS: +3590.2 ps read back, +3590.2 ps at sign-off, +0.0 ps apart (tolerance 2.0 ps)
+    PASS rps_top shift hold FF: +10.1 ps read back, +10.1 ps at sign-off, +0.0 ps apart (tolerance 2.0 ps)
+    handoff: every read-back passed
