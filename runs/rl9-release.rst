@@ -36,6 +36,75 @@ of the top (``make check_metal_only BLOCK=rps_top``), which every ``make
 signoff`` of the change runs, compares the two layouts instead, and the
 partition, where the change is, keeps its frozen check.
 
+The change's sign-off at 937.5 MHz (MS11, S31, S32)
+---------------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_OPTIONS=--record SIGNOFF_RUN=MS11`` on a
+clean clone of 5d7209a took 104 minutes, part of them beside MS12.
+
+* It rebuilt the base from ``rtl/`` and the change from ``eco/``, and every
+  final DEF came out byte for byte as the project build's and MS10's:
+  partition base bfc96dcf, partition change 7a8d5cf9, top base and change
+  ac2841e5.
+* The routed, changed partition was proved against the changed RTL: 1,055 of
+  1,055 compare points, none open.
+* S31, the changed partition: SIGNOFF PASS, 28 checks, the frozen check
+  among them; setup +37.3 ps, hold +10.3 ps, 55.2 mW, the figures of S27.
+* S32, the top with the changed partitions: SIGNOFF PASS, 28 checks; setup
+  +53.3 ps, hold +10.0 ps, 454.0 mW. Its frozen check is not applicable.
+* Every own step passed: both levels' floorplan and spare checks, the
+  metal-only check of both levels, the SLVT share (4.8% and 19.1%), flat
+  timing (T20), the scan exception proof (SX8), the budget split (BT20, 0
+  sides over budget), scan shift through 18 chains, the four-state runs,
+  the latency table (9 cycles) and the IR sum (1.70% and 2.03% against 3%).
+
+Flat timing and the budget split repeat T17's and BT17's figures: setup
++41.9 ps at SS and hold +10.0 ps at FF, skew 53.7 and 38.9 ps, partitions'
+spread 35.5 ps and the top's own 42.5 ps at SS (limits 70 and 50 ps),
+insertion 444.1 ps and trunk 311.5 ps. The least sides of the split are
++35.5 ps inside setup (``ack_*`` inputs at SS), +36.8 ps outside setup (scan
+outputs at SS), +18.9 ps inside hold and +13.2 ps outside hold (scan inputs
+at FF). The budget tables of ``doc/budgets.rst`` equal MS11's line for line
+but for the run's name.
+
+=================================  ======================  ==================
+937.5 MHz                          partition               top
+=================================  ======================  ==================
+clusters, cells                    26, 468                 60, 720
+reach (limit 20 and 40 um)         15.6 um                 29.4 um
+spares used                        31                      0
+spares left                        411                     660
+utilization with / without spares  55.67% / 55.04%         66.77% / 66.70%
+=================================  ======================  ==================
+
+The metal-only check of both levels, from MS11's log::
+
+    PASS cells: 34876 in the base, 0 added, 0 removed
+    PASS masters: 0 cells of another master
+    PASS places: 0 cells moved, turned or of another status
+    PASS pins: 173 pins, 0 changed
+    PASS base layers: 17 layers below the first metal, 3104843 shapes in the base, 0 layers differ
+    rps_bank_eco: 0 failed
+    PASS cells: 173125 in the base, 0 added, 0 removed
+    PASS masters: 0 cells of another master
+    PASS places: 0 cells moved, turned or of another status
+    PASS pins: 713 pins, 0 changed
+    PASS base layers: 17 layers below the first metal, 19264733 shapes in the base, 0 layers differ; inside rps_bank not compared
+    rps_top_eco: 0 failed
+
+The sign-off's verdicts and the end of the make::
+
+    PASS  frozen       7 of 7 items passed, 128 s
+    SIGNOFF PASS rps_bank_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rps_top_eco: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    budget table: build/budget_eco/budgets.rst written for run MS11, 0 sides over budget
+    PASS ir sum VDD: 1.70% (0.56% rps_bank_eco + 1.14% rps_top_eco), limit 3.0%
+    PASS ir sum VSS: 2.03% (0.56% rps_bank_eco + 1.46% rps_top_eco), limit 3.0%
+    signoff: every step passed
+
+The records of S31 and S32 are in ``runs/signoff.csv`` under
+``rps_bank_eco`` and ``rps_top_eco``; the partition's equal S27's.
+
 The change's sign-off at 1 GHz (MS12, S29, S30)
 -----------------------------------------------
 

@@ -149,6 +149,9 @@ S29    rps_bank    5d7209a    sign-off     +18.3     0          +10.0 (FF)   0  
 S30    rps_top     5d7209a    sign-off     +24.5     0          +10.1 (FF)   0         0      1 GHz change: SIGNOFF PASS, recorded (MS12)
 MS12   both        5d7209a    sign-off     +18.3     0          +10.0 (FF)   0         0      make signoff GRADE=1ghz, change: every step passed
 H8     both        5d7209a    hand-off     +24.5     0          +10.1 (FF)   n/a       n/a    1 GHz change: views read back, S29 and S30 exactly
+S31    rps_bank    5d7209a    sign-off     +37.3     0          +10.3 (FF)   0         0      937.5 MHz change: SIGNOFF PASS, recorded (MS11)
+S32    rps_top     5d7209a    sign-off     +53.3     0          +10.0 (FF)   0         0      937.5 MHz change: SIGNOFF PASS, recorded (MS11)
+MS11   both        5d7209a    sign-off     +37.3     0          +10.0 (FF)   0         0      make signoff, change: every step passed, 104 min
 =====  ==========  =========  ===========  ========  =========  ===========  ========  =====  ============================
 
 Function runs
@@ -277,6 +280,10 @@ PF1    rps_bank    85cbe2e    sign-off, frozen and proof  ME3: signoff --only fr
 PF2    rps_bank    85cbe2e    sign-off, frozen and proof  ME4, 1 GHz: the same, 3 passed; 61 nets rerouted
 T19    both        5d7209a    flat timing                 MS12, 1 GHz change: T18's figures, setup +13.6 ps SS, hold
                                                           +10.1 ps FF, spreads 51.8 and 44.8 ps
+T20    both        5d7209a    flat timing                 MS11, 937.5 MHz change: T17's figures, setup +41.9 ps SS,
+                                                          hold +10.0 ps FF, spreads 35.5 and 42.5 ps
+SX8    both        5d7209a    scan exception proof        MS11's proof at SS and FF: passes, as SX1
+BT20   both        5d7209a    partition budgets           MS11's split: BT17's tables, every side within budget
 SX7    both        5d7209a    scan exception proof        MS12's proof at SS and FF, 1 GHz change: passes, as SX1
 BT19   both        5d7209a    partition budgets           MS12's split: BT18's tables, every side within budget
 =====  ==========  =========  ==========================  ============================================================
@@ -314,8 +321,8 @@ release runs (RL7 and RL8), the hand-offs (H6 and H7) and release 1.2 rebuilt fr
 only (SP1, MS7, S21, S22, ME1, ME2, MO1, M7, TR1 and R16) are in "Spare cells and clear-on-read in metal
 only", and the spare flops' clock, the budget split's reading, the rebuilt base and the change on it (TR2,
 SP2 to SP4, ME3, ME4, MO2, T17, T18, BT17, BT18, PF1, PF2, MS8, S23, S24, MS9, S25, S26, MS10, S27, SD1, CI2, CI3 and RF1) in "Spare flops off the clock trees,
-and the budget split read as the sign-off reads". The change's sign-off (S28, MS12, S29, S30, T19, SX7,
-BT19 and H8) is in "Release 1.4: the change signed off".
+and the budget split read as the sign-off reads". The change's sign-off (S28, MS11, S31, S32, T20, SX8,
+BT20, MS12, S29, S30, T19, SX7, BT19 and H8) is in "Release 1.4: the change signed off".
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
 (runs S2, S4, S6, S7, S8, S11, S12, S13, S14, S15 and S16), not by hand; the record check compares later runs with

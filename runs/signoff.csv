@@ -117,3 +117,21 @@ rps_top_1ghz_eco,setup_slack_ns,0.024474
 rps_top_1ghz_eco,synth_cells,22549
 rps_top_1ghz_eco,timed_endpoints,36348
 rps_top_1ghz_eco,wire_length_um,522715
+rps_top_eco,bench_bank_lookups_per_cycle,0.992
+rps_top_eco,bench_latency_max_cycles,9
+rps_top_eco,bench_latency_min_cycles,9
+rps_top_eco,bench_lookups_per_cycle,3.95
+rps_top_eco,cell_area_um2,5614.1
+rps_top_eco,core_area_um2,113857
+rps_top_eco,die_area_um2,114685
+rps_top_eco,excepted_endpoints,20
+rps_top_eco,exceptions,6
+rps_top_eco,hold_slack_ns,0.00998
+rps_top_eco,latency_spread,0
+rps_top_eco,max_delays_ns,11.0666
+rps_top_eco,period_ns,1.0666
+rps_top_eco,power_mw,453.952
+rps_top_eco,setup_slack_ns,0.053336
+rps_top_eco,synth_cells,22560
+rps_top_eco,timed_endpoints,36348
+rps_top_eco,wire_length_um,532150
