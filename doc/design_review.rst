@@ -18,8 +18,9 @@ partition budgets split at the new period, the clock shares and the levers
 chosen from the survey of release 1.2's layouts. Rows R45 to R50 come from a
 seventh pass over the spare cells, the clear-on-read change and the stage that
 makes it in metal only. Rows R51 to R53 come from tracing the faults that the
-base's own checks and the seventh pass reported. Later changes to the
-architecture get the same check.
+base's own checks and the seventh pass reported, and row R54 from the first
+sign-off run of the change's top. Later changes to the architecture get the
+same check.
 
 The bench runs are named by their ``+test`` argument. A row whose run has not
 been made says so under status.
@@ -674,6 +675,18 @@ been made says so under status.
        latest write that can reach the migration before its marker.
      - run SD1 (seeds 1 to 3 on the base and the changed sources)
      - open; listed in the README
+   * - R54
+     - The top's sign-off configuration of the change froze the top's layout
+       against its base, but the change leaves the top's DEF byte for byte
+       equal to the base's, and the sign-off's frozen check refuses a start
+       that is the final layout itself (run S28).
+     - minor
+     - The top's configurations of the change carry no ``[frozen]``
+       section. The project's metal-only check compares the top's base and
+       change in every ``make signoff``, and the partition, which holds the
+       change, keeps the sign-off's frozen check.
+     - ``make signoff`` at both grades (runs MS11 and MS12)
+     - fixed; both tops read SIGNOFF PASS and passed the metal-only check
 
 A marker drain count that fell in every cycle instead of on each release
 survived run M4, because the old answers in the review run's R14 case waited
