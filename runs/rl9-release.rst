@@ -196,3 +196,21 @@ corner, in 22 minutes. Every figure came back at S29's and S30's::
     PASS rps_top shift setup SS: +3590.2 ps read back, +3590.2 ps at sign-off, +0.0 ps apart (tolerance 2.0 ps)
     PASS rps_top shift hold FF: +10.1 ps read back, +10.1 ps at sign-off, +0.0 ps apart (tolerance 2.0 ps)
     handoff: every read-back passed
+
+Hand-off of the 937.5 MHz change (H9)
+-------------------------------------
+
+``make handoff ECO=1 THREADS=4`` on MS11's build, in 22 minutes, read every
+view back at S31's and S32's figures. The partition's setup reads +37.3 ps
+against the sign-off's +37.2 ps: the report's figure is +37.25 ps, and both
+print it rounded::
+
+    PASS rps_bank func setup SS: +37.3 ps read back, +37.2 ps at sign-off, +0.0 ps apart (tolerance 2.0 ps)
+    PASS rps_bank func hold FF: +10.3 ps read back, +10.3 ps at sign-off, -0.0 ps apart (tolerance 2.0 ps)
+    PASS rps_bank shift setup SS: +1678.1 ps read back, +1678.1 ps at sign-off, +0.0 ps apart (tolerance 2.0 ps)
+    PASS rps_bank shift hold FF: +10.3 ps read back, +10.3 ps at sign-off, -0.0 ps apart (tolerance 2.0 ps)
+    PASS rps_top func setup SS: +53.3 ps read back, +53.3 ps at sign-off, -0.0 ps apart (tolerance 2.0 ps)
+    PASS rps_top func hold FF: +10.0 ps read back, +10.0 ps at sign-off, +0.0 ps apart (tolerance 2.0 ps)
+    PASS rps_top shift setup SS: +3619.5 ps read back, +3619.5 ps at sign-off, +0.0 ps apart (tolerance 2.0 ps)
+    PASS rps_top shift hold FF: +10.0 ps read back, +10.0 ps at sign-off, +0.0 ps apart (tolerance 2.0 ps)
+    handoff: every read-back passed

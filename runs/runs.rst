@@ -152,6 +152,7 @@ H8     both        5d7209a    hand-off     +24.5     0          +10.1 (FF)   n/a
 S31    rps_bank    5d7209a    sign-off     +37.3     0          +10.3 (FF)   0         0      937.5 MHz change: SIGNOFF PASS, recorded (MS11)
 S32    rps_top     5d7209a    sign-off     +53.3     0          +10.0 (FF)   0         0      937.5 MHz change: SIGNOFF PASS, recorded (MS11)
 MS11   both        5d7209a    sign-off     +37.3     0          +10.0 (FF)   0         0      make signoff, change: every step passed, 104 min
+H9     both        5d7209a    hand-off     +53.3     0          +10.0 (FF)   n/a       n/a    937.5 MHz change: views read back, S31 and S32
 =====  ==========  =========  ===========  ========  =========  ===========  ========  =====  ============================
 
 Function runs
@@ -322,7 +323,7 @@ only (SP1, MS7, S21, S22, ME1, ME2, MO1, M7, TR1 and R16) are in "Spare cells an
 only", and the spare flops' clock, the budget split's reading, the rebuilt base and the change on it (TR2,
 SP2 to SP4, ME3, ME4, MO2, T17, T18, BT17, BT18, PF1, PF2, MS8, S23, S24, MS9, S25, S26, MS10, S27, SD1, CI2, CI3 and RF1) in "Spare flops off the clock trees,
 and the budget split read as the sign-off reads". The change's sign-off (S28, MS11, S31, S32, T20, SX8,
-BT20, MS12, S29, S30, T19, SX7, BT19 and H8) is in "Release 1.4: the change signed off".
+BT20, H9, MS12, S29, S30, T19, SX7, BT19 and H8) is in "Release 1.4: the change signed off".
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
 (runs S2, S4, S6, S7, S8, S11, S12, S13, S14, S15 and S16), not by hand; the record check compares later runs with
