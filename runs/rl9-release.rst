@@ -202,8 +202,8 @@ Hand-off of the 937.5 MHz change (H9)
 
 ``make handoff ECO=1 THREADS=4`` on MS11's build, in 22 minutes, read every
 view back at S31's and S32's figures. The partition's setup reads +37.3 ps
-against the sign-off's +37.2 ps: the report's figure is +37.25 ps, and both
-print it rounded::
+against the sign-off's +37.2 ps, whose report holds 0.03725 ns: the two lie
+less than 0.05 ps apart::
 
     PASS rps_bank func setup SS: +37.3 ps read back, +37.2 ps at sign-off, +0.0 ps apart (tolerance 2.0 ps)
     PASS rps_bank func hold FF: +10.3 ps read back, +10.3 ps at sign-off, -0.0 ps apart (tolerance 2.0 ps)

@@ -10,152 +10,150 @@ floorplan: 937.5 MHz and 1 GHz (`GRADE=1ghz`).
 <img src="doc/images/rps_top_final.png" alt="rps_top routed" height="400"> <img src="doc/images/rps_bank_final.png" alt="rps_bank routed" height="200">
 
 The RTL was frozen at commit aa0225d; one fix followed, at commit 642380a, where the lookup port range
-checked register data bits that the interface specification ignores. The partition stands at a 3:2
-outline (76.68 x 114.48 um, 1.49 tall for 1 wide, 53.7%) with its macros in three columns, and the top
-repairs hold in an ECO on the sign-off's extraction of its routing.
+checked register data bits that the interface specification ignores. Release 1.4 changes one function:
+a group read of field 3 returns a bank's dropped-acknowledgment count and clears it (interface
+specification, section Dropped acknowledgments). The change is made after the base layouts, in metal
+only, on spare cells that both levels carry. `rtl/` holds the base's RTL, and `eco/` the change: a patch
+for the RTL, the reference model and the testbench, and the script that wires the change in spares.
 
-The top's clock trunk runs up the spine to one tap per mirrored pair, and the top's own registers hang
-on branches at the taps' inputs, so they share the whole trunk with the partitions. Every clock cell of
-the top is SLVT, as in the partition, so both levels' trees scale alike between the corners, and each
-branch is aimed at the partitions' flops at SS and FF (Kahala-RPS plan, section Clock). Skew is 63.0 ps at SS and
-44.9 ps at FF, where release 1.1 read 100.8 ps (runs T11 and T14).
+The partition stands at a 3:2 outline (76.68 x 114.48 um, 1.49 tall for 1 wide, 53.7%) with its macros in
+three columns, and the top repairs hold in an ECO on the sign-off's extraction of its routing. The top's
+clock trunk runs up the spine to one tap per mirrored pair, and the top's own registers hang on branches
+at the taps' inputs, so they share the whole trunk with the partitions. Every clock cell of the top is
+SLVT, as in the partition, so both levels' trees scale alike between the corners, and each branch is aimed
+at the partitions' flops at SS and FF (Kahala-RPS plan, section Clock). The spare flops hang on the
+nearest leaf of the partition's tree and on branches of their own at the top, so they shape neither tree.
 
 Each port group of the partition has its own budget, split so that both sides keep a margin at the worst
-of the eight positions, at both corners and in both modes (Kahala-RPS integration notes, section Partition budgets).
-The top's ECO repairs hold against a view of the partition whose input hold checks are those budgets.
-`make budget_table` splits every partition pin of the final layouts at its budget, and every side meets
-(run BT14). The setup paths into the partitions' scan inputs are false in the functional mode, with the
-proof `make scan_exception` (run SX4).
-
-`make signoff` on a clean checkout (run MS4, commit 8e0aaee, 78 minutes at 8 threads) rebuilt both
-levels to GDS, ECOs included, read SIGNOFF PASS on the partition (run S15) and on the top with its eight
-partitions (run S16), and passed every one of the project's own checks: the routed partition's equivalence
-proof, flat timing with skew at both corners and the clock plan's shares, the scan exception proof, the
-partition budgets, the scan shift, the four-state run, the latency table, the SLVT share, the floorplan
-targets and the drop sum across both levels. `signoff/pending` is empty.
+of the eight positions, at both corners and in both modes (Kahala-RPS integration notes, section Partition
+budgets). The top's ECO repairs hold against a view of the partition whose input hold checks are those
+budgets. `make budget_table` splits every partition pin of the final layouts at its budget
+(`doc/budgets.rst`). The setup paths into the partitions' scan inputs are false in the functional mode,
+with the proof `make scan_exception`.
 
 The 1 GHz grade is the same design closed at a 1.000 ns period, with port budgets of 0.9375 times the
-937.5 MHz grade's (Kahala-RPS plan, section Speed grades). Release 1.2's layouts timed at the new period
-missed setup by 23.6 ps flat, in 43 endpoints of the top, most behind hold cells that the ECO had placed at
-937.5 MHz (run SV1). Built from its RTL at its own period, with the partition budgets split again, the
-grade closed without an RTL change (runs G1A and G1B): flat setup +31.5 ps at SS and hold +10.2 ps at FF,
-skew 47.8 and 35.7 ps. Its targets are in their own table below.
+937.5 MHz grade's (Kahala-RPS plan, section Speed grades), built from the same RTL, outline and
+floorplan at its own period.
 
-Release 1.3 is commit 06e23b8, tagged `v1.3`, and holds both grades. The 937.5 MHz grade's commands are
-as before: `make signoff SIGNOFF_OPTIONS=--release` on a clean checkout (run MS5, commit c561e71, 88
-minutes at 8 threads) rebuilt its final DEFs byte for byte as release 1.2's, read SIGNOFF PASS with the
-release bars at both levels (runs S17 and S18) and passed every project check with 1.2's figures.
-`make signoff GRADE=1ghz` on a clean checkout of commit bbd64ef, whose layout inputs are those of c561e71
-(run MS6), read SIGNOFF PASS at both levels of the 1 GHz grade (runs S19 and S20), every project check
-passed, and `--release` passed on its build (runs RL7 and RL8). `make handoff` read every view of both
-grades back at the sign-off's figures (runs H6 and H7). `signoff/pending` is empty. 1.2's own commit, tag
-`v1.2`, still builds its released final DEFs byte for byte (run R15). Releases 1.0, 1.1 and 1.2 are
-tagged `v1.0`, `v1.1` and `v1.2`.
+## Release 1.4
 
-## Targets, 937.5 MHz grade
+The change is signed off at both grades. `make signoff` on clean checkouts of commit 5d7209a read
+SIGNOFF PASS at both levels of the changed design and passed every project check: run MS11 at 937.5
+MHz (S31, S32) and run MS12 at 1 GHz (S29, S30). `make handoff ECO=1` read every view of both grades back
+at the sign-off's figures (runs H8 and H9). The release runs with `--release` are in progress: the
+937.5 MHz partition passed (run RL9). `signoff/pending` is empty.
 
-Figures name the run in `runs/` and the commit they come from. Runs S15 and S16 are the sign-off runs of
-MS4, and T14, SX4 and BT14 its flat timing, scan exception proof and budget split, all on commit 8e0aaee.
-Release 1.3's run MS5 (commit c561e71) rebuilt these layouts byte for byte and repeated every figure
-(runs S17, S18, T15, SX5 and BT15).
+`make signoff` on a clean checkout rebuilds each grade's base from `rtl/`, applies the change from `eco/`
+in metal only, and signs off the changed design with every project check; `make signoff BASE=1` signs
+off the base alone. Records of the runs are in `runs/rl9-release.rst` and, for the base and the change's
+own stage, in `runs/sp2-spare-flop-clock.rst`.
+
+- The base is commit 85cbe2e, signed off at both grades on clean clones (below).
+- At both grades the change took spare cells of the partition only, and the top kept its base layout:
+  its changed DEF is the base's byte for byte. Both levels pass the project's metal-only check.
+- The sign-off's frozen check runs on the partition. The top's changed configurations carry no
+  `[frozen]` section, because the sign-off refuses a start that is the final layout itself (run S28);
+  the project's metal-only check of the top compares the two layouts instead.
+
+## Targets, 937.5 MHz grade, release 1.4
+
+Figures of the changed design. Runs S31 and S32 are the sign-off runs of `make signoff` on a clean
+checkout (run MS11, commit 5d7209a), and T20, SX8 and BT20 its flat timing, scan exception proof and
+budget split, on the same commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | partition +50.4 ps, top +25.9 ps, both levels flat +10.0 ps | S15, S16, T14 |
-| hold at FF, 10 ps uncertainty | slack >= 0 | partition +10.3 ps, top +10.2 ps, flat +10.2 ps | S15, S16, T14 |
-| insertion delay, clock port to every flop and SRAM | <= 600 ps at SS | 445.1 ps at SS (310.7 ps at FF) | T14 |
-| skew across both levels | <= 100 ps | 63.0 ps at SS and 44.9 ps at FF under one derate (113.7 and 79.7 ps from the latest late to the earliest early arrival) | T14 |
-| clock plan's shares | trunk 335 ps; spreads 70 and 50 ps, middles within 20 ps | trunk 294.1 ps; partitions 63.0 and 37.0 ps, top 36.7 and 28.3 ps, middles 8.4 and 12.3 ps apart (SS and FF) | T14 |
-| partition budgets | both sides met at every position | every side of every group in both modes at SS and FF; least +18.7 ps (inside hold of the scan inputs at FF), +21.0 ps outside (setup of the scan outputs at SS) and +23.2 ps outside hold (scan inputs at FF) | BT14 |
-| lookup latency, every bank | <= 11 cycles, equal | 9 cycles on every bank and port (`doc/latency.rst`) | L2, 8ed72e4 |
-| lookups per cycle, groups spread | >= 3.9 | 3.95 | S16 |
-| lookups per cycle, one bank | >= 0.9 | 0.992 | S16 |
-| SLVT share of cells | <= 35% | partition 5.0%, top 13.5% | MS4 |
-| partition outline | about 3:2 at 53% | 76.68 x 114.48 um, 1.49 at 53.7%; die area 8,778.3 um2 against 8,500 to 9,250 | S15; F3, 03728b1 |
-| partition pins | all on the spine-facing edge | 171 of 171 on the east edge | MS4 floorplan check |
-| plain channels between partitions | <= 12 um | 11.856 um | MS4 floorplan check |
-| routing layers | M1-M6 partition; M1-M7 top, M8/M9 power | as required | S15; S16 |
-| static IR drop per rail | <= 3%: 1% partition, 2% top | partition 0.56% and 0.56%, top 1.14% and 1.46%, sum 1.69% and 2.03% | S15; S16; MS4 |
-| DRC, router and LVS | no class beyond a stock block's | 0 router violations, DRC and LVS clean at both levels | S15; S16 |
-| scan | full scan, 18 chains | 18 chains shift their length and polarity | MS4 |
-| no control output unknown after reset | four-state run | passes | MS4 |
-| mutants caught | 26 of 30, 14 of 20 control | top 29 and 19, partition 28 and 18 | S16; S15 |
-| coverage, lines and branches | 90% | top 100% and 98.5%, partition 100% and 97.7% | S16; S15 |
-| cells | 22,000 per partition, 16,000 top (estimates) | 10,537 and 22,530 synthesized; 12,461 and 35,047 after the ECO | S15; S16 |
-| power on the workload, TT | (estimate 310 mW) | partition 55.2 mW, block 452.5 mW | S15; S16 |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | partition +37.3 ps, top +53.3 ps, both levels flat +41.9 ps | S31, S32, T20 |
+| hold at FF, 10 ps uncertainty | slack >= 0 | partition +10.3 ps, top +10.0 ps, flat +10.0 ps | S31, S32, T20 |
+| insertion delay, clock port to every flop and SRAM | <= 600 ps at SS | 444.1 ps at SS | T20 |
+| skew across both levels | <= 100 ps | 53.7 ps at SS and 38.9 ps at FF under one derate | T20 |
+| clock plan's shares | trunk 335 ps; spreads 70 and 50 ps, middles within 20 ps | trunk 311.5 ps; partitions 35.5 and 24.5 ps, top 42.5 and 29.8 ps, middles 14.7 and 11.7 ps apart (SS and FF) | T20 |
+| port budgets of the top | lookup 425 ps, marker, ack and mode 535 ps, fabric load 585 ps | met in the sign-off's port timing | S32 |
+| partition budgets | both sides met at every position | every side of every group in both modes at SS and FF; least +35.5 ps inside setup (`ack_*` inputs at SS), +36.8 ps outside setup (scan outputs at SS), +18.9 ps inside hold and +13.2 ps outside hold (scan inputs at FF) | BT20 |
+| lookup latency, every bank | <= 11 cycles, equal | 9 cycles on every bank and port | S32; MS11 latency table |
+| lookups per cycle, groups spread | >= 3.9 | 3.95 | S32 |
+| lookups per cycle, one bank | >= 0.9 | 0.992 | S32 |
+| SLVT share of cells | <= 35% | partition 4.8%, top 19.1% | MS11 |
+| partition outline | about 3:2 at 53% | 76.68 x 114.48 um, 1.49; die area 8,778.3 um2 against 8,500 to 9,250 | S31; MS11 floorplan check |
+| partition pins and channels | on the spine-facing edge; channels <= 12 um | 171 of 171 on the east edge; 11.86 um | MS11 floorplan check |
+| routing layers | M1-M6 partition; M1-M7 top, M8/M9 power | as required | S31; S32 |
+| scan and reset | full scan, 18 chains; no control output unknown after reset | 18 chains shift their length and polarity; the four-state runs pass | MS11 |
+| static IR drop per rail | <= 3%: 1% partition, 2% top | partition 0.56% and 0.56%, top 1.14% and 1.46%, sum 1.70% and 2.03% | S31; S32; MS11 |
+| DRC, router and LVS | no class beyond a stock block's | 0 router violations, DRC and LVS clean at both levels | S31; S32 |
+| mutants caught | 26 of 30, 14 of 20 control; no rate below release 1.3's | top 29 and 19, partition 28 and 18, as in release 1.3 | S32; S31 |
+| coverage, lines and branches | 90% | top 100% and 98.5%, partition 100% and 97.7% | S32; S31 |
+| cells | 22,000 per partition, 16,000 top (estimates) | 10,544 and 22,560 synthesized; 13,099 and 36,221 placed | S31; S32 |
+| power on the workload, TT | (estimate 310 mW) | partition 55.2 mW, block 454.0 mW | S31; S32 |
+| spare cells, partition | a cluster within reach of every register | 26 clusters, 468 cells, reach 15.6 um (limit 20 um); 31 used, 411 left | MS11 spare check |
+| spare cells, top | a cluster within reach of every register | 60 clusters, 720 cells, reach 29.4 um (limit 40 um); 0 used, 660 left | MS11 spare check |
+| utilization with / without spares | outline goal holds | partition 55.67% / 55.04%, top 66.77% / 66.70% | MS11 spare check |
+| change in metal only | no cell added, removed, moved or swapped; base layers unchanged | both levels: 0 cells added, removed, moved or of another master, 17 base layers equal | MS11 metal-only check |
+| change proved against the changed RTL | equivalence | 1,055 of 1,055 compare points; the sign-off's proof passed | MS11; S31 |
+| change: nets, wire | (recorded) | 61 nets, 902.5 um of wire added; least setup slack through a changed net +100.1 ps | ME3, 85cbe2e |
+| hand-off views | read back at the sign-off's figures | every level, mode and corner within 0.0 ps of S31 and S32 (tolerance 2.0 ps) | H9 |
+
+## Targets, 1 GHz grade, release 1.4
+
+The grade's limits are the 937.5 MHz grade's with a 1.000 ns period, port budgets of 0.9375 times theirs
+and the macro power scaled with the clock. Runs S29 and S30 are the sign-off runs of `make signoff
+GRADE=1ghz` on a clean checkout (run MS12, commit 5d7209a), and T19, SX7 and BT19 its flat timing, scan
+exception proof and budget split, on the same commit.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | partition +18.3 ps, top +24.5 ps, both levels flat +13.6 ps | S29, S30, T19 |
+| hold at FF, 10 ps uncertainty | slack >= 0 | partition +10.0 ps, top +10.1 ps, flat +10.1 ps | S29, S30, T19 |
+| insertion delay, clock port to every flop and SRAM | <= 600 ps at SS | 446.0 ps at SS | T19 |
+| skew across both levels | <= 100 ps | 54.4 ps at SS and 39.4 ps at FF under one derate | T19 |
+| clock plan's shares | trunk 335 ps; spreads 70 and 50 ps, middles within 20 ps | trunk 298.2 ps; partitions 51.8 and 31.0 ps, top 44.8 and 29.9 ps, middles 6.1 and 8.9 ps apart (SS and FF) | T19 |
+| port budgets of the top | lookup 399 ps, marker, ack and mode 502 ps, fabric load 549 ps | met in the sign-off's port timing | S30 |
+| partition budgets | both sides met at every position | every side of every group in both modes at SS and FF; least +15.2 ps inside setup (scan outputs at SS), +69.9 ps outside setup (scan outputs at SS), +14.8 ps inside hold and +13.5 ps outside hold (scan inputs at FF) | BT19 |
+| lookup latency, every bank | <= 11 cycles, equal | 9 cycles on every bank and port | S30; MS12 latency table |
+| lookups per cycle, groups spread | >= 3.9 | 3.95 | S30 |
+| lookups per cycle, one bank | >= 0.9 | 0.992 | S30 |
+| SLVT share of cells | <= 35% | partition 3.8%, top 14.2% | MS12 |
+| partition outline | about 3:2 at 53% | 76.68 x 114.48 um, 1.49; die area 8,778.3 um2 | S29; MS12 floorplan check |
+| partition pins and channels | on the spine-facing edge; channels <= 12 um | 171 of 171 on the east edge; 11.86 um | MS12 floorplan check |
+| routing layers | M1-M6 partition; M1-M7 top, M8/M9 power | as required | S29; S30 |
+| scan and reset | 18 chains shift; no control output unknown after reset | both pass | MS12 |
+| static IR drop per rail, with 4.27, 3.2 and 1.07 mW macros | <= 3%: 1% partition, 2% top | partition 0.59% and 0.60%, top 1.21% and 1.56%, sum 1.80% and 2.16% | S29; S30; MS12 |
+| DRC, router and LVS | no class beyond a stock block's | 0 router violations, DRC and LVS clean at both levels | S29; S30 |
+| mutants caught | 26 of 30, 14 of 20 control; no rate below release 1.3's | top 29 and 19, partition 28 and 18, as in release 1.3 | S30; S29 |
+| coverage, lines and branches | 90% | top 100% and 98.5%, partition 100% and 97.7% | S30; S29 |
+| cells | 22,000 per partition, 16,000 top (estimates) | 10,578 and 22,549 synthesized; 12,757 and 36,294 placed | S29; S30 |
+| power on the workload, TT | (estimate 310 mW) | partition 58.8 mW, block 482.9 mW | S29; S30 |
+| spare cells, partition | a cluster within reach of every register | 23 clusters, 414 cells, reach 15.3 um (limit 20 um); 30 used, 361 left | MS12 spare check |
+| spare cells, top | a cluster within reach of every register | 60 clusters, 720 cells, reach 27.3 um (limit 40 um); 0 used, 660 left | MS12 spare check |
+| utilization with / without spares | outline goal holds | partition 55.32% / 54.76%, top 66.76% / 66.69% | MS12 spare check |
+| change in metal only | no cell added, removed, moved or swapped; base layers unchanged | both levels: 0 cells added, removed, moved or of another master, 17 base layers equal | MS12 metal-only check |
+| change proved against the changed RTL | equivalence | 1,055 of 1,055 compare points; the sign-off's proof passed | MS12; S29 |
+| change: nets, wire | (recorded) | 60 nets, 665.1 um of wire added; least setup slack through a changed net +46.6 ps | ME4, 85cbe2e |
+| hand-off views | read back at the sign-off's figures | every level, mode and corner within 0.0 ps of S29 and S30 (tolerance 2.0 ps) | H8 |
+
+## The base of release 1.4
+
+The base is commit 85cbe2e: release 1.3's design with spare cells at both levels, before the change.
+Both grades were signed off on clean clones with `make signoff BASE=1`.
+
+| figure | 937.5 MHz | 1 GHz | runs, commit |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS at both levels: partition setup +38.6 ps, hold +10.3 ps; top +53.3 ps, +10.0 ps; every own check passed | SIGNOFF PASS at both levels: partition setup +16.7 ps, hold +9.8 ps; top +24.5 ps, +10.1 ps; every own check passed | S23, S24, MS8, 85cbe2e; S25, S26, MS9, 500abee (85cbe2e's flow) |
+| flat timing at SS: setup, partitions' and top's own spread | +42.0 ps, 35.5 ps, 42.5 ps | +13.6 ps, 51.8 ps, 44.8 ps | SP4; SP3; 85cbe2e |
+| budget split | every side met | every side met | SP4; SP3; 85cbe2e |
+| partition spares: clusters, cells, reach (limit 20 um) | 26, 468, 15.6 um | 23, 414, 15.3 um | SP4; SP3; 85cbe2e |
+| top spares: clusters, cells, reach (limit 40 um) | 60, 720, 29.4 um | 60, 720, 27.3 um | SP4; SP3; 85cbe2e |
+| partition utilization with / without spares | 55.67% / 55.04% | 55.32% / 54.76% | SP4; SP3; 85cbe2e |
+| final DEFs, partition and top (md5) | bfc96dcf, ac2841e5 | 3b850115, 9ae84e8c | MS8; MS9 |
+
+![The changed partition, with the nets of the change in red](doc/images/rps_bank_eco_nets.png)
+
+Release 1.3 is commit 06e23b8, tagged `v1.3`; its targets are in `runs/rl7-release.rst`, and its commit
+still builds its final DEFs byte for byte (run R16). Releases 1.0 to 1.2 are tagged `v1.0`, `v1.1` and
+`v1.2`.
 
 The partition is half its planned size because its logic came out smaller than estimated with the
 largest in-flight table the record memory allows (32 entries); nothing was added to reach a size.
 Figures that rest on the SRAMs' typical-only views are estimates.
-
-## Targets, 1 GHz grade
-
-The grade's limits are the 937.5 MHz grade's with a 1.000 ns period, port budgets of 0.9375 times theirs
-and the macro power scaled with the clock. Runs S19 and S20 are the sign-off runs of `make signoff
-GRADE=1ghz` (run MS6, commit bbd64ef), T16, SX6 and BT16 its flat timing, scan exception proof and budget
-split, and RL7 and RL8 the release runs on its build.
-
-| target | specification | measured | run |
-|---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | partition +15.5 ps, top +47.2 ps, both levels flat +31.5 ps | S19, S20, T16 |
-| hold at FF, 10 ps uncertainty | slack >= 0 | partition +10.6 ps, top +10.2 ps, flat +10.2 ps | S19, S20, T16 |
-| insertion delay, clock port to every flop and SRAM | <= 600 ps at SS | 439.6 ps at SS | T16 |
-| skew across both levels | <= 100 ps | 47.8 ps at SS and 35.7 ps at FF under one derate | T16 |
-| clock plan's shares | trunk 335 ps; spreads 70 and 50 ps, middles within 20 ps | trunk 300.7 ps; partitions 42.6 and 31.5 ps, top 38.1 and 25.6 ps, middles 7.4 and 7.2 ps apart (SS and FF) | T16 |
-| port budgets of the top | lookup 399 ps, marker, ack and mode 502 ps, fabric load 549 ps | met in the sign-off's port timing | S20 |
-| partition budgets | both sides met at every position | every side of every group in both modes at SS and FF; least +13.6 ps inside setup (marker outputs at SS), +33.9 ps outside setup (mode outputs at SS), +16.7 ps inside hold (scan inputs at FF) and +13.1 ps outside hold (response outputs at FF) | BT16 |
-| lookup latency, every bank | <= 11 cycles, equal | 9 cycles on every bank and port | S20 |
-| lookups per cycle, groups spread | >= 3.9 | 3.95 | S20 |
-| lookups per cycle, one bank | >= 0.9 | 0.992 | S20 |
-| SLVT share of cells | <= 35% | partition 4.2%, top 12.4% | MS6 |
-| partition outline | about 3:2 at 53% | 76.68 x 114.48 um, 1.49 at 53.7% (the 937.5 MHz grade's) | S19 |
-| partition pins and channels | on the spine-facing edge; channels <= 12 um | 171 of 171 on the east edge; 11.856 um | MS6 floorplan check |
-| routing layers | M1-M6 partition; M1-M7 top, M8/M9 power | as required | S19; S20 |
-| scan and reset | 18 chains shift; no control output unknown after reset | both pass | MS6 |
-| static IR drop per rail, with 4.27, 3.2 and 1.07 mW macros | <= 3%: 1% partition, 2% top | partition 0.59% and 0.60%, top 1.22% and 1.57%, sum 1.81% and 2.17% | S19; S20; MS6 |
-| DRC, router and LVS | no class beyond a stock block's | 0 router violations, DRC and LVS clean at both levels | S19; S20 |
-| mutants caught | 26 of 30, 14 of 20 control | top 29 and 19, partition 28 and 18 (the same RTL and bench) | S20; S19 |
-| coverage, lines and branches | 90% | top 100% and 98.5%, partition 100% and 97.7% | S20; S19 |
-| cells | 22,000 per partition, 16,000 top (estimates) | 10,595 and 22,574 synthesized; 12,446 and 35,204 after the ECO | S19; S20 |
-| power on the workload, TT | (estimate 310 mW) | partition 59.1 mW, block 484.5 mW (937.5 MHz grade: 55.2 and 452.5 mW) | S19; S20 |
-
-The 1 GHz grade needed no RTL change, and its constraints differ from the 937.5 MHz grade's only in the
-period, the port budgets and the partition's setup budgets. The figures rest on the same typical-only
-SRAM views and are estimates where they touch the SRAMs.
-
-## Release 1.4, in progress
-
-Release 1.4 adds spare cells to both levels and clears the dropped-acknowledgment count on a group read
-of field 3 (interface specification, section Dropped acknowledgments) as a change in metal only. It is
-not signed off yet. Runs are in `runs/sp1-spare-cells.rst` and `runs/sp2-spare-flop-clock.rst`.
-
-The base is commit 85cbe2e. The spare flops no longer shape either level's clock tree, and the budget
-split reads the top's port delays as the sign-off does. Two partition shares of the 937.5 MHz grade moved
-(scan outputs 865 ps, `ack_ready` 845 ps). The figures of the base and the change:
-
-| figure | 937.5 MHz | 1 GHz | runs, commit |
-|---|---|---|---|
-| partition spares: clusters, cells, reach (limit 20 um) | 26, 468, 15.6 um | 23, 414, 15.3 um | SP4; SP3; 85cbe2e |
-| top spares: clusters, cells, reach (limit 40 um) | 60, 720, 29.4 um | 60, 720, 27.3 um | SP4; SP3; 85cbe2e |
-| partition utilization with / without spares | 55.67% / 55.04% | 55.32% / 54.76% | SP4; SP3; 85cbe2e |
-| base, flat timing at SS: setup, partitions' and top's own spread | +42.0 ps, 35.5 ps, 42.5 ps | +13.6 ps, 51.8 ps, 44.8 ps | SP4; SP3; 85cbe2e |
-| base, budget split | every side met | every side met | SP4; SP3; 85cbe2e |
-| base sign-off, `make signoff BASE=1` on a clean clone | SIGNOFF PASS at both levels: partition setup +38.6 ps, hold +10.3 ps; top +53.3 ps, +10.0 ps; every own check passed | SIGNOFF PASS at both levels: partition setup +16.7 ps, hold +9.8 ps; top +24.5 ps, +10.1 ps; every own check passed | S23, S24, MS8, 85cbe2e; S25, S26, MS9, 500abee (85cbe2e's flow) |
-| change: partition spares used, left | 31, 411 | 30, 361 | ME3; ME4; 85cbe2e |
-| change: nets, wire added, WNS base to change | 61, 902.5 um, 36.1 to 36.1 ps | 60, 665.1 um, 16.7 to 16.7 ps | ME3; ME4; 85cbe2e |
-| change: top spares used, left | 0, 660 | 0, 660 | ME3; ME4; 85cbe2e |
-| change: own proof against the changed RTL | 1,055 of 1,055 points | 1,055 of 1,055 points | ME3; ME4; 85cbe2e |
-| change: metal-only check, both levels | passed | passed | MO2, 85cbe2e |
-| change: flat timing and budget split | every figure met | every figure met | T17, BT17; T18, BT18; 85cbe2e |
-
-The top keeps its base layout at both grades: its changed DEF is the base's byte for byte. The changed
-partition at 937.5 MHz read SIGNOFF PASS (S27: setup +37.3 ps, hold +10.3 ps) in a `make signoff` on a
-clean clone of 814a2c0 that was stopped during the top's run (MS10). The change has not had a whole
-sign-off run at either grade, the hand-off was not read back, and no release was tagged. `make signoff`
-builds each grade's base from `rtl/`, applies the change from `eco/` and signs off the change; `make
-signoff BASE=1` signs off the base.
-
-![The changed partition, with the nets of the change in red](doc/images/rps_bank_eco_nets.png)
 
 ## Building
 
@@ -165,13 +163,20 @@ equivalence tools named in `tools/README.rst`, Verilator, OpenROAD, KLayout and 
 
 ```
 make ci                          # the test command: what CI runs
-make signoff SIGNOFF_RUN=MS5     # both levels to GDS, the sign-off command on each, the project's checks;
-                                 # SIGNOFF_RUN names the run in its budget table
+make signoff SIGNOFF_RUN=MS11    # each level's base to GDS, the change in metal only, the sign-off command on
+                                 # each changed level and the project's checks; SIGNOFF_RUN names the run
+                                 # in its budget table
+make signoff BASE=1              # the same for the base alone, without the change
 make signoff GRADE=1ghz          # the same for the 1 GHz grade; GRADE=1ghz works on every target below
 make gds abstract BLOCK=rps_bank # the partition to GDS, its LEF and timing views for the top, and the
                                  # fast view with its input hold budgets for the top's ECO
 make gds BLOCK=rps_top
-make handoff                     # GDS, LEF, Liberty, netlist, SPEF and SDC of each level, in build/LEVEL/handoff,
+make gds BLOCK=rps_bank ECO=1    # the change in metal only on the partition's routed base; ECO=1 selects the
+                                 # change's builds for the targets below
+make check_spares BLOCK=rps_bank # the spare clusters, their mix, tie-offs and reach, and the spares a change used
+make check_metal_only ECO=1 BLOCK=rps_bank  # base against change: cells, masters, places, pins, GDS below M1
+make check_metal_only_bad ECO=1 BLOCK=rps_bank  # the same on a moved cell and a swapped master: must fail
+make handoff ECO=1               # GDS, LEF, Liberty, netlist, SPEF and SDC of each level, in build/LEVEL/handoff,
                                  # read back against the sign-off reports
 make flat_timing                 # both levels flat, each mode at SS and FF, with skew and the clock shares
 make budget_table                # doc/budgets.rst: each side of every partition pin against its budget
@@ -249,6 +254,10 @@ early constraint checks. Only `SIGNOFF PASS` from `signoff run signoff/NAME.toml
   reference model picks the wrong one of two destination sets with the same count for a migration. The
   sign-off's bench passes the same seed, because it draws another sequence from it. The model is not
   mended in release 1.4 (design review, row R53).
+- The sign-off's frozen check does not run at the top of the change: the top's changed DEF is its
+  base's byte for byte, and the check refuses a start that is the final layout itself (run S28). The
+  project's metal-only check compares the top's base and change in every `make signoff`, and the
+  partition, which holds the change, keeps the sign-off's frozen check.
 - The SRAM figures rest on typical-only views and are estimates.
 - The sign-off's proof of the partition against the RTL leaves 43 of its 9,137 compare points to random
   cycles (runs S1 and S6): bits 44:40 of a group's fanout in `u_lookup.last_word` and in the state
