@@ -153,6 +153,7 @@ S31    rps_bank    5d7209a    sign-off     +37.3     0          +10.3 (FF)   0  
 S32    rps_top     5d7209a    sign-off     +53.3     0          +10.0 (FF)   0         0      937.5 MHz change: SIGNOFF PASS, recorded (MS11)
 MS11   both        5d7209a    sign-off     +37.3     0          +10.0 (FF)   0         0      make signoff, change: every step passed, 104 min
 H9     both        5d7209a    hand-off     +53.3     0          +10.0 (FF)   n/a       n/a    937.5 MHz change: views read back, S31 and S32
+RL9    rps_bank    5d7209a    release      +37.3     0          +10.3 (FF)   0         0      937.5 MHz change: SIGNOFF PASS with --release
 =====  ==========  =========  ===========  ========  =========  ===========  ========  =====  ============================
 
 Function runs

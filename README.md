@@ -37,9 +37,10 @@ floorplan at its own period.
 
 ## Release 1.4
 
-The change is signed off at both grades. `make signoff` on clean checkouts of commit 5d7209a read
-SIGNOFF PASS at both levels of the changed design and passed every project check: run MS11 at 937.5
-MHz (S31, S32) and run MS12 at 1 GHz (S29, S30). `make handoff ECO=1` read every view of both grades back
+The change is signed off at both grades. `make signoff` on clean checkouts read SIGNOFF PASS at both
+levels of the changed design and passed every project check: run MS11 at 937.5 MHz (S31, S32, commit
+5d7209a) and run MS12 at 1 GHz (S29, S30; a checkout of 31e4538 moved on to 5d7209a, which changes only
+the top's sign-off configurations, before the top's run). `make handoff ECO=1` read every view of both grades back
 at the sign-off's figures (runs H8 and H9). The release runs with `--release` are in progress: the
 937.5 MHz partition passed (run RL9). `signoff/pending` is empty.
 
@@ -96,7 +97,7 @@ budget split, on the same commit.
 
 The grade's limits are the 937.5 MHz grade's with a 1.000 ns period, port budgets of 0.9375 times theirs
 and the macro power scaled with the clock. Runs S29 and S30 are the sign-off runs of `make signoff
-GRADE=1ghz` on a clean checkout (run MS12, commit 5d7209a), and T19, SX7 and BT19 its flat timing, scan
+GRADE=1ghz` on a clean checkout (run MS12, commit 5d7209a's layouts and configurations), and T19, SX7 and BT19 its flat timing, scan
 exception proof and budget split, on the same commit.
 
 | target | specification | measured | run |
