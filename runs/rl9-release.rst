@@ -214,3 +214,29 @@ less than 0.05 ps apart::
     PASS rps_top shift setup SS: +3619.5 ps read back, +3619.5 ps at sign-off, +0.0 ps apart (tolerance 2.0 ps)
     PASS rps_top shift hold FF: +10.0 ps read back, +10.0 ps at sign-off, +0.0 ps apart (tolerance 2.0 ps)
     handoff: every read-back passed
+
+Release runs (RL9, RL10)
+------------------------
+
+On MS11's build, after its make had ended, ``signoff run
+signoff/rps_bank_eco.toml -j 8 --release`` (25 minutes) and ``signoff run
+signoff/rps_top_eco.toml -j 8 --release`` (50 minutes) each wrote into a
+folder of their own. Both read SIGNOFF PASS with the release bars; the
+record check compared their figures with S31's and S32's rows::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rps_bank_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rps_top_eco: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+On MS12's build, ``signoff run signoff/rps_bank_1ghz_eco.toml -j 8
+--release`` (RL11, 25 minutes) read SIGNOFF PASS, its record compared with
+S29's rows::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS rps_bank_1ghz_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The 1 GHz top's release run (``signoff/rps_top_1ghz_eco.toml``) was not
+started, because it would have ended after this working session's last
+landing point. Without it the release is not complete, and no ``v1.4`` tag
+was set.
