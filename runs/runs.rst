@@ -296,34 +296,34 @@ Records
 -------
 
 Each run that decided something has a short record beside this table: "First placement of both levels"
-(P1 to P3), "First bench runs on the whole design" (B1 and B2), "First mutant run" (M1 to M3), "Survivor
-tests and the register broadcast case" (M4, M5, B3 and B4), "First whole sign-off run of the partition"
-(S1 and S2), "First routing of the top" (R1 and T1), "First whole sign-off run of the top" (S3),
-"Partition signed off" (S4), "Second routing of the top" (R2 and T2), "Second whole sign-off run of the
-top" (S5 to S8), "A 3:2 partition outline with three macro columns" (F2), "ECO on the routed database"
-(EC1 and EC2), "Hand-off views read back" (H1 to H3), "The partition at its 3:2 outline" (F3), "Third
-routing of the top" (R3, EC3 and T5), "Survivor tests and the register broadcast case" (M4, M5, B3 to
-B5), "Signed off on a clean checkout" (S9 to S12, MS2), "Release 1.0" (RL1 and RL2), "Equivalence of the
-partition with its RTL" (EQ1 to EQ3), "Partition budgets that both sides meet" (BT4 to BT10, SX1, SX2,
-R4, R6, R8, TS4, TS5, T8 and T9), "Hold repair at the north end" (N1 and N2) and "Survivor tests at both
-levels" (M6 and B6). The runs of ``make signoff`` on release 1.1's layouts (MS3, S13, S14, T10, BT11 and
-SX3) and the release runs on it (RL3, RL4 and H4) are in "Release 1.1". Skew at both corners on those
-layouts (T11) is in "Skew judged at both corners", the clock of release 1.2 (R10 to R12, T12 and T13) in
-"A clock balanced at both corners", and the top's hold repair against the budget views (BT12 and BT13)
-in "Hold repair held to the partition budgets". The runs of ``make signoff`` on release 1.2's layouts
-(MS4, S15, S16, T14, SX4) and the release runs on it (RL5, RL6, H5, BT14 and R13) are in "Release 1.2".
-Release 1.2's layouts timed at 1 GHz (SV1), with the 1 GHz grade's budget split, are in "Release 1.2
-timed at 1 GHz", the grade's first builds (G1A and G1B) in "The 1 GHz grade built at its own period",
-and the budget view's check on a bad input (BV1) in "Budget view on a bad input". The runs of ``make
-signoff`` for both grades of release 1.3 (MS5, S17, S18, T15, SX5, BT15, MS6, S19, S20, T16, SX6 and
-BT16), the release runs (RL7 and RL8), the hand-offs (H6 and H7) and release 1.2 rebuilt from its tag
-(R15) are in "Release 1.3". The spare cells, the base's sign-off at 937.5 MHz and the clear-on-read
-change in metal only (SP1, MS7, S21, S22, ME1, ME2, MO1, M7, TR1 and R16) are in "Spare cells and
-clear-on-read in metal only", and the spare flops' clock, the budget split's reading, the rebuilt base
-and the change on it (TR2, SP2 to SP4, ME3, ME4, MO2, T17, T18, BT17, BT18, PF1, PF2, MS8, S23, S24,
-MS9, S25, S26, MS10, S27, SD1, CI2, CI3 and RF1) in "Spare flops off the clock trees, and the budget
-split read as the sign-off reads". The change's sign-off (S28, MS11, S31, S32, T20, SX8, BT20, H9, RL9,
-RL10, MS12, S29, S30, T19, SX7, BT19, H8 and RL11) is in "Release 1.4: the change signed off".
+(P1 to P3), "First bench runs on the whole design" (B1 and B2), "First mutant run" (M1 to M3), "First
+whole sign-off run of the partition" (S1 and S2), "First routing of the top" (R1 and T1), "First whole
+sign-off run of the top" (S3), "Partition signed off" (S4), "Second routing of the top" (R2 and T2),
+"Second whole sign-off run of the top" (S5 to S8), "A 3:2 partition outline with three macro columns"
+(F2), "ECO on the routed database" (EC1 and EC2), "Hand-off views read back" (H1 to H3), "The partition
+at its 3:2 outline" (F3), "Third routing of the top" (R3, EC3 and T5), "Survivor tests and the register
+broadcast case" (M4, M5, B3 to B5), "Signed off on a clean checkout" (S9 to S12, MS2), "Release 1.0"
+(RL1 and RL2), "Equivalence of the partition with its RTL" (EQ1 to EQ3), "Partition budgets that both
+sides meet" (BT4 to BT10, SX1, SX2, R4, R6, R8, TS4, TS5, T8 and T9), "Hold repair at the north end" (N1
+and N2) and "Survivor tests at both levels" (M6 and B6). The runs of ``make signoff`` on release 1.1's
+layouts (MS3, S13, S14, T10, BT11 and SX3) and the release runs on it (RL3, RL4 and H4) are in "Release
+1.1". Skew at both corners on those layouts (T11) is in "Skew judged at both corners", the clock of
+release 1.2 (R10 to R12, T12 and T13) in "A clock balanced at both corners", and the top's hold repair
+against the budget views (BT12 and BT13) in "Hold repair held to the partition budgets". The runs of
+``make signoff`` on release 1.2's layouts (MS4, S15, S16, T14, SX4) and the release runs on it (RL5,
+RL6, H5, BT14 and R13) are in "Release 1.2". Release 1.2's layouts timed at 1 GHz (SV1), with the 1 GHz
+grade's budget split, are in "Release 1.2 timed at 1 GHz", the grade's first builds (G1A and G1B) in
+"The 1 GHz grade built at its own period", and the budget view's check on a bad input (BV1) in "Budget
+view on a bad input". The runs of ``make signoff`` for both grades of release 1.3 (MS5, S17, S18, T15,
+SX5, BT15, MS6, S19, S20, T16, SX6 and BT16), the release runs (RL7 and RL8), the hand-offs (H6 and H7)
+and release 1.2 rebuilt from its tag (R15) are in "Release 1.3". The spare cells, the base's sign-off at
+937.5 MHz and the clear-on-read change in metal only (SP1, MS7, S21, S22, ME1, ME2, MO1, M7, TR1 and
+R16) are in "Spare cells and clear-on-read in metal only", and the spare flops' clock, the budget
+split's reading, the rebuilt base and the change on it (TR2, SP2 to SP4, ME3, ME4, MO2, T17, T18, BT17,
+BT18, PF1, PF2, MS8, S23, S24, MS9, S25, S26, MS10, S27, SD1, CI2, CI3 and RF1) in "Spare flops off the
+clock trees, and the budget split read as the sign-off reads". The change's sign-off (S28, MS11, S31,
+S32, T20, SX8, BT20, H9, RL9, RL10, MS12, S29, S30, T19, SX7, BT19, H8 and RL11) is in "Release 1.4: the
+change signed off".
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
 (runs S2, S4, S6, S7, S8, S11 to S16, S19 to S27 and S29 to S32), not by hand; the record check compares

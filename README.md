@@ -54,9 +54,8 @@ own stage, in `runs/sp2-spare-flop-clock.rst`.
 - The base is commit 85cbe2e, signed off at both grades on clean clones (below).
 - At both grades the change took spare cells of the partition only, and the top kept its base layout:
   its changed DEF is the base's byte for byte. Both levels pass the project's metal-only check.
-- The sign-off's frozen check runs on the partition. The top's changed configurations carry no
-  `[frozen]` section, because the sign-off refuses a start that is the final layout itself (run S28);
-  the project's metal-only check of the top compares the two layouts instead.
+- The sign-off's frozen check runs on the partition only; why the top has none is under Known misses
+  and limits.
 
 ## Targets, 937.5 MHz grade, release 1.4
 
@@ -99,8 +98,8 @@ budget split, on the same commit.
 
 The grade's limits are the 937.5 MHz grade's with a 1.000 ns period, port budgets of 0.9375 times theirs
 and the macro power scaled with the clock. Runs S29 and S30 are the sign-off runs of `make signoff
-GRADE=1ghz` on a clean checkout (run MS12, commit 5d7209a's layouts and configurations), and T19, SX7 and BT19 its flat timing, scan
-exception proof and budget split, on the same commit.
+GRADE=1ghz` on a clean checkout (run MS12, commit 5d7209a's layouts and configurations), and T19, SX7 and
+BT19 its flat timing, scan exception proof and budget split, on the same commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
