@@ -215,8 +215,8 @@ less than 0.05 ps apart::
     PASS rps_top shift hold FF: +10.0 ps read back, +10.0 ps at sign-off, +0.0 ps apart (tolerance 2.0 ps)
     handoff: every read-back passed
 
-Release runs (RL9, RL10)
-------------------------
+Release runs (RL9 to RL12)
+--------------------------
 
 On MS11's build, after its make had ended, ``signoff run
 signoff/rps_bank_eco.toml -j 8 --release`` (25 minutes) and ``signoff run
@@ -236,7 +236,19 @@ S29's rows::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS rps_bank_1ghz_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
-The 1 GHz top's release run (``signoff/rps_top_1ghz_eco.toml``) was not
-started, because it would have ended after this working session's last
-landing point. Without it the release is not complete, and no ``v1.4`` tag
-was set.
+Later, on the same build, ``signoff run signoff/rps_top_1ghz_eco.toml -j 8
+--release`` (RL12, 56 minutes; the checkout unchanged at c5ca362, whose
+layout flow, constraints and sign-off configurations are 5d7209a's) read
+SIGNOFF PASS, its record compared with S30's rows. Setup +24.5 ps, hold
++10.1 ps, 482.95 mW, as in S30::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS rps_top_1ghz_eco: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Its mutation check kept the same two survivors as RL10 (survivors 18 and
+107; README, section Known misses and limits), and its design rule check ran
+on 240 of the die's 1,197 windows, as RL10's did. With RL12 both levels of
+both grades have passed with ``--release``, and release 1.4 is complete.

@@ -156,6 +156,7 @@ H9     both        5d7209a    hand-off     +53.3     0          +10.0 (FF)   n/a
 RL9    rps_bank    5d7209a    release      +37.3     0          +10.3 (FF)   0         0      937.5 MHz change: SIGNOFF PASS with --release
 RL10   rps_top     5d7209a    release      +53.3     0          +10.0 (FF)   0         0      937.5 MHz change: SIGNOFF PASS with --release
 RL11   rps_bank    5d7209a    release      +18.3     0          +10.0 (FF)   0         0      1 GHz change: SIGNOFF PASS with --release
+RL12   rps_top     5d7209a    release      +24.5     0          +10.1 (FF)   0         0      1 GHz change: SIGNOFF PASS with --release
 =====  ==========  =========  ===========  ========  =========  ===========  ========  =====  ============================
 
 Function runs
@@ -322,8 +323,8 @@ R16) are in "Spare cells and clear-on-read in metal only", and the spare flops' 
 split's reading, the rebuilt base and the change on it (TR2, SP2 to SP4, ME3, ME4, MO2, T17, T18, BT17,
 BT18, PF1, PF2, MS8, S23, S24, MS9, S25, S26, MS10, S27, SD1, CI2, CI3 and RF1) in "Spare flops off the
 clock trees, and the budget split read as the sign-off reads". The change's sign-off (S28, MS11, S31,
-S32, T20, SX8, BT20, H9, RL9, RL10, MS12, S29, S30, T19, SX7, BT19, H8 and RL11) is in "Release 1.4: the
-change signed off".
+S32, T20, SX8, BT20, H9, RL9, RL10, MS12, S29, S30, T19, SX7, BT19, H8, RL11 and RL12) is in "Release
+1.4: the change signed off".
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
 (runs S2, S4, S6, S7, S8, S11 to S16, S19 to S27 and S29 to S32), not by hand; the record check compares

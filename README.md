@@ -41,10 +41,9 @@ The change is signed off at both grades. `make signoff` on clean checkouts read 
 levels of the changed design and passed every project check: run MS11 at 937.5 MHz (S31, S32, commit
 5d7209a) and run MS12 at 1 GHz (S29, S30; a checkout of 31e4538 moved on to 5d7209a, which changes only
 the top's sign-off configurations, before the top's run). `make handoff ECO=1` read every view of both
-grades back at the sign-off's figures (runs H8 and H9). With `--release`, both levels of the 937.5 MHz
-grade read SIGNOFF PASS (runs RL9 and RL10) and the 1 GHz partition passed too (run RL11); the 1 GHz
-top's release run has not been made, so release 1.4 is not complete and not tagged. `signoff/pending` is
-empty.
+grades back at the sign-off's figures (runs H8 and H9). With `--release`, both levels of both grades
+read SIGNOFF PASS: runs RL9 and RL10 at 937.5 MHz, RL11 and RL12 at 1 GHz. Release 1.4 is the commit
+tagged `v1.4`, which records run RL12. `signoff/pending` is empty.
 
 `make signoff` on a clean checkout rebuilds each grade's base from `rtl/`, applies the change from `eco/`
 in metal only, and signs off the changed design with every project check; `make signoff BASE=1` signs
@@ -256,8 +255,6 @@ early constraint checks. Only `SIGNOFF PASS` from `signoff run signoff/NAME.toml
   reference model picks the wrong one of two destination sets with the same count for a migration. The
   sign-off's bench passes the same seed, because it draws another sequence from it. The model is not
   mended in release 1.4 (design review, row R53).
-- Release 1.4 lacks the 1 GHz top's run with `--release`, and so its tag. Every other release run,
-  both grades' whole sign-offs and both hand-offs passed (runs MS11, MS12, RL9 to RL11, H8 and H9).
 - The sign-off's frozen check does not run at the top of the change: the top's changed DEF is its
   base's byte for byte, and the check refuses a start that is the final layout itself (run S28). The
   project's metal-only check compares the top's base and change in every `make signoff`, and the
