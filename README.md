@@ -42,8 +42,8 @@ levels of the changed design and passed every project check: run MS11 at 937.5 M
 5d7209a) and run MS12 at 1 GHz (S29, S30; a checkout of 31e4538 moved on to 5d7209a, which changes only
 the top's sign-off configurations, before the top's run). `make handoff ECO=1` read every view of both
 grades back at the sign-off's figures (runs H8 and H9). With `--release`, both levels of both grades
-read SIGNOFF PASS: runs RL9 and RL10 at 937.5 MHz, RL11 and RL12 at 1 GHz. Release 1.4 is the commit
-tagged `v1.4`, which records run RL12. `signoff/pending` is empty.
+read SIGNOFF PASS: runs RL9 and RL10 at 937.5 MHz, RL11 and RL12 at 1 GHz. Release 1.4 is commit
+263a265, tagged `v1.4`, which records run RL12. `signoff/pending` is empty.
 
 `make signoff` on a clean checkout rebuilds each grade's base from `rtl/`, applies the change from `eco/`
 in metal only, and signs off the changed design with every project check; `make signoff BASE=1` signs
