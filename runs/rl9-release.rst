@@ -219,9 +219,9 @@ Release runs (RL9 to RL12)
 --------------------------
 
 On MS11's build, after its make had ended, ``signoff run
-signoff/rps_bank_eco.toml -j 8 --release`` (25 minutes) and ``signoff run
-signoff/rps_top_eco.toml -j 8 --release`` (50 minutes) each wrote into a
-folder of their own. Both read SIGNOFF PASS with the release bars; the
+signoff/rps_bank_eco.toml -j 8 --release`` (RL9, 25 minutes) and ``signoff
+run signoff/rps_top_eco.toml -j 8 --release`` (RL10, 50 minutes) each wrote
+into a folder of their own. Both read SIGNOFF PASS with the release bars; the
 record check compared their figures with S31's and S32's rows::
 
     PASS  record       18 of 18 items passed, 0 s

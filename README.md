@@ -91,7 +91,7 @@ budget split, on the same commit.
 | change in metal only | no cell added, removed, moved or swapped; base layers unchanged | both levels: 0 cells added, removed, moved or of another master, 17 base layers equal | MS11 metal-only check |
 | change proved against the changed RTL | equivalence | 1,055 of 1,055 compare points; the sign-off's proof passed | MS11; S31 |
 | change: nets, wire | (recorded) | 61 nets, 902.5 um of wire added; least setup slack through a changed net +100.1 ps | ME3, 85cbe2e |
-| hand-off views | read back at the sign-off's figures | every level, mode and corner within 0.0 ps of S31 and S32 (tolerance 2.0 ps) | H9 |
+| hand-off views | read back at the sign-off's figures | every level, mode and corner less than 0.05 ps from S31 and S32 (tolerance 2.0 ps) | H9 |
 
 ## Targets, 1 GHz grade, release 1.4
 
