@@ -150,12 +150,17 @@ Lookup ports: timing and order
   take another request.
 * Responses of one port come out in request order, one per cycle at most,
   as a one-cycle pulse of ``lkP_rsp_valid``. There is no ready.
-* Latency is 9 cycles: a request transferred at edge 0 is answered at edge 9,
-  when its bank takes it in the first cycle in which it could issue and no
+* Latency is 9 cycles with one spine stage (``SPINE_STAGES`` = 1, the
+  default) and 11 with two. A request transferred at edge 0 is answered 9 (or
+  11) edges later when it issues in the first cycle in which it could and no
   older request of the same port is still unanswered. It is the same for
-  every bank, at most 11 cycles with no contention.
+  every bank, and register operations and errors are answered at the same
+  latency as lookups.
 * Under contention the answer comes later, never earlier, and never out of
   order.
+* No port is promised a share of a bank that other ports also use. A port can
+  wait for a bank for as long as port 0 sends register writes, or group
+  writes to that bank.
 * A request issues to its bank from the port's four-entry queue. An entry
   may issue ahead of older entries of its port for other banks, never ahead of
   an older entry for the same bank. Each group's requests are therefore
@@ -163,9 +168,9 @@ Lookup ports: timing and order
 * A register operation is a barrier on port 0: it issues only after every
   older port 0 entry, and no younger port 0 entry issues before it.
 
-The throughput target is four lookups per cycle with groups spread uniformly
-over the banks, and one lookup per cycle to any single bank, less the slots
-that the sweep and state writes take.
+With one spine stage, the throughput target is four lookups per cycle with
+groups spread uniformly over the banks, and one lookup per cycle to any single
+bank, less the slots that the sweep and state writes take.
 
 Answer mode
 -----------
@@ -265,11 +270,14 @@ bits       field
   keep their order on each interface, and a bank's mode change leaves
   ``mode_*`` only after every marker that bank sent before it has left
   ``marker_*``.
+* The order in which a bank sends the messages of different groups is free.
 * ``ack_ready`` is 0 during reset and until every bank has cleared its
   memories. Acknowledgments are steered to the bank that group bits [2:0]
-  select. One acknowledgment is taken per cycle at most, and ``ack_ready``
-  can also fall for a cycle while a bank's record memory is busy with a
-  migration start, or while a bank's acknowledgment buffer is full.
+  select. One acknowledgment is taken per cycle at most. A bank holds its next
+  acknowledgment for a cycle at every sweep visit, whether or not the visit
+  starts a migration, and ``ack_ready`` falls for one cycle or more once the
+  buffers between the pin and that bank are full. Its pattern is otherwise
+  free.
 
 Group state and decision
 ------------------------
@@ -306,8 +314,9 @@ Sweep
 A pointer visits the bank's 512 local groups in order, 0 to 511 and round
 again, one visit every ``2^(WINDOW_LOG2 - 9)`` cycles (8 cycles at the
 shortest window and 2,048 at the longest), so each group is visited once per
-window. A visit reads the group's state and counters, clears the counters,
-and judges the group from the counts read:
+window. The first visit falls due one such interval after the bank's
+initialization flag rises. A visit reads the group's state and counters,
+clears the counters, and judges the group from the counts read:
 
 1. If the forced mode is not none, the wanted mode is the forced mode.
 2. Else, if the fanout is at most ``FANOUT_THRESHOLD``, ingress.
@@ -331,7 +340,8 @@ when it changed.
 
 After a write of ``WINDOW_LOG2``, the next 512 visits only clear counters and
 judge nothing, so that no group is judged on counts from a window of another
-length. Visits are spaced by the new window from the write on.
+length. The visit interval restarts when the write reaches the bank, and
+visits are spaced by the new window from then on.
 
 The bank uses cycles in which no request reaches it for the sweep and for
 state writes, and asks the arbiter for an empty slot (a one-cycle
@@ -341,6 +351,7 @@ slots it asked for, and asks for no more than it needs. For the sweep alone it
 asks for at most one slot in four cycles. Each state write (a group write, a
 sweep write-back, a migration start or a flip) asks for its own slot, so a
 stream of group writes to one bank takes up to half of that bank's slots.
+A visit can come later than it falls due, and how much later is free.
 
 Migration
 ~~~~~~~~~
@@ -351,9 +362,10 @@ parameter from 16 to 32. A migration of group G goes through these steps:
 1. Start (at a sweep visit): an entry is taken for G in the held phase
    with the new mode and the new epoch (current epoch + 1, modulo 16). The
    state word gets pending mode = new mode, marker sequence + 1 (modulo 32),
-   and the hysteresis count cleared. The migration record gets G, the new
-   marker sequence and the outstanding set = G's destination set. From here
-   on, lookups of G are answered hold.
+   the hysteresis count cleared and the candidate as the hysteresis rules
+   leave it (unchanged on a forced start). The migration record gets G, the
+   new marker sequence and the outstanding set = G's destination set. From
+   here on, lookups of G are answered hold.
 2. Marker: the marker is sent only after every answer of G in its old mode has
    come out of its lookup port, in an earlier cycle than the marker's
    transfer. The number of destinations in the marker is the size of the
@@ -462,18 +474,22 @@ Reset
 
 ``rst_n`` is asserted asynchronously by the chip. The top synchronizes it
 through two flip-flops and sends the synchronized reset through the same
-number of register stages to its own logic and to every bank. While reset is
-asserted inside, every register returns to its reset value, every valid
-output is 0, and ``lkP_req_ready`` and ``ack_ready`` are 0, so no port accepts a
-transfer. ``marker_ready`` and ``mode_ready`` are ignored.
+number of register stages to its own logic and to every bank, and each bank
+registers it once more. While reset is asserted inside, every register
+returns to its reset value, every valid output is 0, and ``lkP_req_ready``
+and ``ack_ready`` are 0, so no port accepts a transfer. ``marker_ready`` and
+``mode_ready`` are ignored.
 
 After reset is released, each bank clears its group state and counter
 memories (256 cycles) and then raises its initialization flag. The top raises
 ``lkP_req_ready`` and ``ack_ready`` once the flags of all eight banks have come
-down the spine, 3 cycles after the last bank is done. Each bank's quiet period
-starts when its flag rises: for ``QUIET_PERIOD`` cycles no migration
-starts and every acknowledgment is dropped and counted, because
-acknowledgments for markers sent before the reset may still arrive.
+down the spine, 3 cycles after the last bank is done (4 with two spine
+stages). Each bank's quiet period starts when its flag rises: for
+``QUIET_PERIOD`` cycles no migration starts and every acknowledgment is
+dropped and counted, because acknowledgments for markers sent before the
+reset may still arrive. A write of ``QUIET_PERIOD`` takes effect as soon as it
+reaches the banks, so it ends or extends a period that is running. Once the
+period is over, a write does nothing until the next reset.
 
 The minimum assertion of ``rst_n`` is 8 cycles of ``clk``: 2 for the
 synchronizer, 3 for the reset pipeline and 3 to clear the spine's

@@ -128,21 +128,21 @@ Parameters
 parameter              level         range     planned    note
 =====================  ============  ========  =========  ==================================================
 ``MIGRATION_ENTRIES``  ``rps_bank``  16 to 32  32         one 32x46 record memory holds 32 entries at most
-``SPINE_DEPTH``        ``rps_top``   1 or 2    1          register stages each way on the spine, all banks
+``SPINE_STAGES``       ``rps_top``   1 or 2    1          register stages each way on the spine, all banks
 =====================  ============  ========  =========  ==================================================
 
 The requirements accept 16 to 64 in-flight entries. We stop at 32 because
 one record memory per bank holds no more.
 
-The spine depth is one parameter of the top and applies to all eight banks, so
+``SPINE_STAGES`` is one parameter of the top and applies to all eight banks, so
 their latencies stay equal. Each added stage each way adds two cycles of
 latency, so a second stage would use the two cycles of reserve.
 
 Lookup pipeline
 ---------------
 
-A lookup is answered 9 cycles after its request edge, which leaves 2 cycles in
-reserve below the latency limit. The edges are:
+With one spine stage a lookup is answered 9 cycles after its request edge,
+which leaves 2 cycles in reserve below the latency limit. The edges are:
 
 =====  ==============  =====  ===============================================================
 edge   stage           place  work
@@ -218,8 +218,8 @@ cycle. The buffer therefore can't overflow, and a sequence number is never
 reused while its answer waits.
 
 For full rate a port must be able to keep latency plus queue depth requests
-outstanding, 9 + 4 = 13 entries. The 16 entries leave 3 for short waits at a
-contended bank.
+outstanding, 9 + 4 = 13 entries with one spine stage and 15 with two. The 16
+entries leave 3 (or 1) for short waits at a contended bank.
 
 Bubbles and register broadcasts
 -------------------------------
@@ -365,9 +365,12 @@ Reset
 
 The chip asserts ``rst_n`` asynchronously. The top passes it through the
 two-flop synchronizer and then through three register stages to its own logic
-and to each bank's ``rst_n``, so all registers take the reset at the same
-edge. While reset is asserted inside, each register returns to its reset
-value and the outputs behave as the specification (Reset) states.
+and to each bank's ``rst_n``. The top's valid and ready registers at its pins
+take it one stage earlier, so that no port transfers while the logic behind it
+is in reset. Each bank registers ``rst_n`` once more before its own registers,
+so the banks take the reset one edge after the top's logic. While reset is
+asserted inside, each register returns to its reset value and the outputs
+behave as the specification (Reset) states.
 
 After release each bank clears its two state and four counter macros in
 parallel, row by row, and then raises ``init_done``. The top keeps all
@@ -389,11 +392,13 @@ spine handshakes    3       reset held inside while the spine's valid/ready stag
 total               8
 ==================  ======  ===============================================================
 
-The first five cycles keep the pin low until the reset has reached the last
-register. The last three keep it asserted inside for the spine's handshakes.
-All registers take the reset at the same edge, so one edge clears them. The
-other two cover a pulse that the synchronizer catches one cycle late. The
-reset run of the testbench holds ``rst_n`` for this minimum length.
+The reset reaches the top's logic five edges after the pin and the last
+register, in the banks, six edges after it, while the pin is still low. The
+stages delay the pulse without shortening it. The last three cycles keep the
+reset asserted inside for the spine's handshakes. One asserted edge clears
+each register, and the other two cover a pulse that the synchronizer catches
+one cycle late. The reset run of the testbench holds ``rst_n`` for this
+minimum length.
 
 Partition floorplan
 -------------------
