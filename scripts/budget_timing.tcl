@@ -1,4 +1,5 @@
 source flow/sdc_figures.tcl
+source scripts/memory_derate.tcl
 
 set corner $env(CORNER)
 set mode $env(MODE)
@@ -114,6 +115,7 @@ if {$unannotated} { fail "$unannotated driven nets without parasitics" }
 # CONSTRAINTS
 set ::clock_tree_built 1
 read_sdc constraints/rps_top$env(GRADE_SUFFIX).$mode.sdc
+apply_memory_derate $mode
 set_propagated_clock [all_clocks]
 
 # The top's port delays count from a reference register. They are resolved with its arrival as the sign-off

@@ -1,3 +1,5 @@
+source scripts/memory_derate.tcl
+
 # LIMITS
 # Insertion delay and skew caps in ps, from the specification's Targets section. Skew names no corner, so
 # it is judged in every run. The insertion cap is the slow corner's.
@@ -79,6 +81,7 @@ judge "nets without parasitics" $unannotated 0 [expr {$unannotated == 0}]
 # sign-off's timer takes it (flow/port_delays.tcl).
 set ::clock_tree_built 1
 read_sdc $sdc
+apply_memory_derate $mode
 set_propagated_clock [all_clocks]
 source flow/port_delays.tcl
 resolve_port_references $out/port_delays_${corner}_$mode.sdc {max min}
@@ -95,6 +98,21 @@ judge "setup WNS, ps" [format %.1f $setup_wns] ">= $slack_limit" [expr {$setup_w
 judge "setup TNS, ps" [format %.1f $setup_tns] ">= $slack_limit" [expr {$setup_tns >= $slack_limit}]
 judge "hold WNS, ps" [format %.1f $hold_wns] ">= $slack_limit" [expr {$hold_wns >= $slack_limit}]
 judge "hold TNS, ps" [format %.1f $hold_tns] ">= $slack_limit" [expr {$hold_tns >= $slack_limit}]
+
+# Paths out of and into the memories, under their own derate, are listed apart, since the reads feed the
+# counter bypass and the ordering check.
+set memory_cells [get_cells -hierarchical -filter "ref_name =~ fake*"]
+set memory_lines {}
+foreach {direction option} {"out of" -from into -to} {
+  foreach {check delay} {setup max hold min} {
+    set paths [find_timing_paths $option $memory_cells -path_delay $delay]
+    if {![llength $paths]} { error "no $check path $direction the memories" }
+    set line [format "worst %s slack %s the memories: %.1f ps" $check $direction \
+      [sta::time_sta_ui [[lindex $paths 0] slack]]]
+    puts "     $line"
+    lappend memory_lines $line
+  }
+}
 
 # CLOCK PINS
 # Register clock pins of both levels, and the clock pins of the memories, which may not count as registers.
@@ -207,6 +225,7 @@ foreach line $results { puts $file $line }
 puts $file ""
 foreach line $clock_lines { puts $file $line }
 puts $file [format "insertion delay %.1f ps, skew %.1f ps" $insertion $skew]
+foreach line $memory_lines { puts $file $line }
 foreach name [lrange $unclocked 0 19] { puts $file "no clock arrival: $name" }
 close $file
 sta::redirect_file_append_begin $report
@@ -214,6 +233,7 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -digits 1
 report_checks -path_delay min -digits 1
+report_checks -path_delay max -from $memory_cells -digits 1
 sta::redirect_file_end
 
 puts "flat timing $corner $mode: $failures failed, report $report"

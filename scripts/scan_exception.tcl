@@ -1,3 +1,4 @@
+source scripts/memory_derate.tcl
 set corner $env(CORNER)
 set out $env(FLAT_OUT)
 set partitions {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7}
@@ -36,6 +37,7 @@ close $channel
 
 set ::clock_tree_built 1
 read_sdc $stripped
+apply_memory_derate func
 set_propagated_clock [all_clocks]
 if {[info exists env(SCAN_EXCEPTION_ENABLE)]} {
     # A deliberately wrong run: the scan enable held at 1, where the chains are true paths.
