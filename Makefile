@@ -607,7 +607,7 @@ signoff_level:
 	run $(MAKE) $(if $(ECO),synth) gds abstract BLOCK=rps_bank; \
 	run $(MAKE) equivalence BLOCK=rps_bank EQUIVALENCE_FROM=final; \
 	run signoff run signoff/rps_bank$(VARIANT_SUFFIX).toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/rps_bank$(VARIANT_SUFFIX); \
-	run $(MAKE) gds BLOCK=rps_top; \
+	run $(MAKE) $(if $(ECO),synth) gds BLOCK=rps_top; \
 	run signoff run signoff/rps_top$(VARIANT_SUFFIX).toml -j $(THREADS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_OUT)/rps_top$(VARIANT_SUFFIX); \
 	run $(MAKE) check_floorplan BLOCK=rps_bank; \
 	run $(MAKE) check_floorplan BLOCK=rps_top; \

@@ -63,6 +63,7 @@
       "+test=review",
       "+test=reset",
       "+test=dropped_count",
+      "+test=load_reset",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

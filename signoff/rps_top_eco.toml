@@ -3,15 +3,16 @@ design = "designs/rps_top_eco.json"
 patience = 4
 
 [files]
-synth = "build/rps_top/synth.v"
+synth = "build/rps_top_eco/synth.v"
 def = "build/rps_top_eco/final.def"
 gds = "build/rps_top_eco/final.gds"
 
-# The top has no edit: it keeps its base layout whole, cells, nets and wires, and takes the changed
-# partition's abstract and GDS. Its changed DEF is the base's byte for byte, so it carries no [frozen]:
-# the sign-off's frozen check refuses a start that is the final layout itself (run S28). The project's
-# metal-only check of the top (make check_metal_only BLOCK=rps_top) compares base and change at every
-# make signoff.
+# The change is made in metal only on the base's routed layout: the same cells in the same places, the
+# same pins and outline, and the same clock tree. Its netlist and wiring change, and it takes the changed
+# partition's abstract and GDS.
+[frozen]
+start = "build/rps_top/final.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"
