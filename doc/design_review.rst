@@ -19,8 +19,9 @@ chosen from the survey of release 1.2's layouts. Rows R45 to R50 come from a
 seventh pass over the spare cells, the clear-on-read change and the stage that
 makes it in metal only. Rows R51 to R53 come from tracing the faults that the
 base's own checks and the seventh pass reported, and row R54 from the first
-sign-off run of the change's top. Later changes to the architecture get the
-same check.
+sign-off run of the change's top. Rows R55 and R56 come from reading release
+1.4 against the interface specification and the requirements. Later changes
+to the architecture get the same check.
 
 The bench runs are named by their ``+test`` argument. A row whose run has not
 been made says so under status.
@@ -686,7 +687,45 @@ been made says so under status.
        change in every ``make signoff``, and the partition, which holds the
        change, keeps the sign-off's frozen check.
      - ``make signoff`` at both grades (runs MS11 and MS12)
-     - fixed; both tops read SIGNOFF PASS and passed the metal-only check
+     - fixed; both tops read SIGNOFF PASS and passed the metal-only check.
+       The load shift change of row R55 edits the top, so its
+       configurations carry ``[frozen]`` again (runs MS13 and MS14)
+   * - R55
+     - A load held across a reset: link 3 at 255 for 1,500 cycles and then
+       at 207, a reset of 8 to 27 cycles, then ``LOAD_THRESHOLD`` 207. The
+       stage that carries ``LOAD_SHIFT`` up the spine reset to 0 while the
+       register resets to 3, and the filters' shift copies take the stage's
+       value during reset. The first step after the reset set each average
+       to its sample, so the index settled at 207 where the filter from 0
+       gives 206, and groups of fanout 6 went to egress instead of fabric.
+     - moderate
+     - The control pipeline takes a reset value, and the load shift stage
+       resets to 3. The change is made in the top's spare cells. The other
+       stages and copies that carry a configuration value reset to their
+       register's value or to the filter's 0. The reference model has no
+       load filter, so only a directed run that gives it the expected mode
+       judges a filter fault.
+     - ``+test=load_reset`` (runs LR1, MS13 and MS14)
+     - fixed; the run fails on release 1.4's RTL with 16 errors and passes
+       on the change at both spine depths (LR1)
+   * - R56
+     - Flat timing, the budget split and the scan exception proof read the
+       top's constraints alone, whose 5% derate then fell on the
+       partitions' 56 memories. The partition's constraints give the
+       memories 10%, since their typical view serves every corner, so the
+       flat figures rested on the weaker derate on the paths after the SRAM
+       reads.
+     - moderate
+     - Each flat session takes the memory derate from the partition's
+       constraints of its grade and mode and fails when it finds other than
+       three such lines or 56 memories. Flat timing lists the worst slack
+       out of and into the memories.
+     - ``make flat_timing``, ``make budget_table`` and ``make
+       scan_exception`` (runs TD1, MS13 and MS14); partition constraints
+       without the memory lines (TD1)
+     - fixed; the worst slack out of the memories falls by 10.9 ps at both
+       grades, and the flat setup and hold figures do not move (TD1); the
+       bad input fails the session
 
 A marker drain count that fell in every cycle instead of on each release
 survived run M4, because the old answers in the review run's R14 case waited

@@ -938,8 +938,10 @@ unchanged, and every GDS layer below the first metal equal shape for shape.
 
 The first such change clears the dropped-acknowledgment count on a group read
 of field 3 (the interface specification, section Migration). It uses about
-30 spares of one partition, near the count's registers. The top has no edit.
-It keeps its base layout and takes the changed partition's abstract and GDS.
+30 spares of one partition, near the count's registers, and the top takes the
+changed partition's abstract and GDS. The second resets the load shift stage
+at the top to ``LOAD_SHIFT``'s reset value, with a NAND and an inverter for
+each of its two bits that reset to 1.
 
 Verification
 ------------
@@ -968,6 +970,8 @@ run                      what it does                                           
 ``+test=reset``          reset when idle, in mid-traffic and in mid-migration, at
                          the minimum length, around transfers, and an access in
                          the first cycle after
+``+test=load_reset``     a load held across a reset, judged at one visit per bank
+                         against the filter restarted from 0
 ``+test=random``         all of the above mixed at random rates
 =======================  =========================================================  ==========================
 
@@ -995,7 +999,7 @@ Beside the bench runs:
   memory pins that they reach (run EQ1).
 * Flat timing across both levels with extracted parasitics at the slow and
   fast corners gives insertion delay, skew and the paths that cross a
-  partition edge.
+  partition edge. The memories keep the partition's 10% derate there.
 * Our own scripts check utilization, keep-outs, pin sides, macro orientation,
   scan chains, routing layers, the SLVT share and the spread of bank
   latencies, since the sign-off command sees one level at a time.

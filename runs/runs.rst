@@ -157,6 +157,16 @@ RL9    rps_bank    5d7209a    release      +37.3     0          +10.3 (FF)   0  
 RL10   rps_top     5d7209a    release      +53.3     0          +10.0 (FF)   0         0      937.5 MHz change: SIGNOFF PASS with --release
 RL11   rps_bank    5d7209a    release      +18.3     0          +10.0 (FF)   0         0      1 GHz change: SIGNOFF PASS with --release
 RL12   rps_top     5d7209a    release      +24.5     0          +10.1 (FF)   0         0      1 GHz change: SIGNOFF PASS with --release
+ME5    rps_top     b0a0a97    metal ECO    +55.7     0          +10.0 (FF)   n/a       0      load shift reset on MS13's base: 4 spares, 10 nets, 15.7 um wire
+ME6    rps_top     b0a0a97    metal ECO    +25.5     0          +9.8 (FF)    n/a       0      1 GHz on MS14's base: 4 spares, 10 nets, 92.8 um wire
+S33    rps_bank    b0a0a97    sign-off     +37.3     0          +10.3 (FF)   0         0      937.5 MHz, both changes: SIGNOFF PASS, recorded (MS13)
+S34    rps_top     b0a0a97    sign-off     +54.9     0          +10.0 (FF)   0         0      937.5 MHz, both changes: SIGNOFF PASS, 29 checks, recorded (MS13)
+MS13   both        b0a0a97    sign-off     +37.3     0          +10.0 (FF)   0         0      make signoff, both changes: every step passed, 57 min
+S35    rps_bank    b0a0a97    sign-off     +18.3     0          +10.0 (FF)   0         0      1 GHz, both changes: SIGNOFF PASS, recorded (MS14)
+S36    rps_top     b0a0a97    sign-off     +24.5     0          +10.1 (FF)   0         0      1 GHz, both changes: SIGNOFF PASS, 29 checks, recorded (MS14)
+MS14   both        b0a0a97    sign-off     +18.3     0          +10.0 (FF)   0         0      make signoff GRADE=1ghz, both changes: every step passed, 57 min
+H10    both        b0a0a97    hand-off     +54.9     0          +10.0 (FF)   n/a       n/a    937.5 MHz, both changes: views read back, S33 and S34
+H11    both        b0a0a97    hand-off     +24.5     0          +10.1 (FF)   n/a       n/a    1 GHz, both changes: views read back, S35 and S36
 =====  ==========  =========  ===========  ========  =========  ===========  ========  =====  ============================
 
 Function runs
@@ -291,6 +301,18 @@ SX8    both        5d7209a    scan exception proof        MS11's proof at SS and
 BT20   both        5d7209a    partition budgets           MS11's split: BT17's tables, every side within budget
 SX7    both        5d7209a    scan exception proof        MS12's proof at SS and FF, 1 GHz change: passes, as SX1
 BT19   both        5d7209a    partition budgets           MS12's split: BT18's tables, every side within budget
+TD1    both        c58e56a+   flat timing, memory derate  both grades with the top's change, 5% and 10% on the memories:
+                                                          out of them -10.9 ps, WNS unchanged; fails without the lines
+LR1    rps_top     c58e56a+   bench, load_reset           fails on release 1.4's RTL (seeds 1 to 40, 16 errors), passes
+                                                          with the change, at both spine depths and in Verilator
+T21    both        b0a0a97    flat timing                 MS13: setup +41.9 ps SS, hold +10.0 ps FF, spreads 35.5 and
+                                                          42.5 ps; out of the memories +152.8 ps SS
+SX9    both        b0a0a97    scan exception proof        MS13's proof at SS and FF: passes, as SX1
+BT21   both        b0a0a97    partition budgets           MS13's split: every side within budget
+T22    both        b0a0a97    flat timing                 MS14, 1 GHz: setup +13.7 ps SS, hold +10.1 ps FF, spreads
+                                                          51.8 and 44.8 ps; out of the memories +67.6 ps SS
+SX10   both        b0a0a97    scan exception proof        MS14's proof at SS and FF, 1 GHz: passes, as SX1
+BT22   both        b0a0a97    partition budgets           MS14's split: every side within budget
 =====  ==========  =========  ==========================  ============================================================
 
 Records
@@ -324,9 +346,11 @@ split's reading, the rebuilt base and the change on it (TR2, SP2 to SP4, ME3, ME
 BT18, PF1, PF2, MS8, S23, S24, MS9, S25, S26, MS10, S27, SD1, CI2, CI3 and RF1) in "Spare flops off the
 clock trees, and the budget split read as the sign-off reads". The change's sign-off (S28, MS11, S31,
 S32, T20, SX8, BT20, H9, RL9, RL10, MS12, S29, S30, T19, SX7, BT19, H8, RL11 and RL12) is in "Release
-1.4: the change signed off".
+1.4: the change signed off", and the load shift change with the memories' derate in flat sessions (LR1,
+TD1, ME5, ME6, MS13, S33, S34, T21, SX9, BT21, H10, MS14, S35, S36, T22, SX10, BT22 and H11) in "Load
+shift reset and the memories' derate in flat timing".
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
-(runs S2, S4, S6, S7, S8, S11 to S16, S19 to S27 and S29 to S32), not by hand; the record check compares
+(runs S2, S4, S6, S7, S8, S11 to S16, S19 to S27 and S29 to S36), not by hand; the record check compares
 later runs with it. Rows of runs made on other clones are copied in whole, for the levels that the run
 wrote.

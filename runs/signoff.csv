@@ -113,10 +113,10 @@ rps_top_1ghz_eco,latency_spread,0
 rps_top_1ghz_eco,max_delays_ns,11
 rps_top_1ghz_eco,period_ns,1
 rps_top_1ghz_eco,power_mw,482.945
-rps_top_1ghz_eco,setup_slack_ns,0.024474
-rps_top_1ghz_eco,synth_cells,22549
+rps_top_1ghz_eco,setup_slack_ns,0.024475
+rps_top_1ghz_eco,synth_cells,23289
 rps_top_1ghz_eco,timed_endpoints,36348
-rps_top_1ghz_eco,wire_length_um,522715
+rps_top_1ghz_eco,wire_length_um,522807
 rps_top_eco,bench_bank_lookups_per_cycle,0.992
 rps_top_eco,bench_latency_max_cycles,9
 rps_top_eco,bench_latency_min_cycles,9
@@ -131,7 +131,7 @@ rps_top_eco,latency_spread,0
 rps_top_eco,max_delays_ns,11.0666
 rps_top_eco,period_ns,1.0666
 rps_top_eco,power_mw,453.952
-rps_top_eco,setup_slack_ns,0.053336
-rps_top_eco,synth_cells,22560
+rps_top_eco,setup_slack_ns,0.054937
+rps_top_eco,synth_cells,22658
 rps_top_eco,timed_endpoints,36348
-rps_top_eco,wire_length_um,532150
+rps_top_eco,wire_length_um,532165

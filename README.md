@@ -10,11 +10,14 @@ floorplan: 937.5 MHz and 1 GHz (`GRADE=1ghz`).
 <img src="doc/images/rps_top_final.png" alt="rps_top routed" height="400"> <img src="doc/images/rps_bank_final.png" alt="rps_bank routed" height="200">
 
 The RTL was frozen at commit aa0225d; one fix followed, at commit 642380a, where the lookup port range
-checked register data bits that the interface specification ignores. Release 1.4 changes one function:
-a group read of field 3 returns a bank's dropped-acknowledgment count and clears it (interface
-specification, section Dropped acknowledgments). The change is made after the base layouts, in metal
-only, on spare cells that both levels carry. `rtl/` holds the base's RTL, and `eco/` the change: a patch
-for the RTL, the reference model and the testbench, and the script that wires the change in spares.
+checked register data bits that the interface specification ignores. Two changes follow the base
+layouts, made in metal only on spare cells that both levels carry. In the partition, a group read of
+field 3 returns a bank's dropped-acknowledgment count and clears it (interface specification, section
+Dropped acknowledgments), which release 1.4 added. At the top, the stage that carries `LOAD_SHIFT` up
+the spine resets to the register's reset value, so the load filter starts again from 0 after a reset
+(interface specification, section Load monitor). `rtl/` holds the base's RTL, and `eco/` the changes: a
+patch of each for the RTL and the testbench (the first also for the reference model), and each level's
+script that wires its change in spares.
 
 The partition stands at a 3:2 outline (76.68 x 114.48 um, 1.49 tall for 1 wide, 53.7%) with its macros in
 three columns, and the top repairs hold in an ECO on the sign-off's extraction of its routing. The top's
@@ -35,105 +38,109 @@ The 1 GHz grade is the same design closed at a 1.000 ns period, with port budget
 937.5 MHz grade's (Kahala-RPS plan, section Speed grades), built from the same RTL, outline and
 floorplan at its own period.
 
-## Release 1.4
+## The changed design
 
-The change is signed off at both grades. `make signoff` on clean checkouts read SIGNOFF PASS at both
-levels of the changed design and passed every project check: run MS11 at 937.5 MHz (S31, S32, commit
-5d7209a) and run MS12 at 1 GHz (S29, S30; a checkout of 31e4538 moved on to 5d7209a, which changes only
-the top's sign-off configurations, before the top's run). `make handoff ECO=1` read every view of both
-grades back at the sign-off's figures (runs H8 and H9). With `--release`, both levels of both grades
-read SIGNOFF PASS: runs RL9 and RL10 at 937.5 MHz, RL11 and RL12 at 1 GHz. Release 1.4 is commit
-263a265, tagged `v1.4`, which records run RL12. `signoff/pending` is empty.
+Both changes are signed off at both grades. `make signoff` on clean checkouts of commit b0a0a97 read
+SIGNOFF PASS at both levels of the changed design, 28 checks for the partition and 29 for the top, and
+passed every project check: run MS13 at 937.5 MHz (S33, S34) and run MS14 at 1 GHz (S35, S36). `make
+handoff ECO=1` read every view of both grades back at the sign-off's figures (runs H10 and H11).
+`signoff/pending` is empty. The load shift change has no run with `--release` and no tag yet.
 
-`make signoff` on a clean checkout rebuilds each grade's base from `rtl/`, applies the change from `eco/`
-in metal only, and signs off the changed design with every project check; `make signoff BASE=1` signs
-off the base alone. Records of the runs are in `runs/rl9-release.rst` and, for the base and the change's
-own stage, in `runs/sp2-spare-flop-clock.rst`.
+`make signoff` on a clean checkout rebuilds each grade's base from `rtl/`, applies both changes from
+`eco/` in metal only, and signs off the changed design with every project check; `make signoff BASE=1`
+signs off the base alone. The runs of the load shift change are recorded in
+`runs/ls1-load-shift-reset.rst`, those of release 1.4 in `runs/rl9-release.rst`, and the base and the
+clear-on-read change's own stage in `runs/sp2-spare-flop-clock.rst`.
 
 - The base is commit 85cbe2e, signed off at both grades on clean clones (below).
-- At both grades the change took spare cells of the partition only, and the top kept its base layout:
-  its changed DEF is the base's byte for byte. Both levels pass the project's metal-only check.
-- The sign-off's frozen check runs on the partition only; why the top has none is under Known misses
-  and limits.
+- Release 1.4, with the clear-on-read change alone, is commit 263a265, tagged `v1.4`. Both levels of
+  both grades read SIGNOFF PASS with `--release` there (runs RL9 to RL12).
+- The clear-on-read change takes 31 spare cells of the partition at 937.5 MHz and 30 at 1 GHz, and the
+  load shift change 4 of the top's at each grade. Both levels pass the project's metal-only check and
+  the sign-off's frozen check.
+- Flat timing, the budget split and the scan exception proof time the partitions' memories at the
+  partition's 10% derate (design review, row R56).
 
-## Targets, 937.5 MHz grade, release 1.4
+## Targets, 937.5 MHz grade
 
-Figures of the changed design. Runs S31 and S32 are the sign-off runs of `make signoff` on a clean
-checkout (run MS11, commit 5d7209a), and T20, SX8 and BT20 its flat timing, scan exception proof and
+Figures of the changed design. Runs S33 and S34 are the sign-off runs of `make signoff` on a clean
+checkout (run MS13, commit b0a0a97), and T21, SX9 and BT21 its flat timing, scan exception proof and
 budget split, on the same commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | partition +37.3 ps, top +53.3 ps, both levels flat +41.9 ps | S31, S32, T20 |
-| hold at FF, 10 ps uncertainty | slack >= 0 | partition +10.3 ps, top +10.0 ps, flat +10.0 ps | S31, S32, T20 |
-| insertion delay, clock port to every flop and SRAM | <= 600 ps at SS | 444.1 ps at SS | T20 |
-| skew across both levels | <= 100 ps | 53.7 ps at SS and 38.9 ps at FF under one derate | T20 |
-| clock plan's shares | trunk 335 ps; spreads 70 and 50 ps, middles within 20 ps | trunk 311.5 ps; partitions 35.5 and 24.5 ps, top 42.5 and 29.8 ps, middles 14.7 and 11.7 ps apart (SS and FF) | T20 |
-| port budgets of the top | lookup 425 ps, marker, ack and mode 535 ps, fabric load 585 ps | met in the sign-off's port timing | S32 |
-| partition budgets | both sides met at every position | every side of every group in both modes at SS and FF; least +35.5 ps inside setup (`ack_*` inputs at SS), +36.8 ps outside setup (scan outputs at SS), +18.9 ps inside hold and +13.2 ps outside hold (scan inputs at FF) | BT20 |
-| lookup latency, every bank | <= 11 cycles, equal | 9 cycles on every bank and port | S32; MS11 latency table |
-| lookups per cycle, groups spread | >= 3.9 | 3.95 | S32 |
-| lookups per cycle, one bank | >= 0.9 | 0.992 | S32 |
-| SLVT share of cells | <= 35% | partition 4.8%, top 19.1% | MS11 |
-| partition outline | about 3:2 at 53% | 76.68 x 114.48 um, 1.49; die area 8,778.3 um2 against 8,500 to 9,250 | S31; MS11 floorplan check |
-| partition pins and channels | on the spine-facing edge; channels <= 12 um | 171 of 171 on the east edge; 11.86 um | MS11 floorplan check |
-| routing layers | M1-M6 partition; M1-M7 top, M8/M9 power | as required | S31; S32 |
-| scan and reset | full scan, 18 chains; no control output unknown after reset | 18 chains shift their length and polarity; the four-state runs pass | MS11 |
-| static IR drop per rail | <= 3%: 1% partition, 2% top | partition 0.56% and 0.56%, top 1.14% and 1.46%, sum 1.70% and 2.03% | S31; S32; MS11 |
-| DRC, router and LVS | no class beyond a stock block's | 0 router violations, DRC and LVS clean at both levels | S31; S32 |
-| mutants caught | 26 of 30, 14 of 20 control; no rate below release 1.3's | top 29 and 19, partition 28 and 18, as in release 1.3 | S32; S31 |
-| coverage, lines and branches | 90% | top 100% and 98.5%, partition 100% and 97.7% | S32; S31 |
-| cells | 22,000 per partition, 16,000 top (estimates) | 10,544 and 22,560 synthesized; 13,099 and 36,221 placed | S31; S32 |
-| power on the workload, TT | (estimate 310 mW) | partition 55.2 mW, block 454.0 mW | S31; S32 |
-| spare cells, partition | a cluster within reach of every register | 26 clusters, 468 cells, reach 15.6 um (limit 20 um); 31 used, 411 left | MS11 spare check |
-| spare cells, top | a cluster within reach of every register | 60 clusters, 720 cells, reach 29.4 um (limit 40 um); 0 used, 660 left | MS11 spare check |
-| utilization with / without spares | outline goal holds | partition 55.67% / 55.04%, top 66.77% / 66.70% | MS11 spare check |
-| change in metal only | no cell added, removed, moved or swapped; base layers unchanged | both levels: 0 cells added, removed, moved or of another master, 17 base layers equal | MS11 metal-only check |
-| change proved against the changed RTL | equivalence | 1,055 of 1,055 compare points; the sign-off's proof passed | MS11; S31 |
-| change: nets, wire | (recorded) | 61 nets, 902.5 um of wire added; least setup slack through a changed net +100.1 ps | ME3, 85cbe2e |
-| hand-off views | read back at the sign-off's figures | every level, mode and corner less than 0.05 ps from S31 and S32 (tolerance 2.0 ps) | H9 |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | partition +37.3 ps, top +54.9 ps, both levels flat +41.9 ps | S33, S34, T21 |
+| hold at FF, 10 ps uncertainty | slack >= 0 | partition +10.3 ps, top +10.0 ps, flat +10.0 ps | S33, S34, T21 |
+| insertion delay, clock port to every flop and SRAM | <= 600 ps at SS | 444.1 ps at SS | T21 |
+| skew across both levels | <= 100 ps | 53.7 ps at SS and 38.9 ps at FF under one derate | T21 |
+| clock plan's shares | trunk 335 ps; spreads 70 and 50 ps, middles within 20 ps | trunk 311.5 ps; partitions 35.5 and 24.5 ps, top 42.5 and 29.8 ps, middles 14.7 and 11.7 ps apart (SS and FF) | T21 |
+| port budgets of the top | lookup 425 ps, marker, ack and mode 535 ps, fabric load 585 ps | met in the sign-off's port timing | S34 |
+| partition budgets | both sides met at every position | every side of every group in both modes at SS and FF; least +35.5 ps inside setup (`ack_*` inputs at SS), +36.8 ps outside setup (scan outputs at SS), +18.9 ps inside hold and +13.2 ps outside hold (scan inputs at FF) | BT21 |
+| lookup latency, every bank | <= 11 cycles, equal | 9 cycles on every bank and port | S34; MS13 latency table |
+| lookups per cycle, groups spread | >= 3.9 | 3.95 | S34 |
+| lookups per cycle, one bank | >= 0.9 | 0.992 | S34 |
+| SLVT share of cells | <= 35% | partition 4.8%, top 19.1% | MS13 |
+| partition outline | about 3:2 at 53% | 76.68 x 114.48 um, 1.49; die area 8,778.3 um2 against 8,500 to 9,250 | S33; MS13 floorplan check |
+| partition pins and channels | on the spine-facing edge; channels <= 12 um | 171 of 171 on the east edge; 11.86 um | MS13 floorplan check |
+| routing layers | M1-M6 partition; M1-M7 top, M8/M9 power | as required | S33; S34 |
+| scan and reset | full scan, 18 chains; no control output unknown after reset | 18 chains shift their length and polarity; the four-state runs pass | MS13 |
+| static IR drop per rail | <= 3%: 1% partition, 2% top | partition 0.56% and 0.56%, top 1.14% and 1.46%, sum 1.70% and 2.03% | S33; S34; MS13 |
+| DRC, router and LVS | no class beyond a stock block's | 0 router violations, DRC and LVS clean at both levels | S33; S34 |
+| mutants caught | 26 of 30, 14 of 20 control; no rate below release 1.3's | top 29 and 19, partition 28 and 18, as in release 1.3 | S34; S33 |
+| coverage, lines and branches | 90% | top 100% and 98.5%, partition 100% and 97.7% | S34; S33 |
+| cells | 22,000 per partition, 16,000 top (estimates) | 10,544 and 22,658 synthesized (the top from the changed RTL); 13,099 and 36,221 placed | S33; S34 |
+| power on the workload, TT | (estimate 310 mW) | partition 55.2 mW, block 454.0 mW | S33; S34 |
+| spare cells, partition | a cluster within reach of every register | 26 clusters, 468 cells, reach 15.6 um (limit 20 um); 31 used, 411 left | MS13 spare check |
+| spare cells, top | a cluster within reach of every register | 60 clusters, 720 cells, reach 29.4 um (limit 40 um); 4 used, 656 left | MS13 spare check |
+| utilization with / without spares | outline goal holds | partition 55.67% / 55.04%, top 66.77% / 66.70% | MS13 spare check |
+| changes in metal only | no cell added, removed, moved or swapped; base layers unchanged | both levels: 0 cells added, removed, moved or of another master, 17 base layers equal; the sign-off's frozen check passed at both levels | MS13 metal-only check; S33; S34 |
+| changes proved against the changed RTL | equivalence | partition 1,055 of 1,055 compare points; the sign-off's proof passed at both levels, at the top on 6,850 of 6,850 registers | MS13; S33; S34 |
+| changes: nets, wire | (recorded) | partition 61 nets, 902.5 um of wire added, least setup slack through a changed net +100.1 ps; top 10 nets, 15.7 um, +271.3 ps | ME3, 85cbe2e; ME5, b0a0a97 |
+| paths out of and into the memories, flat, at the memories' 10% derate | slack >= 0 | setup at SS +152.8 ps out, +84.0 ps in; hold at FF +179.9 ps out, +20.6 ps in | T21 |
+| hand-off views | read back at the sign-off's figures | every level, mode and corner less than 0.05 ps from S33 and S34 (tolerance 2.0 ps) | H10 |
 
-## Targets, 1 GHz grade, release 1.4
+## Targets, 1 GHz grade
 
 The grade's limits are the 937.5 MHz grade's with a 1.000 ns period, port budgets of 0.9375 times theirs
-and the macro power scaled with the clock. Runs S29 and S30 are the sign-off runs of `make signoff
-GRADE=1ghz` on a clean checkout (run MS12, commit 5d7209a's layouts and configurations), and T19, SX7 and
-BT19 its flat timing, scan exception proof and budget split, on the same commit.
+and the macro power scaled with the clock. Runs S35 and S36 are the sign-off runs of `make signoff
+GRADE=1ghz` on a clean checkout (run MS14, commit b0a0a97), and T22, SX10 and BT22 its flat timing, scan
+exception proof and budget split, on the same commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | partition +18.3 ps, top +24.5 ps, both levels flat +13.6 ps | S29, S30, T19 |
-| hold at FF, 10 ps uncertainty | slack >= 0 | partition +10.0 ps, top +10.1 ps, flat +10.1 ps | S29, S30, T19 |
-| insertion delay, clock port to every flop and SRAM | <= 600 ps at SS | 446.0 ps at SS | T19 |
-| skew across both levels | <= 100 ps | 54.4 ps at SS and 39.4 ps at FF under one derate | T19 |
-| clock plan's shares | trunk 335 ps; spreads 70 and 50 ps, middles within 20 ps | trunk 298.2 ps; partitions 51.8 and 31.0 ps, top 44.8 and 29.9 ps, middles 6.1 and 8.9 ps apart (SS and FF) | T19 |
-| port budgets of the top | lookup 399 ps, marker, ack and mode 502 ps, fabric load 549 ps | met in the sign-off's port timing | S30 |
-| partition budgets | both sides met at every position | every side of every group in both modes at SS and FF; least +15.2 ps inside setup (scan outputs at SS), +69.9 ps outside setup (scan outputs at SS), +14.8 ps inside hold and +13.5 ps outside hold (scan inputs at FF) | BT19 |
-| lookup latency, every bank | <= 11 cycles, equal | 9 cycles on every bank and port | S30; MS12 latency table |
-| lookups per cycle, groups spread | >= 3.9 | 3.95 | S30 |
-| lookups per cycle, one bank | >= 0.9 | 0.992 | S30 |
-| SLVT share of cells | <= 35% | partition 3.8%, top 14.2% | MS12 |
-| partition outline | about 3:2 at 53% | 76.68 x 114.48 um, 1.49; die area 8,778.3 um2 | S29; MS12 floorplan check |
-| partition pins and channels | on the spine-facing edge; channels <= 12 um | 171 of 171 on the east edge; 11.86 um | MS12 floorplan check |
-| routing layers | M1-M6 partition; M1-M7 top, M8/M9 power | as required | S29; S30 |
-| scan and reset | 18 chains shift; no control output unknown after reset | both pass | MS12 |
-| static IR drop per rail, with 4.27, 3.2 and 1.07 mW macros | <= 3%: 1% partition, 2% top | partition 0.59% and 0.60%, top 1.21% and 1.56%, sum 1.80% and 2.16% | S29; S30; MS12 |
-| DRC, router and LVS | no class beyond a stock block's | 0 router violations, DRC and LVS clean at both levels | S29; S30 |
-| mutants caught | 26 of 30, 14 of 20 control; no rate below release 1.3's | top 29 and 19, partition 28 and 18, as in release 1.3 | S30; S29 |
-| coverage, lines and branches | 90% | top 100% and 98.5%, partition 100% and 97.7% | S30; S29 |
-| cells | 22,000 per partition, 16,000 top (estimates) | 10,578 and 22,549 synthesized; 12,757 and 36,294 placed | S29; S30 |
-| power on the workload, TT | (estimate 310 mW) | partition 58.8 mW, block 482.9 mW | S29; S30 |
-| spare cells, partition | a cluster within reach of every register | 23 clusters, 414 cells, reach 15.3 um (limit 20 um); 30 used, 361 left | MS12 spare check |
-| spare cells, top | a cluster within reach of every register | 60 clusters, 720 cells, reach 27.3 um (limit 40 um); 0 used, 660 left | MS12 spare check |
-| utilization with / without spares | outline goal holds | partition 55.32% / 54.76%, top 66.76% / 66.69% | MS12 spare check |
-| change in metal only | no cell added, removed, moved or swapped; base layers unchanged | both levels: 0 cells added, removed, moved or of another master, 17 base layers equal | MS12 metal-only check |
-| change proved against the changed RTL | equivalence | 1,055 of 1,055 compare points; the sign-off's proof passed | MS12; S29 |
-| change: nets, wire | (recorded) | 60 nets, 665.1 um of wire added; least setup slack through a changed net +46.6 ps | ME4, 85cbe2e |
-| hand-off views | read back at the sign-off's figures | every level, mode and corner within 0.0 ps of S29 and S30 (tolerance 2.0 ps) | H8 |
+| setup at SS, 5% OCV, 30 ps uncertainty | slack >= 0 | partition +18.3 ps, top +24.5 ps, both levels flat +13.7 ps | S35, S36, T22 |
+| hold at FF, 10 ps uncertainty | slack >= 0 | partition +10.0 ps, top +10.1 ps, flat +10.1 ps | S35, S36, T22 |
+| insertion delay, clock port to every flop and SRAM | <= 600 ps at SS | 446.0 ps at SS | T22 |
+| skew across both levels | <= 100 ps | 54.4 ps at SS and 39.4 ps at FF under one derate | T22 |
+| clock plan's shares | trunk 335 ps; spreads 70 and 50 ps, middles within 20 ps | trunk 298.2 ps; partitions 51.8 and 31.0 ps, top 44.8 and 29.9 ps, middles 6.1 and 8.9 ps apart (SS and FF) | T22 |
+| port budgets of the top | lookup 399 ps, marker, ack and mode 502 ps, fabric load 549 ps | met in the sign-off's port timing | S36 |
+| partition budgets | both sides met at every position | every side of every group in both modes at SS and FF; least +15.2 ps inside setup (scan outputs at SS), +69.7 ps outside setup (scan outputs at SS), +14.8 ps inside hold and +14.3 ps outside hold (scan inputs at FF) | BT22 |
+| lookup latency, every bank | <= 11 cycles, equal | 9 cycles on every bank and port | S36; MS14 latency table |
+| lookups per cycle, groups spread | >= 3.9 | 3.95 | S36 |
+| lookups per cycle, one bank | >= 0.9 | 0.992 | S36 |
+| SLVT share of cells | <= 35% | partition 3.8%, top 14.2% | MS14 |
+| partition outline | about 3:2 at 53% | 76.68 x 114.48 um, 1.49; die area 8,778.3 um2 | S35; MS14 floorplan check |
+| partition pins and channels | on the spine-facing edge; channels <= 12 um | 171 of 171 on the east edge; 11.86 um | MS14 floorplan check |
+| routing layers | M1-M6 partition; M1-M7 top, M8/M9 power | as required | S35; S36 |
+| scan and reset | 18 chains shift; no control output unknown after reset | both pass | MS14 |
+| static IR drop per rail, with 4.27, 3.2 and 1.07 mW macros | <= 3%: 1% partition, 2% top | partition 0.59% and 0.60%, top 1.21% and 1.56%, sum 1.80% and 2.16% | S35; S36; MS14 |
+| DRC, router and LVS | no class beyond a stock block's | 0 router violations, DRC and LVS clean at both levels | S35; S36 |
+| mutants caught | 26 of 30, 14 of 20 control; no rate below release 1.3's | top 29 and 19, partition 28 and 18, as in release 1.3 | S36; S35 |
+| coverage, lines and branches | 90% | top 100% and 98.5%, partition 100% and 97.7% | S36; S35 |
+| cells | 22,000 per partition, 16,000 top (estimates) | 10,578 and 23,289 synthesized (the top from the changed RTL); 12,757 and 36,294 placed | S35; S36 |
+| power on the workload, TT | (estimate 310 mW) | partition 58.8 mW, block 482.9 mW | S35; S36 |
+| spare cells, partition | a cluster within reach of every register | 23 clusters, 414 cells, reach 15.3 um (limit 20 um); 30 used, 361 left | MS14 spare check |
+| spare cells, top | a cluster within reach of every register | 60 clusters, 720 cells, reach 27.3 um (limit 40 um); 4 used, 656 left | MS14 spare check |
+| utilization with / without spares | outline goal holds | partition 55.32% / 54.76%, top 66.76% / 66.69% | MS14 spare check |
+| changes in metal only | no cell added, removed, moved or swapped; base layers unchanged | both levels: 0 cells added, removed, moved or of another master, 17 base layers equal; the sign-off's frozen check passed at both levels | MS14 metal-only check; S35; S36 |
+| changes proved against the changed RTL | equivalence | partition 1,055 of 1,055 compare points; the sign-off's proof passed at both levels, at the top on 6,850 of 6,850 registers | MS14; S35; S36 |
+| changes: nets, wire | (recorded) | partition 60 nets, 665.1 um of wire added, least setup slack through a changed net +46.6 ps; top 10 nets, 92.8 um, +313.6 ps | ME4, 85cbe2e; ME6, b0a0a97 |
+| paths out of and into the memories, flat, at the memories' 10% derate | slack >= 0 | setup at SS +67.6 ps out, +104.5 ps in; hold at FF +178.0 ps out, +19.9 ps in | T22 |
+| hand-off views | read back at the sign-off's figures | every level, mode and corner less than 0.05 ps from S35 and S36 (tolerance 2.0 ps) | H11 |
 
-## The base of release 1.4
+## The base
 
-The base is commit 85cbe2e: release 1.3's design with spare cells at both levels, before the change.
+The base is commit 85cbe2e: release 1.3's design with spare cells at both levels, before the changes.
 Both grades were signed off on clean clones with `make signoff BASE=1`.
 
 | figure | 937.5 MHz | 1 GHz | runs, commit |
@@ -147,6 +154,7 @@ Both grades were signed off on clean clones with `make signoff BASE=1`.
 | final DEFs, partition and top (md5) | bfc96dcf, ac2841e5 | 3b850115, 9ae84e8c | MS8; MS9 |
 
 ![The changed partition, with the nets of the change in red](doc/images/rps_bank_eco_nets.png)
+![The changed top, with the nets of the load shift change in red](doc/images/rps_top_eco_nets.png)
 
 Release 1.3 is commit 06e23b8, tagged `v1.3`; its targets are in `runs/rl7-release.rst`, and its commit
 still builds its final DEFs byte for byte (run R16). Releases 1.0 to 1.2 are tagged `v1.0`, `v1.1` and
@@ -164,16 +172,17 @@ equivalence tools named in `tools/README.rst`, Verilator, OpenROAD, KLayout and 
 
 ```
 make ci                          # the test command: what CI runs
-make signoff SIGNOFF_RUN=MS11    # each level's base to GDS, the change in metal only, the sign-off command on
+make signoff SIGNOFF_RUN=MS13    # each level's base to GDS, the changes in metal only, the sign-off command on
                                  # each changed level and the project's checks; SIGNOFF_RUN names the run
                                  # in its budget table
-make signoff BASE=1              # the same for the base alone, without the change
+make signoff BASE=1              # the same for the base alone, without the changes
 make signoff GRADE=1ghz          # the same for the 1 GHz grade; GRADE=1ghz works on every target below
 make gds abstract BLOCK=rps_bank # the partition to GDS, its LEF and timing views for the top, and the
                                  # fast view with its input hold budgets for the top's ECO
 make gds BLOCK=rps_top
-make gds BLOCK=rps_bank ECO=1    # the change in metal only on the partition's routed base; ECO=1 selects the
-                                 # change's builds for the targets below
+make gds BLOCK=rps_bank ECO=1    # the clear-on-read change in metal only on the partition's routed base; ECO=1
+                                 # selects the changes' builds for the targets below
+make gds BLOCK=rps_top ECO=1     # the load shift change in metal only on the top's routed base
 make check_spares BLOCK=rps_bank # the spare clusters, their mix, tie-offs and reach, and the spares a change used
 make check_metal_only ECO=1 BLOCK=rps_bank  # base against change: cells, masters, places, pins, GDS below M1
 make check_metal_only_bad ECO=1 BLOCK=rps_bank  # the same on a moved cell and a swapped master: must fail
@@ -254,11 +263,10 @@ early constraint checks. Only `SIGNOFF PASS` from `signoff run signoff/NAME.toml
 - `+test=random +seed=1` fails in the project's simulator (437 errors on the base sources, run SD1): the
   reference model picks the wrong one of two destination sets with the same count for a migration. The
   sign-off's bench passes the same seed, because it draws another sequence from it. The model is not
-  mended in release 1.4 (design review, row R53).
-- The sign-off's frozen check does not run at the top of the change: the top's changed DEF is its
-  base's byte for byte, and the check refuses a start that is the final layout itself (run S28). The
-  project's metal-only check compares the top's base and change in every `make signoff`, and the
-  partition, which holds the change, keeps the sign-off's frozen check.
+  mended yet (design review, row R53).
+- The reference model has no load filter. It takes the load's part of each decision from a hint that
+  a directed run gives, so no random run judges the filter, and a fault in it is found only by directed
+  runs such as `+test=load_reset` (design review, row R55).
 - The SRAM figures rest on typical-only views and are estimates.
 - The sign-off's proof of the partition against the RTL leaves 43 of its 9,137 compare points to random
   cycles (runs S1 and S6): bits 44:40 of a group's fanout in `u_lookup.last_word` and in the state
