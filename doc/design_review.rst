@@ -682,14 +682,13 @@ been made says so under status.
        equal to the base's, and the sign-off's frozen check refuses a start
        that is the final layout itself (run S28).
      - minor
-     - The top's configurations of the change carry no ``[frozen]``
-       section. The project's metal-only check compares the top's base and
-       change in every ``make signoff``, and the partition, which holds the
-       change, keeps the sign-off's frozen check.
-     - ``make signoff`` at both grades (runs MS11 and MS12)
-     - fixed; both tops read SIGNOFF PASS and passed the metal-only check.
-       The load shift change of row R55 edits the top, so its
-       configurations carry ``[frozen]`` again (runs MS13 and MS14)
+     - While the top has no edit, its configurations of the change carry no
+       ``[frozen]`` section, and the project's metal-only check compares the
+       top's base and change in every ``make signoff``. The load shift
+       change of row R55 edits the top, so they carry it again.
+     - ``make signoff`` at both grades (runs MS11 and MS12; MS13 and MS14)
+     - fixed; both tops read SIGNOFF PASS, with the frozen check in MS13
+       and MS14
    * - R55
      - A load held across a reset: link 3 at 255 for 1,500 cycles and then
        at 207, a reset of 8 to 27 cycles, then ``LOAD_THRESHOLD`` 207. The
