@@ -1,28 +1,3 @@
-# REGISTERS
-# Registers are found by their RTL names. Scan flops give only the inverted output.
-proc register {name} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set plain [string map {\\ {}} [$inst getName]]
-        if {$plain eq $name || [string first "$name\$" $plain] == 0} {
-            lappend found $inst
-        }
-    }
-    if {[llength $found] != 1} {
-        error "metal ECO: [llength $found] registers named $name"
-    }
-    return [lindex $found 0]
-}
-
-proc driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    error "metal ECO: [$net getName] has no driver"
-}
-
 # A net of the partition's reset tree gives the level at which the logic runs: 1 when it follows
 # local_rst_n, 0 when it is its inverse, and -1 for any other net. The tree is buffers and inverters from
 # the register's inverted output.

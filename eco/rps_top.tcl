@@ -1,28 +1,4 @@
-# REGISTERS AND DRIVERS
-# Registers are found by their RTL names. Scan flops give only the inverted output.
-proc register {name} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set plain [string map {\\ {}} [$inst getName]]
-        if {$plain eq $name || [string first "$name\$" $plain] == 0} {
-            lappend found $inst
-        }
-    }
-    if {[llength $found] != 1} {
-        error "metal ECO: [llength $found] registers named $name"
-    }
-    return [lindex $found 0]
-}
-
-proc driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    error "metal ECO: [$net getName] has no driver"
-}
-
+# BUFFERED DRIVERS
 # The first cell ahead of a net that is not a buffer.
 proc logic_driver {net} {
     while 1 {
@@ -40,7 +16,8 @@ proc logic_driver {net} {
 # the bit or the reset, which resets it to 1, so the stage resets to 3 as the register does. The NAND takes
 # the NOR's output net, so the stage keeps the buffers that the base's repairs put ahead of it, and the NOR
 # is left without a load.
-set reset_register u_reset_pipeline.spine_reset_n\[2\]
+set reset_name u_reset_pipeline.spine_reset_n\[2\]
+set reset_register [register $reset_name]
 foreach bit {0 1} {
     set flop [register "u_load_shift_stage.stage\[[expr {3 + $bit}]\]"]
     set gate [logic_driver [pin_net $flop D]]
@@ -55,12 +32,12 @@ foreach bit {0 1} {
         set source [logic_driver $net]
         if {$source eq $shift_register} {
             set shift_net $net
-        } elseif {$source eq [register $reset_register]} {
+        } elseif {$source eq $reset_register} {
             set reset_net $net
         }
     }
     if {$shift_net eq "" || $reset_net eq ""} {
-        error "metal ECO: the NOR of load shift bit $bit does not read LOAD_SHIFT bit $bit and $reset_register"
+        error "metal ECO: the NOR of load shift bit $bit does not read LOAD_SHIFT bit $bit and $reset_name"
     }
 
     lassign [pin_xy $gate] x y

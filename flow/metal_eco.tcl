@@ -128,6 +128,30 @@ proc spare_gate {kind inputs output net_name x y} {
 }
 
 # Instance and pin lookups of the change, which fail when the base lacks them.
+# Registers are found by their RTL names. Scan flops give only the inverted output.
+proc register {name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set plain [string map {\\ {}} [$inst getName]]
+        if {$plain eq $name || [string first "$name\$" $plain] == 0} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "metal ECO: [llength $found] registers named $name"
+    }
+    return [lindex $found 0]
+}
+
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "metal ECO: [$net getName] has no driver"
+}
+
 proc find_instance {pattern} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {

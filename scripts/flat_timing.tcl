@@ -118,7 +118,7 @@ foreach {direction option} {"out of" -from into -to} {
 # Register clock pins of both levels, and the clock pins of the memories, which may not count as registers.
 set names [dict create]
 foreach pin [all_registers -clock_pins] { dict set names [get_full_name $pin] 1 }
-foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+foreach macro $memory_cells {
   foreach pin [get_pins -of_objects $macro] {
     if {[get_property $pin is_clock]} { dict set names [get_full_name $pin] 1 }
   }
