@@ -224,6 +224,15 @@ sign-off's figures (tolerance 2.0 ps)::
     PASS rps_top func hold FF: +10.1 ps read back, +10.1 ps at sign-off, +0.0 ps apart (tolerance 2.0 ps)
     handoff: every read-back passed
 
+Shared lookups (RF2)
+--------------------
+
+Commit 33c71ec moves the register and driver lookups, which both levels'
+edits had in identical copies, into the ECO stage. Rerun on MS13's and MS14's
+builds, the ECO stage of both levels wrote the same final DEFs byte for byte
+(7a8d5cf9, fa9dbd17, 60a8f036 and 8738e86b) with the same spares, and flat
+timing wrote the same reports at both grades.
+
 Not run
 -------
 

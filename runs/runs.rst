@@ -313,6 +313,8 @@ T22    both        b0a0a97    flat timing                 MS14, 1 GHz: setup +13
                                                           51.8 and 44.8 ps; out of the memories +67.6 ps SS
 SX10   both        b0a0a97    scan exception proof        MS14's proof at SS and FF, 1 GHz: passes, as SX1
 BT22   both        b0a0a97    partition budgets           MS14's split: every side within budget
+RF2    both        33c71ec    final, flat timing          the ECO stage's shared register lookups: all four changed DEFs
+                                                          and both grades' flat timing reports as MS13's and MS14's
 =====  ==========  =========  ==========================  ============================================================
 
 Records
@@ -347,7 +349,7 @@ BT18, PF1, PF2, MS8, S23, S24, MS9, S25, S26, MS10, S27, SD1, CI2, CI3 and RF1) 
 clock trees, and the budget split read as the sign-off reads". The change's sign-off (S28, MS11, S31,
 S32, T20, SX8, BT20, H9, RL9, RL10, MS12, S29, S30, T19, SX7, BT19, H8, RL11 and RL12) is in "Release
 1.4: the change signed off", and the load shift change with the memories' derate in flat sessions (LR1,
-TD1, ME5, ME6, MS13, S33, S34, T21, SX9, BT21, H10, MS14, S35, S36, T22, SX10, BT22 and H11) in "Load
+TD1, ME5, ME6, MS13, S33, S34, T21, SX9, BT21, H10, MS14, S35, S36, T22, SX10, BT22, H11 and RF2) in "Load
 shift reset and the memories' derate in flat timing".
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
