@@ -180,10 +180,10 @@ index 3b04d59..ef20033 100644
      endcase
      finish_run();
 diff --git a/tb/rps_tb_tests.svh b/tb/rps_tb_tests.svh
-index 64e02ad..da68726 100644
+index 8c2d791..8c5b819 100644
 --- a/tb/rps_tb_tests.svh
 +++ b/tb/rps_tb_tests.svh
-@@ -1601,3 +1601,281 @@
+@@ -1675,3 +1675,281 @@
      model.set_hint(at, (1 << MODE_FABRIC) | (1 << MODE_EGRESS));
      model.set_hint(wide, (1 << MODE_FABRIC) | (1 << MODE_EGRESS));
    endtask

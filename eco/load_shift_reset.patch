@@ -54,10 +54,10 @@ index ef20033..cdfae7f 100644
        "register_bits": test_register_bits();
        "dropped_count": test_dropped_count();
 diff --git a/tb/rps_tb_tests.svh b/tb/rps_tb_tests.svh
-index da68726..04ea6a6 100644
+index 8c5b819..56eba95 100644
 --- a/tb/rps_tb_tests.svh
 +++ b/tb/rps_tb_tests.svh
-@@ -1276,6 +1276,150 @@
+@@ -1350,6 +1350,150 @@
      end
    endtask
  

@@ -263,6 +263,7 @@
     wait_ports_idle();
 
     write_storms();
+    epoch_wrap();
   endtask
 
   // Ports 1 to 3 saturate one bank while port 0 streams group writes and reads to the groups
@@ -379,6 +380,79 @@
         void'(group_write(group[bank][j], 1, 0));
       end
     wait_port_idle(0);
+  endtask
+
+  // One group of every bank migrates 16 times, forced between fabric and egress, so its epoch reaches 8
+  // and wraps from 15 to 0, and its marker sequence reaches 16. Each group is the next plain one that
+  // its sweep visits, and its next forced write follows its group read, so that every visit starts a
+  // migration. The group read after each mode change must give the new mode and the epoch counted here.
+  task automatic epoch_wrap();
+    localparam int FLIPS = 16;
+    int group [8];
+    int first [8];
+    int flips [8];
+    int tag [8];
+    int local_index;
+    int epoch;
+    int finished;
+    longint deadline;
+    step("16 migrations of one group in every bank, through epoch 8 and back to 0");
+    marker_ready_percent = 100;
+    mode_ready_percent = 100;
+    ack_percent = 100;
+    ack_order = 0;
+    ack_delay_max = 20;
+    bad_ack_percent = 0;
+    hot_groups.delete();
+    for (int bank = 0; bank < 8; bank++) begin
+      local_index = local_at(bank, cycle + 300);
+      while (local_index == 511 || !model.plain(group_of(bank, local_index)) ||
+             model.track(group_of(bank, local_index)).base_epoch != 0)
+        local_index = (local_index + 1) % 512;
+      group[bank] = group_of(bank, local_index);
+      set_destinations(group[bank], 32'h0000_0003 << (3 * bank));
+      void'(group_write(group[bank], 2, 2));
+      first[bank] = modes_changed(group[bank]);
+      flips[bank] = 0;
+      tag[bank] = -1;
+      hot_groups.push_back(group[bank]);
+    end
+    for (int p = 0; p < 4; p++) begin
+      hot_percent[p] = 60;
+      valid_percent[p] = 10;
+    end
+    traffic(1);
+
+    finished = 0;
+    deadline = cycle + (FLIPS + 2) * window_cycles;
+    while (finished < 8 && cycle < deadline) begin
+      @(negedge clk);
+      for (int bank = 0; bank < 8; bank++) begin
+        if (tag[bank] >= 0 && answer_of.exists(tag[bank])) begin
+          epoch = answer_of[tag[bank]][19:16];
+          if (answer_of[tag[bank]][21:20] != model.current_mode(group[bank]) || epoch != flips[bank] % 16)
+            bench_fail($sformatf("group %0d after migration %0d: mode %0d epoch %0d, expected mode %0d epoch %0d",
+                                 group[bank], flips[bank], answer_of[tag[bank]][21:20], epoch,
+                                 model.current_mode(group[bank]), flips[bank] % 16));
+          tag[bank] = -1;
+          if (flips[bank] == FLIPS)
+            finished++;
+          else
+            void'(group_write(group[bank], 2, (model.current_mode(group[bank]) == MODE_FABRIC) ? 3 : 2));
+        end
+        else if (tag[bank] < 0 && flips[bank] < FLIPS && modes_changed(group[bank]) - first[bank] > flips[bank]) begin
+          flips[bank]++;
+          tag[bank] = group_read(group[bank], 2);
+        end
+      end
+    end
+    if (finished < 8)
+      for (int bank = 0; bank < 8; bank++)
+        if (flips[bank] < FLIPS || tag[bank] >= 0)
+          bench_fail($sformatf("group %0d: %0d of %0d migrations by cycle %0d", group[bank], flips[bank], FLIPS, cycle));
+    traffic(0);
+    hot_groups.delete();
+    wait_ports_idle();
   endtask
 
   // CONFIGURATION
