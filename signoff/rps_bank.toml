@@ -151,3 +151,8 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.015, 7.5]
 output_ns = [-0.015, 7.5]
+
+# The epoch test's fault, which the migration run must catch
+[[fault]]
+patch = "tests/cases/flip_epoch_bit3.patch"
+fails = "bench:run/test=migration"

@@ -157,3 +157,9 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.015, 7.5]
 output_ns = [-0.015, 7.5]
+
+# The epoch test's fault, which the migration run must catch on the changed sources
+[[fault]]
+patch = "tests/cases/flip_epoch_bit3.patch"
+build = "make eco_sources ECO=1"
+fails = "bench:run/test=migration"
