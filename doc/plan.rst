@@ -964,7 +964,9 @@ run                      what it does                                           
                          models' counterexamples
 ``+test=migration``      migrations of every set size, random acknowledgment
                          order, stale acknowledgments, random ready on
-                         ``marker_ready`` and ``mode_ready``
+                         ``marker_ready`` and ``mode_ready``, and one group per
+                         bank through 16 migrations, so that its epoch reaches
+                         8 and wraps from 15 to 0
 ``+test=config``         every global register written and read back, range
                          errors, group operations, load filter changes
 ``+test=reset``          reset when idle, in mid-traffic and in mid-migration, at
@@ -983,6 +985,8 @@ Beside the bench runs:
   counterexample becomes a case of the review run.
 * Mutants run from the first landing whose testbench passes, and coverage from
   RTL freeze on. A surviving mutant gets a better test.
+* The partition's sign-off plants one fault of its own, a flip that writes
+  only the epoch's bits [2:0], and the migration run must fail on it.
 * The macro models are checked by their own test, which writes and overwrites
   each macro type.
 * A directed bench drives ``rps_bank`` at its own pins (``make bank_pins``)

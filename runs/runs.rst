@@ -167,6 +167,12 @@ S36    rps_top     b0a0a97    sign-off     +24.5     0          +10.1 (FF)   0  
 MS14   both        b0a0a97    sign-off     +18.3     0          +10.0 (FF)   0         0      make signoff GRADE=1ghz, both changes: every step passed, 57 min
 H10    both        b0a0a97    hand-off     +54.9     0          +10.0 (FF)   n/a       n/a    937.5 MHz, both changes: views read back, S33 and S34
 H11    both        b0a0a97    hand-off     +24.5     0          +10.1 (FF)   n/a       n/a    1 GHz, both changes: views read back, S35 and S36
+S37    rps_bank    958eb41    sign-off     +37.3     0          +10.3 (FF)   0         0      937.5 MHz, epoch fault planted: SIGNOFF PASS, 29 checks, as S33 (MS15)
+S38    rps_top     958eb41    sign-off     +54.9     0          +10.0 (FF)   0         0      937.5 MHz: SIGNOFF PASS, 29 checks, as S34 (MS15)
+MS15   both        958eb41    sign-off     +37.3     0          +10.0 (FF)   0         0      make signoff after the epoch test: every step passed, 50 min
+S39    rps_bank    958eb41    sign-off     +18.3     0          +10.0 (FF)   0         0      1 GHz, epoch fault planted: SIGNOFF PASS, 29 checks, as S35 (MS16)
+S40    rps_top     958eb41    sign-off     +24.5     0          +10.1 (FF)   0         0      1 GHz: SIGNOFF PASS, 29 checks, as S36 (MS16)
+MS16   both        958eb41    sign-off     +18.3     0          +10.0 (FF)   0         0      make signoff GRADE=1ghz after the epoch test: every step passed, 52 min
 =====  ==========  =========  ===========  ========  =========  ===========  ========  =====  ============================
 
 Function runs
@@ -315,6 +321,20 @@ SX10   both        b0a0a97    scan exception proof        MS14's proof at SS and
 BT22   both        b0a0a97    partition budgets           MS14's split: every side within budget
 RF2    both        33c71ec    final, flat timing          the ECO stage's shared register lookups: all four changed DEFs
                                                           and both grades' flat timing reports as MS13's and MS14's
+EP1    rps_top     58d53fe    bench, migration            epoch through 8 and 0: passes (seeds 1 to 9); fails on a flip
+                                                          that writes epoch bits [2:0] only, 8,005 to 8,241 errors
+FL1    rps_bank    958eb41    sign-off, faults            the planted epoch fault, base and change configurations: caught
+                                                          by the migration run alone, 77 and 75 s
+CI4    both        958eb41    CI trial, 8 threads         every step of make ci passed with an empty HOME, 17.7 min;
+                                                          mutants and coverage as M6
+T23    both        958eb41    flat timing                 MS15: T21's figures, setup +41.9 ps SS, hold +10.0 ps FF,
+                                                          spreads 35.5 and 42.5 ps
+SX11   both        958eb41    scan exception proof        MS15's proof at SS and FF: passes, as SX1
+BT23   both        958eb41    partition budgets           MS15's split: BT21's tables, every side within budget
+T24    both        958eb41    flat timing                 MS16, 1 GHz: T22's figures, setup +13.7 ps SS, hold +10.1 ps
+                                                          FF, spreads 51.8 and 44.8 ps
+SX12   both        958eb41    scan exception proof        MS16's proof at SS and FF, 1 GHz: passes, as SX1
+BT24   both        958eb41    partition budgets           MS16's split: BT22's tables, every side within budget
 =====  ==========  =========  ==========================  ============================================================
 
 Records
@@ -350,9 +370,11 @@ clock trees, and the budget split read as the sign-off reads". The change's sign
 S32, T20, SX8, BT20, H9, RL9, RL10, MS12, S29, S30, T19, SX7, BT19, H8, RL11 and RL12) is in "Release
 1.4: the change signed off", and the load shift change with the memories' derate in flat sessions (LR1,
 TD1, ME5, ME6, MS13, S33, S34, T21, SX9, BT21, H10, MS14, S35, S36, T22, SX10, BT22, H11 and RF2) in "Load
-shift reset and the memories' derate in flat timing".
+shift reset and the memories' derate in flat timing". The epoch test and its planted fault (EP1, FL1,
+CI4, MS15, S37, S38, T23, SX11, BT23, MS16, S39, S40, T24, SX12 and BT24) are in "A group's epoch past 7
+and back to 0".
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
-(runs S2, S4, S6, S7, S8, S11 to S16, S19 to S27 and S29 to S36), not by hand; the record check compares
+(runs S2, S4, S6, S7, S8, S11 to S16, S19 to S27 and S29 to S40), not by hand; the record check compares
 later runs with it. Rows of runs made on other clones are copied in whole, for the levels that the run
 wrote.

@@ -40,17 +40,21 @@ floorplan at its own period.
 
 ## The changed design
 
-Both changes are signed off at both grades. `make signoff` on clean checkouts of commit b0a0a97 read
-SIGNOFF PASS at both levels of the changed design, 28 checks for the partition and 29 for the top, and
-passed every project check: run MS13 at 937.5 MHz (S33, S34) and run MS14 at 1 GHz (S35, S36). `make
-handoff ECO=1` read every view of both grades back at the sign-off's figures (runs H10 and H11).
-`signoff/pending` is empty. The load shift change has no run with `--release` and no tag yet.
+Both changes are signed off at both grades. `make signoff` on clean checkouts of commit 958eb41 read
+SIGNOFF PASS at both levels of the changed design, 29 checks each, and passed every project check: run
+MS15 at 937.5 MHz (S37, S38) and run MS16 at 1 GHz (S39, S40). The partition's checks include a planted
+fault, a flip that writes only three of the epoch's four bits, which the migration run must catch (run
+FL1). These runs rebuilt every layout byte for byte and recorded the same figures as runs MS13 and MS14
+on commit b0a0a97, from which the tables below take theirs. `make handoff ECO=1` read every view of both
+grades back at the sign-off's figures (runs H10 and H11). `signoff/pending` is empty. The load shift
+change has no run with `--release` and no tag yet.
 
 `make signoff` on a clean checkout rebuilds each grade's base from `rtl/`, applies both changes from
 `eco/` in metal only, and signs off the changed design with every project check; `make signoff BASE=1`
-signs off the base alone. The runs of the load shift change are recorded in
-`runs/ls1-load-shift-reset.rst`, those of release 1.4 in `runs/rl9-release.rst`, and the base and the
-clear-on-read change's own stage in `runs/sp2-spare-flop-clock.rst`.
+signs off the base alone. The runs of the epoch test are recorded in `runs/ep1-epoch-wrap.rst`, those
+of the load shift change in `runs/ls1-load-shift-reset.rst`, those of release 1.4 in
+`runs/rl9-release.rst`, and the base and the clear-on-read change's own stage in
+`runs/sp2-spare-flop-clock.rst`.
 
 - The base is commit 85cbe2e, signed off at both grades on clean clones (below).
 - Release 1.4, with the clear-on-read change alone, is commit 263a265, tagged `v1.4`. Both levels of
@@ -222,7 +226,7 @@ early constraint checks. Only `SIGNOFF PASS` from `signoff run signoff/NAME.toml
 | `doc/` | the interface specification, the plan, integration notes, the review table, the protocol models and the latency table |
 | `runs/` | the run table and a record of each run that decided something |
 | `scripts/` | the project's own checks: floorplan and scan targets, SLVT share, flat timing, partition budgets, the proof of the functional-mode scan false path, scan chains, latency table, drop sum, and a one-gate break for the equivalence proof |
-| `tests/` | the macro model test, the partition pin bench and the scan shift bench |
+| `tests/` | the macro model test, the partition pin bench, the scan shift bench and the fault that the partition's sign-off plants |
 
 ## Known misses and limits
 
@@ -267,6 +271,9 @@ early constraint checks. Only `SIGNOFF PASS` from `signoff run signoff/NAME.toml
 - The reference model has no load filter. It takes the load's part of each decision from a hint that
   a directed run gives, so no random run judges the filter, and a fault in it is found only by directed
   runs such as `+test=load_reset` (design review, row R55).
+- No run migrates one group more than 16 times. That takes the 4-bit epoch through its wrap from 15 to
+  0, but the 5-bit marker sequence wraps only at a group's 32nd migration, so no run shows a fault in
+  that wrap (run EP1).
 - The SRAM figures rest on typical-only views and are estimates.
 - The sign-off's proof of the partition against the RTL leaves 43 of its 9,137 compare points to random
   cycles (runs S1 and S6): bits 44:40 of a group's fanout in `u_lookup.last_word` and in the state
