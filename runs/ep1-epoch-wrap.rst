@@ -2,14 +2,16 @@ A group's epoch past 7 and back to 0
 ====================================
 
 A flip that writes only bits [2:0] of the new epoch into the group's state
-word (the flip word of ``rps_bank_lookup``) passed every run of ``make ci`` on
-commit 8067145. Bit 3 of the stored epoch then keeps the old epoch's value,
-so the fault shows only when a group's epoch goes from 7 to 8 or from 15 to
-0, and no run migrated one group more than three times. After a group's
-eighth migration it shows at the top's ports in every word that carries the
-epoch: the answers to lookups and group reads of the group, and the new
-epoch in its next marker and mode change message. Every run was made at 8
-threads unless stated.
+word (the flip word of ``rps_bank_lookup``) passed every bench run of commit
+8067145. With it planted there, the sign-off's bench passed all 10 runs of
+the top's configuration and all 12 of the change's (run EP1). Bit 3 of the
+stored epoch then keeps the old epoch's value, so the fault shows only after
+a group's epoch goes from 7 to 8 or from 15 to 0, and the directed migration
+steps took no group past three migrations. After a group's eighth migration
+the fault shows at the top's ports in every word that carries the epoch: the
+answers to lookups and group reads of the group, and the new epoch in its
+next marker and mode change message. Every run was made at 8 threads unless
+stated.
 
 The test (EP1)
 --------------
@@ -117,7 +119,8 @@ Not run
 -------
 
 * The marker sequence has 5 bits and wraps from 31 to 0 at a group's 32nd
-  migration. No run goes past 16 migrations of one group, so no run shows a
+  migration. A group starts at most one migration in a window of at least
+  4,096 cycles, and every run is shorter than 32 windows, so no run shows a
   fault in that wrap.
 * The bench does not override parameters, so the epoch steps ran with one
   spine stage only.

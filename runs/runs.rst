@@ -321,8 +321,9 @@ SX10   both        b0a0a97    scan exception proof        MS14's proof at SS and
 BT22   both        b0a0a97    partition budgets           MS14's split: every side within budget
 RF2    both        33c71ec    final, flat timing          the ECO stage's shared register lookups: all four changed DEFs
                                                           and both grades' flat timing reports as MS13's and MS14's
-EP1    rps_top     58d53fe    bench, migration            epoch through 8 and 0: passes (seeds 1 to 9); fails on a flip
-                                                          that writes epoch bits [2:0] only, 8,005 to 8,241 errors
+EP1    rps_top     58d53fe    bench, migration            a flip that writes epoch bits [2:0] only passes every run of
+                                                          8067145's bench; the epoch steps pass (seeds 1 to 9) and
+                                                          fail on it with 8,005 to 8,241 errors
 FL1    rps_bank    958eb41    sign-off, faults            the planted epoch fault, base and change configurations: caught
                                                           by the migration run alone, 77 and 75 s
 CI4    both        958eb41    CI trial, 8 threads         every step of make ci passed with an empty HOME, 17.7 min;

@@ -271,9 +271,10 @@ early constraint checks. Only `SIGNOFF PASS` from `signoff run signoff/NAME.toml
 - The reference model has no load filter. It takes the load's part of each decision from a hint that
   a directed run gives, so no random run judges the filter, and a fault in it is found only by directed
   runs such as `+test=load_reset` (design review, row R55).
-- No run migrates one group more than 16 times. That takes the 4-bit epoch through its wrap from 15 to
-  0, but the 5-bit marker sequence wraps only at a group's 32nd migration, so no run shows a fault in
-  that wrap (run EP1).
+- The 5-bit marker sequence wraps from 31 to 0 at a group's 32nd migration, and no run shows a fault in
+  that wrap. A group starts at most one migration per sweep visit, once in a window of at least 4,096
+  cycles, and every run is shorter than 32 such windows (the longest, the migration run, takes 126,752
+  cycles). The 4-bit epoch's wrap at the 16th migration is judged (run EP1).
 - The SRAM figures rest on typical-only views and are estimates.
 - The sign-off's proof of the partition against the RTL leaves 43 of its 9,137 compare points to random
   cycles (runs S1 and S6): bits 44:40 of a group's fanout in `u_lookup.last_word` and in the state
