@@ -22,8 +22,8 @@ fabric, then to egress and fabric in turn, 16 times in all. The bench writes
 the next forced mode as soon as the group read after a mode change is
 answered, so every visit of the group starts a migration, and the 16
 migrations take 16 windows of 4,096 cycles. Each port sends a request in 10%
-of cycles, 60% of them lookups of these groups, so the reference model judges
-answers in every phase of every migration. After each mode change a group
+of cycles, 60% of them to these groups, so the reference model judges their
+answers throughout the migrations. After each mode change a group
 read must answer the new mode and the epoch that the bench counts, so it
 reads 8 after the eighth migration and 0 after the sixteenth. The marker
 sequence reaches 16.
@@ -49,8 +49,8 @@ lookup answered with epoch 0 by a group whose eighth flip had retired:
    ERROR cycle 85505: lookup of group 3263 on port 2 (request at 85495): mode 2 epoch 0 is not in the group's sequence (mode 2 epoch 8, 0 migrations known)
    ERROR cycle 85584: group 3263 after migration 8: mode 2 epoch 0, expected mode 2 epoch 8
 
-The migration run grew from 65,189 to 126,752 cycles in the sign-off's
-Verilator build, and from 4.0 to 6.2 s. All runs of the top's configuration
+The migration run of the top's configuration grew from 65,189 to 126,752
+cycles in the sign-off's Verilator build, and from 4.0 to 6.2 s. All runs of the top's configuration
 took 30.9 s together before and 31.2 s after, those of the change's
 configuration 35.4 s before and 30.8 s after, with other work on the machine
 in both, against the sign-off command's 40 s. The two change patches were
