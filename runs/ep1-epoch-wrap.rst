@@ -81,11 +81,12 @@ Both levels' mutant draws and coverage are unchanged (CI4): top 29 of 30 and
 19 of 20 (survivors 18 and 107), partition 28 of 30 and 18 of 20 (survivors
 7, 17, 101 and 102), lines 100% at both levels, branches 98.5% and 97.7%.
 
-CI trial (CI4)
---------------
+CI trials (CI4, CI5)
+--------------------
 
 ``.ci/run`` with an empty HOME on a clean clone of 958eb41 passed every step,
-exit 0, in 1,060 s.
+exit 0, in 1,060 s. The same on 4f3147d, whose commits after 958eb41 change
+only documents, passed in 1,077 s (CI5).
 
 Sign-off after the change (MS15, MS16)
 --------------------------------------
@@ -110,6 +111,20 @@ flat timing                T23: +41.9 / +10.0 ps, spreads 35.5 and     T24: +13.
 scan exception, budgets    SX11 passes; BT23 gives BT21's tables       SX12 passes; BT24 gives BT22's tables
 project checks             every step passed                           every step passed
 =========================  ==========================================  ==========================================
+
+The verdicts, from the runs' logs (the clones have no lock folder, so the
+lock check judged nothing there; ``signoff lock`` passes in the project):
+
+::
+
+   MS15  PASS  faults       1 of 1 items passed, 51 s
+   MS15  SIGNOFF PASS rps_bank_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+   MS15  PASS  gatesim      24 of 24 items passed, 879 s
+   MS15  SIGNOFF PASS rps_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   MS16  PASS  faults       1 of 1 items passed, 52 s
+   MS16  SIGNOFF PASS rps_bank_1ghz_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+   MS16  PASS  gatesim      24 of 24 items passed, 816 s
+   MS16  SIGNOFF PASS rps_top_1ghz_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
 
 The mutant draws and coverage of all four runs are those of MS13 and MS14,
 with the same survivors. The hand-off views were not made again, since no

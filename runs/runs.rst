@@ -328,6 +328,7 @@ FL1    rps_bank    958eb41    sign-off, faults            the planted epoch faul
                                                           by the migration run alone, 77 and 75 s
 CI4    both        958eb41    CI trial, 8 threads         every step of make ci passed with an empty HOME, 17.7 min;
                                                           mutants and coverage as M6
+CI5    both        4f3147d    CI trial, 8 threads         every step of make ci passed with an empty HOME, 18.0 min
 T23    both        958eb41    flat timing                 MS15: T21's figures, setup +41.9 ps SS, hold +10.0 ps FF,
                                                           spreads 35.5 and 42.5 ps
 SX11   both        958eb41    scan exception proof        MS15's proof at SS and FF: passes, as SX1
@@ -372,7 +373,7 @@ S32, T20, SX8, BT20, H9, RL9, RL10, MS12, S29, S30, T19, SX7, BT19, H8, RL11 and
 1.4: the change signed off", and the load shift change with the memories' derate in flat sessions (LR1,
 TD1, ME5, ME6, MS13, S33, S34, T21, SX9, BT21, H10, MS14, S35, S36, T22, SX10, BT22, H11 and RF2) in "Load
 shift reset and the memories' derate in flat timing". The epoch test and its planted fault (EP1, FL1,
-CI4, MS15, S37, S38, T23, SX11, BT23, MS16, S39, S40, T24, SX12 and BT24) are in "A group's epoch past 7
+CI4, CI5, MS15, S37, S38, T23, SX11, BT23, MS16, S39, S40, T24, SX12 and BT24) are in "A group's epoch past 7
 and back to 0".
 
 ``runs/signoff.csv`` is written by the sign-off command's ``--record`` option
